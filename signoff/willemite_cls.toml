@@ -1,0 +1,43 @@
+include = "signoff/willemite_cls.limits.toml"
+design = "design.json"
+patience = 3
+
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/synth/willemite_cls.v"
+def = "build/final/willemite_cls.def"
+gds = "build/final/willemite_cls.gds"
+
+[platform]
+lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[power]
+workload = "test=workload"
+macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 3.0, fakeram7_256x32 = 3.0 }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
