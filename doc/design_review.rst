@@ -1,0 +1,150 @@
+Willemite-CLS design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show, R1 to R11. The plan was reviewed again after the
+decisions taken between the units (key issue, bank allocation, table access and
+reset timing), and six more cases held, S1 to S6. Every fault is fixed in the
+specification, and no requirement was eased.
+
+The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
+``reset_core``, ``reset_axil``, ``reset_both``, ``malformed`` and ``latency``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two-beat packets with one extension header and ``result_ready`` high.
+       Issue waited for room in a two-entry skid buffer, which frees an entry
+       about nine cycles after issue, so the block gave 244 to 275 Mpps.
+     - serious
+     - Result FIFO of ten entries ahead of the skid buffer, its depth derived
+       from the credit loop.
+     - ``workload`` (550 Mpps or more), ``latency`` (walks ending in
+       consecutive cycles lose no cycle)
+   * - R2
+     - Parse-graph write during traffic. Every step reads the single-port SRAM,
+       so a write waiting for a free cycle never completes, and a 32-bit write
+       would clobber the other half of the row.
+     - serious
+     - 64-bit staging register, and the scheduler gives up a walker slot for
+       the access.
+     - ``tables`` (row writes during the workload, responses, effect of the
+       new rows, lost slots)
+   * - R3
+     - A one-cycle core pulse launched on the wrong core edge is missed by
+       ``axil_clk``, and a one-cycle AXI4-Lite request is taken twice.
+     - serious
+     - Phase marker from an ``axil_clk`` toggle register sampled in the core.
+     - ``tables`` (every access at both phases), ``reset_core``,
+       ``reset_axil``
+   * - R4
+     - A non-first fragment reuses the context of a TCP packet to port 22 that
+       hit rule 17, stops at the fragment header with port 22 still in its key,
+       and hits rule 17. The same follows an exception or ICMPv6.
+     - serious
+     - Every dimension is loaded at allocation, and the result carries the end
+       reason.
+     - ``malformed`` (fragments, ICMPv6 and each exception after packets that
+       filled every dimension), ``random``
+   * - R5
+     - A routing header with four segments and TCP is 132 bytes, three beats
+       with one extension header, so a stream of them gives 367 Mpps, not the
+       claimed two cycles a packet.
+     - minor
+     - The cost is max(2, beats, *n* + 1), and 550 Mpps is stated for two-beat
+       packets with one extension header.
+     - ``mixed`` (three-beat phase at the beat-limited rate), ``workload``
+       (packet mix stated)
+   * - R6
+     - A 100-byte packet with a 168-byte hop-by-hop header follows an
+       eight-beat packet in its context. Step 2 reads the old packet's bytes
+       and matches on its ports, or waits for ever for a missing beat.
+     - serious
+     - Received length per context, steps wait for their beat or the packet's
+       end, and truncation ends the walk.
+     - ``malformed`` (truncated, under 40 bytes and past 512 bytes, each after
+       a long packet in the same context)
+   * - R7
+     - ``core_rst_n`` asserted 0.3 ns after an edge leaves a registered
+       ``s_axis_tready`` high, so a beat is taken during reset. An AXI4-Lite
+       write accepted before a core reset gets no response.
+     - serious
+     - Ready outputs gated by the synchronizer outputs of every domain behind
+       them, SLVERR for accesses the core reset cleared, stale core responses
+       dropped.
+     - ``reset_core``, ``reset_axil``, ``reset_both`` (asserted in each cycle
+       of a transfer and in mid-traffic)
+   * - R8
+     - One free list in order. A late return makes packets in contexts 4 and 8
+       write bank 0 for four cycles running, and the walker loses slots for
+       good.
+     - serious
+     - Per-bank free lists (allocation rule refined by S6).
+     - ``workload`` after a burst of long chains, ``mixed``
+   * - R9
+     - Match stage 1 at SS with a 16-way context select and a 200 um key route
+       needs about 941 ps against 909 ps.
+     - serious
+     - Issue register beside the dimensions, eight stages from it to the port.
+     - Signoff timing at SS with scan, gates, OCV and uncertainty,
+       ``latency`` (eight-cycle bound)
+   * - R10
+     - Six dimensions give about 46,000 cells and seven about 50,500, so the
+       sizing rule picks seven, which the floorplan did not place.
+     - serious
+     - Floorplan and vector tree laid out for 4 to 7, an odd last SRAM alone
+       with its own channel.
+     - First synthesis at the chosen value and its neighbours in runs/, the
+       floorplan check on the placed design
+   * - R11
+     - A 0.544 um M7 strap blocks 11 tracks for 8.5 of metal, so 10% of the
+       width per rail takes about 26% of the M7 tracks.
+     - minor
+     - M7 straps on 9% per rail and M5 on 12%, for about the same drop.
+     - Track-share check on the routed grid, signoff IR
+   * - S1
+     - A table write takes the single SRAM port from a key already in the
+       match pipeline.
+     - serious
+     - The access travels down the pipeline in the held issue slot.
+     - ``tables`` (writes during the workload, every result checked against
+       the old or the new tables), ``random``
+   * - S2
+     - A truncated header is classified from bytes never received.
+     - serious
+     - Truncated when any used byte is at or past the received length.
+     - ``malformed``
+   * - S3
+     - A completed key overwrites the one waiting in a held issue register.
+     - serious
+     - The context is left unchanged and the step repeats.
+     - ``tables`` (issue held while walks end), ``workload``
+   * - S4
+     - Asynchronous gating of ready can fall just before the master's edge,
+       and the master hangs on a handshake the block never took.
+     - serious
+     - Resets asserted just after an ``axil_clk`` edge, the assertion path
+       timed against the port budgets, the ready gate released from an
+       ``axil_clk`` register.
+     - ``reset_core``, ``reset_axil``, ``reset_both``, signoff port budgets
+   * - S5
+     - The skew between the two clock ports is unspecified, so transfers
+       between the clocks are not closed at the chip.
+     - minor
+     - A maximum arrival difference, given in the interface description and
+       added to the inter-clock uncertainty, as a chip-integration requirement.
+     - Signoff timing with the constraints' inter-clock uncertainty
+   * - S6
+     - Strict bank alternation puts long walks in one bank on mixed traffic
+       and misses the packet cost.
+     - serious
+     - The bank with fewer unfinished contexts, alternating on a tie.
+     - ``mixed`` (rate against the model's cycle count)

@@ -1,0 +1,525 @@
+Willemite-CLS specification
+===========================
+
+Willemite-CLS classifies IPv6 packets by their extension-header chain. It takes
+the first 512 header bytes of each packet from a 512-bit AXI4-Stream, walks the
+hop-by-hop, routing, destination-options and fragment headers to the
+upper-layer header, builds a key of ``DIMENSIONS`` 16-bit fields and matches it
+against 256 rules. The winning rule's action leaves on a 64-bit result port, and
+software writes the tables over AXI4-Lite. The chip carries eight copies, one
+per 400G ingress pipeline, so we close the block once and place it eight times.
+
+The block is one flat level, ``willemite_cls``, on ASAP7 with metal layers M1 to
+M7 only. It runs at 1.1 GHz and has about 50,000 cells and twelve SRAMs. What is
+seen at the ports and registers is given in the interface description
+(*Willemite-CLS interface*), and this document does not repeat its tables. Here
+we explain how the block works and derive its sizes and margins.
+
+``DIMENSIONS`` is 6 by default and may be 4 to 7. After the first synthesis it
+is set to the value whose cell count, scan flops and clock gates included, comes
+nearest 50,000. Each dimension costs about 4,500 cells and one SRAM, and nothing
+else scales with it. Sizes below are for six, with seven noted where it
+matters.
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``cls_stream_in``
+     - accepts beats, allocates a context per packet, counts the bytes
+       received, keeps the 40-byte base header of beat 0 and writes beats to
+       the header buffer
+     - beat register, two free lists
+   * - ``cls_header_buffer``
+     - two banks selected by context bit 0, each two SRAMs wide (bytes 0 to 31
+       and 32 to 63), row {context[3:1], beat}
+     - 4 x fakeram7_64x256
+   * - ``cls_walker``
+     - context table, step scheduler, class table (256 x 4 bits), parse-graph
+       read and 64-bit write staging, length rules, step limit and end reasons
+     - 1 x fakeram_256x64
+   * - ``cls_extractor``
+     - loads the key at allocation and writes the fields that each step takes
+     - key registers per context
+   * - ``cls_dimension`` (one per dimension)
+     - 63 boundary registers and comparators, interval index, interval SRAM
+       and its write staging
+     - 1 x fakeram7_64x256
+   * - ``cls_rule_select``
+     - pair AND beside the interval SRAMs, final AND, 256-to-8 priority
+       encoder, action SRAM, issue register and result credits
+     - 1 x fakeram7_256x32
+   * - ``cls_result_out``
+     - result format, result FIFO and skid buffer
+     - 10 + 2 entries of 64 bits
+   * - ``cls_axil_slave``
+     - AXI4-Lite slave, register map, table requests to the core domain, phase
+       marker
+     -
+
+SRAMs, clock gates and reset synchronizers sit behind wrappers (``cls_sram_*``,
+``cls_clock_gate`` and ``cls_reset_sync``). Each SRAM has one port, samples its
+address on the clock edge and drives read data about 218 ps later at all
+corners. Its address and enable are driven straight
+from registers at its pins, so in the pipelines below an SRAM access takes the
+cycle that ends on the SRAM's own edge, and the read data is used in the next.
+
+A packet goes through the block as follows. Its first beat takes a free context
+(one of sixteen), and the key of that context is loaded from the base header.
+Each beat is written to the context's rows of the header buffer. The walker then
+steps the context once per header, reading the header's first eight bytes and a
+parse-graph row, and takes up to two 16-bit fields into the key. When the walk
+ends, the key goes to the issue register beside the dimensions and the context
+is freed. Eight cycles later the result word, tagged with the packet's tag,
+leaves at the result port. Walks end out of order, so results do too.
+
+
+Packet contexts and banks
+-------------------------
+
+A context holds a packet's tag, its received length *L*, its parse state, the
+offset of the next header, the class of the next-header value that points at it
+and its step count. Context *c* lives in header-buffer bank *c*\ [0], in rows
+{*c*\ [3:1], beat} of both SRAMs of the bank. A beat of 64 bytes fills one row in
+each SRAM of its bank, so a beat write takes both SRAMs of that bank for the
+cycle. The walker can then read only the other bank.
+
+The stream allocates each new packet in the bank with fewer unfinished contexts
+(allocated and not yet freed), and on a tie in the bank opposite to the previous
+allocation. That bank always has a free context unless all sixteen are in use,
+and only then does ``s_axis_tready`` stay low at the start of a packet. On the
+sustained workload the counts stay level, so packets alternate between the banks
+and each bank is written in runs of two cycles.
+
+We first allocated in strict alternation. That ties a packet's bank to its place
+in the stream, not to its cost, and it lost rate on mixed traffic. Take packets
+that alternate between three extension headers and one. Strict alternation puts
+all long walks in bank 0, which then needs four of each six walker steps and
+can be read in only four of those six cycles (it is written in the other two).
+It has no slack, so any cycle in which none of its contexts is ready is lost for
+good. Counting unfinished contexts spreads the long walks over both banks, and
+each bank keeps a spare read cycle.
+
+
+Walker
+------
+
+A step works on one header. Its window is the eight bytes at the header's
+offset. Extension headers start on 8-byte boundaries, so the window does not cross
+a row or an SRAM, and offset bit 5 selects which SRAM of the bank is read. The
+parse graph is addressed by {state, class}, and its entry format (next state,
+length rule, terminal and fragment flags, two field extractions) is given in the
+interface description, *Parse graph*. The class table maps each next-header value
+to one of sixteen classes, so the supported chain is table content. Only the
+length-rule encodings and the non-first-fragment stop are fixed in logic.
+
+.. list-table:: Walker step
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - 1
+     - Pick the oldest ready context in the bank that is not written at the
+       coming SRAM edge. Register the header-buffer address and the
+       parse-graph address {state, class} at the SRAM pins.
+   * - 2
+     - Both SRAMs sample their addresses.
+   * - 3
+     - Read data (about 240 ps with derate), window select, parse-graph row
+       decode, length rule, field select and the class of window byte 0.
+   * - 4
+     - Next offset, bounds and end checks, step count against ``STEP_LIMIT``.
+   * - 5
+     - Write-back of state, offset, class and step count, fields into the
+       key, and on an end the key into the issue register and the context
+       freed.
+
+A context can be picked again in the cycle after its write-back, so it steps at
+most once in five cycles. Five ready contexts keep the walker busy, one step
+a cycle. On the workload a packet lives about fourteen cycles (two beats, the
+write into the header buffer, two steps and a little waiting for its bank), so
+about seven contexts are in use. Sixteen leave room for the bank pattern and for
+longer chains.
+
+The scheduler knows which bank is written at each SRAM edge one cycle ahead,
+because a beat passes through the beat register and the write registers at the
+SRAM pins. A context is ready when the beat that holds its window has been
+written, or its packet has ended. Picking the oldest ready context in the free
+bank, rather than round robin, is what lets the five-cycle step fit the two-cycle
+write runs on the workload.
+
+A parse-graph access from AXI4-Lite is staged as a 64-bit row and done in a
+walker slot that the scheduler gives up, so it completes while traffic runs.
+Steps picked before the slot read the old row and steps after it the new one.
+
+**Walk ends.** The interface description, *Walk*, gives the outcome of a step,
+the order of the checks and the end reasons, and *Result word* gives their
+codes. The truncation check comes before any field is taken and looks at each
+byte that the step uses, not only at the window's start. A step cannot then
+classify a packet on bytes that were not received, or on a stale row left by the
+previous packet in the same context.
+
+**Issue register held.** A walk can end while the issue register still holds a
+key that the matcher has not taken (``issue_free`` low). The write-back is then
+dropped as a whole, so state, offset, key and allocation are unchanged, and the
+scheduler repeats the step later. Writing the new key would overwrite the
+waiting one.
+
+
+Key
+---
+
+Every dimension of a context's key is loaded when its first beat is accepted,
+from the base-header halfword or the absent value that ``DIM_CFG`` selects. Steps
+then overwrite dimensions with the fields they take. Because all dimensions are
+loaded, no field of an earlier packet survives in a reused context.
+
+Here is an example setup. ``DIM_CFG[2]`` selects base-header halfword 3 (next
+header and hop limit), and each extension-header row takes its own halfword 0
+into dimension 2, so after the walk bits 15:8 of dimension 2 hold the protocol of
+the upper-layer header. A TCP row takes halfwords 0 and 1 into dimensions 3 and
+4 (source and destination port), whose absent value is 0. A non-first fragment
+then ends with ports 0, and rules can tell it apart from a packet with real
+ports.
+
+
+Matcher
+-------
+
+The terminal write-back loads the key, tag and end reason into the issue
+register, which sits beside the dimensions, so the comparators see no 16-way
+select. A key leaves the issue register when a result credit is free and no
+table access holds issue that cycle. ``issue_free`` is computed from matcher
+registers only.
+
+.. list-table:: Match pipeline
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - Stage
+     - Work
+     - Registered at its end
+   * - 1
+     - 63 comparisons per dimension, boundary at most key field
+     - 63 bits per dimension
+   * - 2
+     - Count of set bits, the interval index (0 to 63)
+     - index at the interval SRAM pins
+   * - 3
+     - Interval SRAM access
+     - inside the SRAM
+   * - 4
+     - Rule-vector read and the AND of each pair of dimensions
+     - pair vector in the pair's channel
+   * - 5
+     - AND of the pair vectors at the center
+     - 256-bit vector
+   * - 6
+     - Priority encoder, lowest set bit wins, and hit
+     - rule number at the action SRAM pins
+   * - 7
+     - Action SRAM access
+     - inside the SRAM
+   * - 8
+     - Action or ``DEFAULT_ACTION``, result format
+     - output register, or a FIFO entry
+
+The interval index counts boundaries, so the boundaries need no order. From the
+issue register to the port is eight cycles, which is the bound in the
+requirements, so a stage can only be added by merging two others. The walker
+completes at most one key a cycle and the matcher takes one a cycle.
+
+**Table access in a held slot.** A boundary, interval or action access holds key
+issue for one cycle and travels down the pipeline in that empty slot. A boundary
+write is applied in the slot's stage 1, an interval access uses the SRAM in the
+slot's stage 3 and an action access uses it in stage 7. A key therefore sees
+either the old or the new table in all dimensions and in the action memory, and
+no access takes the SRAM port from a key already in the pipeline.
+
+**Result FIFO and credits.** ``result_ready`` reaches only the skid buffer (output
+register and skid register), so back-pressure cannot reach the matcher's stall
+logic in the same cycle. Instead, a key issues only while the result FIFO has
+room for all keys in flight. The credit counter sits beside the issue register.
+A credit is taken in stage 1 and returned when the result enters the skid buffer
+at the end of stage 8. The return crosses from the east end in a register, and
+the counter adds it at the end of the next cycle. A credit taken in cycle 1 can
+therefore be taken again in cycle 10, and nine credits carry one key a cycle.
+We give the FIFO ten entries. A single cycle of ``result_ready`` low is absorbed
+by the skid buffer but delays one return by a cycle, and the tenth credit keeps that delay from reaching the walker, where a
+refused key costs its context a repeated step. When the FIFO is empty and the
+skid buffer can take it, stage 8 loads the output register directly.
+
+The result word is given in the interface description, *Result word*. It carries
+the end reason, so downstream logic knows how each walk ended.
+
+
+Throughput
+----------
+
+The stream admits a new packet at most every second cycle and takes one beat a
+cycle, and the walker makes one step a cycle. A packet with *b* beats and *n*
+extension headers (*n* + 1 steps) therefore costs max(2, *b*, *n* + 1) cycles.
+The requirement's 550 Mpps is one packet in two cycles, 1000 / (2 x 0.909 ns)
+= 550 Mpps. It holds for two-beat packets with one extension header, and then
+the walker is fully busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Cycles
+     - Mpps
+   * - two beats, one extension header (the workload)
+     - 2
+     - 550
+   * - routing header with four segments and TCP, 132 bytes (three beats)
+     - 3
+     - 367
+   * - two beats, three extension headers
+     - 4
+     - 275
+
+The bench's workload run sends back-to-back two-beat packets with one hop-by-hop
+header and an upper-layer header, with ``result_ready`` high. It must lose no
+cycle in steady state.
+
+
+Table access and the phase marker
+---------------------------------
+
+The register map is given in the interface description, *Register map*. The
+AXI4-Lite slave takes one transaction at a time and turns it into a request on
+the core-domain table bus, which all table owners see. The owner answers
+once, one or more cycles later. The slave answers the global registers and
+unmapped addresses itself.
+
+The two clocks are synchronous and transfers between them have no
+synchronizers, but the core domain needs to know the phase. An ``axil_clk``
+register toggles in each AXI4-Lite cycle. The core samples it twice in a row, and
+when the two samples differ the current core cycle ends on an ``axil_clk`` edge.
+A request from the AXI4-Lite side is taken once, in that marked cycle, and a
+response from the core is registered so that it is high during a marked cycle.
+Without the marker, a one-cycle core pulse on the wrong core edge would be missed
+by ``axil_clk``, and a one-cycle AXI4-Lite request would be taken twice.
+
+
+Clocking
+--------
+
+The ``core_clk`` tree serves the registers and all the SRAMs. The SRAM inputs
+need 50 ps of hold at all corners, so we take the SRAM clock pins off the tree
+before clock-tree synthesis and hang them on a tree net about 40 ps ahead of the
+registers' mean arrival. The short register-to-SRAM paths pay those 40 ps, and
+the SRAM read paths get them. The ``axil_clk`` tree is small and is balanced to
+the ``core_clk`` insertion delay within 20 ps. Sign-off times the two clocks as
+synchronous with propagated trees, so this balance is measured, not assumed.
+
+The port budgets count from the mean clock arrival at the port registers, so
+each input lands in a register and each output leaves one.
+
+
+Resets
+------
+
+Each reset port drives a two-stage synchronizer of asynchronous-reset flops in
+its own domain, which asserts at once and releases two edges after the port.
+The rest of the logic uses synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. SRAM contents are never reset. The interface description,
+*Clocks and resets*, gives what each reset does. In short, a core reset drops
+the packets in flight and the register tables, and the slave answers SLVERR to a
+transaction it had accepted. An AXI4-Lite reset clears only the slave, traffic
+runs on, and the core completes or drops its access and the late response is
+dropped. After a core reset, software must reload the register tables, while the
+parse graph, interval rows and actions survive.
+
+No port accepts a transfer while the logic behind it is in reset. Each ready
+output is gated by the synchronizer outputs of the domains behind it, which fall
+as soon as the reset asserts (``s_axis_tready`` behind the core reset, the
+AXI4-Lite readies behind both). ``result_valid`` is gated by the core reset.
+
+An asynchronous fall of a ready output could land just before the master's
+clock edge, and the master could then see a handshake that the block never took
+and wait for ever for its response. The chip's reset controller therefore
+asserts and releases each reset just after an ``axil_clk`` edge, and we time the
+assertion path from the reset ports to the ready outputs against the port
+budgets. Each path gets its clock period less the reset input delay and the
+port's output budget, which leaves 259 ps to ``s_axis_tready``, 309 ps to
+``result_valid`` and 818 ps to the AXI4-Lite readies, before uncertainty. On
+release, the AXI4-Lite readies return from an ``axil_clk`` register once both
+synchronizers have released, so they do not rise on a core edge in the middle of
+an AXI4-Lite cycle.
+
+The minimum length is set by the slower clock. A register needs one edge of
+its own clock with its reset low, and for ``axil_clk`` that edge may come almost
+two core cycles after the assertion. A reset of two ``axil_clk`` cycles (four
+core cycles) that starts and ends just after ``axil_clk`` edges holds through two
+``axil_clk`` edges. At the first, the AXI4-Lite side is cleared, or in a core
+reset it sees the core in reset and turns its open transaction into SLVERR. By
+the second, each value that was in transit between the clocks at the assertion
+(a request waiting for its marked cycle, a response held for an ``axil_clk``
+edge) has been taken or cleared at both ends. Releasing just after an
+``axil_clk`` edge gives the first synchronizer stage almost a full period, so the
+release is timed like any other input and the first cycle after a reset has a
+known phase.
+
+
+Scan and clock gating
+---------------------
+
+All flops except the synchronizer stages are scan flops (SDFH), in eight chains
+that are stitched by location after global placement. No chain crosses clock
+domains, so no lockup latches are needed. The ``axil_clk`` flops form one
+of the eight chains and the core flops share the other seven evenly. The ASAP7
+SDFH cells have only a QN output, so each flop inverts the data it shifts and a
+chain's output is its input inverted once per flop. The scan shift simulation
+accounts for this parity. In ``shift`` mode both clock ports run at 100 MHz,
+``scan_en`` and ``test_mode`` are 1, the clock gates pass the clock through
+their test input, and the synchronizers are bypassed so that scan controls the
+resets.
+
+Clock gates cover the registers that hold their value in most cycles: the
+boundary registers of each dimension, the key registers of each context and the
+class table. A gate's
+enable is ORed with the reset, so the synchronous reset reaches the registers
+behind it.
+
+
+Floorplan
+---------
+
+The outline follows from the first synthesis as core area = (cell area + SRAM
+area) / 0.48, with a 2:1 outline and the long edge north. The SRAM sizes come
+from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DIMENSIONS``
+     - SRAMs
+     - SRAM area
+     - Cells (estimate)
+     - Core area
+     - Outline
+   * - 6
+     - 10 x (33.25 x 46.8), 16.72 x 42, 8.36 x 42
+     - 16,614 um²
+     - 8,000 um²
+     - 51,300 um²
+     - 320 x 160 um
+   * - 7
+     - one more 33.25 x 46.8
+     - 18,170 um²
+     - 8,800 um²
+     - 56,200 um²
+     - 335 x 168 um
+
+The cell areas are estimates until the first synthesis. The SRAMs have all
+their signal pins on their west edge on M4, so they are placed as R0 or MY in
+pairs whose pins face a shared channel of about 25 um.
+
+- **North band.** The four header-buffer SRAMs stand under the byte pins, one
+  facing pair for bytes 0 to 31 and one for bytes 32 to 63. The stream input
+  registers form a thin row under the pins, and the write data drops into each
+  pair's channel.
+- **Middle band.** The walker, context table and extractor sit below the
+  header-buffer channels, with the parse-graph SRAM among them. The final AND
+  and the priority encoder sit at the center. The action SRAM, result buffer and
+  AXI4-Lite logic sit at the east end under their pins.
+- **South band.** The interval SRAMs stand in facing pairs along the south edge.
+  Each pair's channel holds its two read registers and their AND, so only
+  three 256-bit vectors (768 wires) reach the center, on M4 and M6, instead of
+  six. The boundary registers and comparators of each dimension sit just north of
+  their SRAM, and each dimension stages its 256-bit writes beside the SRAM, so
+  only the 32-bit table bus crosses the die. With an odd ``DIMENSIONS`` the last
+  SRAM stands alone at the east end with its own channel.
+
+The SRAMs set the band heights. Of 160 um, the north band takes about 52 um
+(46.8 um of SRAM, the input row and a halo), the south band about 50 um, and the
+middle band about 58 um, which holds the 42 um parse-graph and action SRAMs and,
+along its south side, the dimensions' comparators. Across the width, three pairs
+take 3 x (2 x 33.25 + 25) = 274.5 um of 320 um. At seven dimensions the south
+band holds seven SRAMs and four channels in 335 um, which leaves about 2 um, so
+there the channels must not grow past 25 um.
+
+**Pins.** The ports add up to 797 pins: 594 for the stream input, 1 for ready,
+66 for the result port, 114 for AXI4-Lite, 4 clocks and resets and 18 for test.
+They alternate between M5 and M7 (both vertical) along the 320 um north edge,
+which gives each layer one pin per 0.80 um, or one per 17 M5 tracks (0.048 um
+pitch) and one per 12.5 M7 tracks (0.064 um pitch). The power straps take about
+a quarter of the M7 tracks and about a third of the M5 tracks at the edge, so a
+pin still finds a free track about one in ten. The pin count is not the limit.
+The risk is the routing beneath the byte pins, where the input row and the
+header-buffer channels meet.
+
+Scripts place the macros, pins, keep-outs and channels by query, and a CI script
+holds the placed design to them.
+
+
+Power grid and IR drop
+----------------------
+
+The top-level grid meets the block on M7 at the north and south edges only, so
+the block's supply pins are the ends of its M7 straps on those edges. M1 and M2
+carry the cell rails, M5 and M7 carry straps from north to south, and M6 ties
+them. The SRAMs' M4 rails are reached by M5 straps over them.
+
+For IR analysis each SRAM counts as 3 mW. The flow adds to each SRAM master the
+difference between 3 mW and the lowest Liberty power of its instances in the
+workload, so no SRAM counts less. Twelve SRAMs give 36 mW, and the logic is
+estimated at 30 to 50 mW at the typical corner. At 0.7 V that is 94 to 123 mA
+per rail.
+
+The straps form a sheet fed from two edges a height *H* apart, with a uniform
+load. Its drop at the middle is j R H² / 8, with j = I / (W H) and R = 1 / G,
+which for W = 2H is I / (16 G). G is the north-south conductance of a rail's
+straps in siemens per square. With sheet resistances of 0.40 ohm for M7 and 0.46
+ohm for M5, M7 straps on 9% of the width per rail and M5 straps on 12% per rail
+give G = 0.09 / 0.40 + 0.12 / 0.46 = 0.49. The drop is then 12 to 16 mV, or 1.7%
+to 2.3% of 0.7 V, against the 2.5% limit. The outline keeps its 2:1 ratio at
+seven dimensions, so the drop there grows only with the current, to about 2.4%.
+Each rail is judged alone. The margin at the high end is small, and the drop in
+vias and the M1 and M2 rails comes on top of this sheet estimate, so the IR run
+is the real check.
+
+The M7 straps are 0.544 um wide, one per rail every 6.0 um, and the M5 straps
+0.504 um wide, one per rail every 4.2 um. A wide strap blocks more tracks than
+its width, because wide metal needs 0.072 um of space, so a 0.544 um strap
+blocks 11 M7 tracks for 8.5 tracks of metal. The two rails then
+take about 23% of the M7 tracks, under the 25% limit, which is why the M7 share
+stops at 9%. The M5 straps block about a third of the M5 tracks, for which there
+is no limit. The M6 ties stay under 25% of their tracks as well. The seven-layer
+technology LEF only removes M8, M9 and their vias, so sign-off uses the kit's
+sheet resistances.
+
+
+Chip integration
+----------------
+
+The block needs the following from the chip:
+
+- **Clocks.** ``axil_clk`` is divided from ``core_clk`` by two, and the two
+  ports may differ in arrival by at most the figure in the interface
+  description, *Clocks and resets*. We add that difference to the inter-clock
+  uncertainty in the constraints, which makes it 47 ps for setup and 28 ps for
+  hold between the two clocks, so the transfers between them are closed with
+  the skew included.
+- **Resets.** Each reset is asserted and released just after an ``axil_clk``
+  edge and held for the minimum length, both as given in the interface
+  description. The chip's reset controller must meet this for each reset alone
+  and for both together.
+- **Pins.** All pins are on the north edge. From west to east: header bytes 0 to
+  63 (each byte's eight ``s_axis_tdata`` bits beside its ``s_axis_tkeep`` bit),
+  the stream sideband (``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid``,
+  ``s_axis_tready``), the result port, AXI4-Lite, and the clock, reset and test
+  pins at the east end. This is the ingress parser's order.
+- **Power.** The chip grid feeds the block's M7 strap ends on the north and
+  south edges. The block's 2.5% is measured from those pins, and the chip
+  grid's own drop to them adds to it and must be budgeted at the chip level.
