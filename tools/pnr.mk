@@ -1,0 +1,10 @@
+# Place and route runs in laypnr, which takes OpenROAD's Tcl.
+
+PNR ?= laypnr
+
+# $(call pnr_stage,STAGE): run flow/STAGE.tcl into build/STAGE/
+define pnr_stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	$(PNR) -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(BUILD_DIR)/$(1)/$(1).log flow/$(1).tcl
+endef
