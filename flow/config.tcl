@@ -1,0 +1,68 @@
+# Layout settings of willemite_cls, by stage
+
+set design willemite_cls
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low_master TIELOx1_ASAP7_75t_R
+set cell_vts {R L SL}
+set library_vts {RVT LVT SLVT}
+set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 2.0
+set core_margin 0.54
+set row_height 0.27
+set site_width 0.054
+set macro_halo 2.0
+set tap_distance 25
+set channel_width 25.0
+set pin_strip 14.04
+set pin_length 0.256
+
+# Rows shorter than this beside a macro get no tap, so a gap between macros is
+# either closed or at least this wide, and shorter row pieces are dropped.
+set min_row_length 14.0
+
+# grid, per rail
+# M7 straps cover 9% of the width per rail and M5 straps 12%, which keeps M7
+# under a quarter of its tracks. Each VDD strap centre sits on a track, and
+# VSS follows half a pitch east or north.
+set rail_width 0.018
+set m5_width 0.600
+set m5_pitch 4.992
+set m5_first 1.260
+set m6_width 0.288
+set m6_pitch 10.880
+set m6_first 2.704
+set m7_width 0.544
+set m7_pitch 6.016
+set m7_first 1.552
+set m67_cut_pitch 0.078
+set wide_spacing 0.072
+
+# Track grid, layer {x_offset x_pitch y_offset y_pitch}. M4 is shifted by the
+# core margin so that its tracks meet the SRAM pins.
+set tracks {
+  M1 {0.009 0.036 0.009 0.036}
+  M3 {0.009 0.036 0.009 0.036}
+  M4 {0.009 0.036 0.024 0.048}
+  M5 {0.012 0.048 0.012 0.048}
+  M6 {0.012 0.048 0.016 0.064}
+  M7 {0.016 0.064 0.016 0.064}
+}
+set m2_x_track {0.009 0.036}
+set m2_y_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+set m2_y_pitch 0.270
+
+# placement and repair
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set scan_chains 8
+set scan_band_height 10.0
+set max_fanout 24
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# routing
+set route_adjustment 0.25
