@@ -18,24 +18,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "axil_clk", "period_ns": 1.818, "target_ns": 1.818}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.818,
+      "target_ns": 1.818
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "willemite_cls_tb",
-    "files": ["model/cls_model.sv", "tb/willemite_cls_tb.sv"],
+    "files": [
+      "model/cls_model.sv",
+      "tb/cls_traffic.sv",
+      "tb/willemite_cls_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=mixed",
+      "+test=tables",
+      "+test=reset_core +seed=1",
+      "+test=reset_axil +seed=1",
+      "+test=reset_both +seed=1",
+      "+test=malformed",
+      "+test=latency"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cls_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

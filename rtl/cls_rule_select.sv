@@ -302,8 +302,12 @@ module cls_rule_select #(
   assert property (@(posedge clk) disable iff (!rst_n)
     !(key_valid && !issue_free));
 
+  // A reset in between clears the key, so the check looks only at keys issued
+  // with the reset released all the way.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(issue_go, LAST_STAGE) || result_push);
+    !$past(issue_go, LAST_STAGE) || result_push
+    || !$past(rst_n, 1) || !$past(rst_n, 2) || !$past(rst_n, 3) || !$past(rst_n, 4)
+    || !$past(rst_n, 5) || !$past(rst_n, 6) || !$past(rst_n, 7));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(credit_return && credit_count == CREDIT_BITS'(RESULT_DEPTH)));
