@@ -81,12 +81,14 @@ set_output_delay {*}$axil_reference -max 800 $axil_outputs
 set_output_delay {*}$axil_reference -min 0 $axil_outputs
 
 # resets
-# The reset controller asserts and releases both resets within 200 ps after a
-# rising axil_clk edge. Paths through the synchronizers' asynchronous clears are
-# timed as well, so the assertion that cuts the ready outputs is checked.
+# The reset controller asserts and releases both resets between 100 and 200 ps
+# after a rising axil_clk edge. Paths through the synchronizers' asynchronous
+# clears are timed as well, so the assertion that cuts the ready outputs is
+# checked. The 100 ps floor is the controller's own clock-to-output and wire,
+# and it covers the removal check of the synchronizer flops.
 set ::sta_preset_clear_arcs_enabled 1
 set_input_delay {*}$axil_reference -max 200 [get_ports {core_rst_n axil_rst_n}]
-set_input_delay {*}$axil_reference -min 0 [get_ports {core_rst_n axil_rst_n}]
+set_input_delay {*}$axil_reference -min 100 [get_ports {core_rst_n axil_rst_n}]
 
 # scan ports
 # They carry nothing in functional operation, and take the stream's figures so

@@ -491,8 +491,8 @@ The chip must deliver the two clocks to the block's ports with at most 20 ps
 between their rising edges that coincide.
 
 Each reset is asserted and released by the chip's reset controller just after a
-rising ``axil_clk`` edge (within 200 ps), and is held low for at least four
-``core_clk`` cycles.
+rising ``axil_clk`` edge (100 to 200 ps after it at the port), and is held low
+for at least four ``core_clk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
+
+# Ports that the specification's budgets leave out. The resets are asserted and
+# released by the chip's reset controller 100 to 200 ps after a rising axil_clk
+# edge; the scan ports carry the stream's budgets in func, where they are held
+# idle; in shift the tester gives every port a quarter of the 10 ns period.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+input_ns = [0.1, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Neighbouring blocks: an LVT BUFx2 drives every input and each output sees
+# a neighbour's pin and about 20 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
