@@ -79,5 +79,8 @@ set_output_delay {*}$axil_reference -max $tester_budget $axil_outputs
 set_output_delay {*}$axil_reference -min 0 $axil_outputs
 
 # resets
+# The tester moves the resets 100 ps or more after a clock edge, as the reset
+# controller does in functional operation, which covers the removal check of
+# the synchronizer flops.
 set_input_delay {*}$axil_reference -max $tester_budget [get_ports {core_rst_n axil_rst_n}]
-set_input_delay {*}$axil_reference -min 0 [get_ports {core_rst_n axil_rst_n}]
+set_input_delay {*}$axil_reference -min 100 [get_ports {core_rst_n axil_rst_n}]

@@ -58,6 +58,11 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.1, 2.5]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]

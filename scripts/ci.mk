@@ -1,0 +1,64 @@
+# Continuous integration: make ci
+
+CI_DIR ?= $(BUILD_DIR)/ci
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# step and its time limit in minutes, in order
+CI_STEPS ?= ci-bench:15 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
+
+.PHONY: ci ci-bench ci-early ci-damaged
+
+# seven-layer technology LEF, which synthesis and layout both read
+$(TECH_LEF): flow/techlef.tcl
+	tclsh flow/techlef.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $@
+
+# The sign-off command allows one run at a time on a machine, so a step waits
+# up to half an hour for another to end. The bracket keeps pgrep from finding
+# this shell.
+define signoff_idle
+	@for minute in $$(seq 30); do \
+	  pgrep -f '[s]ignoff run' > /dev/null || exit 0; \
+	  echo "waiting for the sign-off command to be free"; sleep 60; \
+	done; exit 1
+endef
+
+ci-bench:
+	$(signoff_idle)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+
+ci-early: $(BUILD_DIR)/place/$(DESIGN).odb
+	$(signoff_idle)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def --out $(CI_DIR)/early
+
+# damaged copies of the placed design, which the floorplan check must fail
+# One turns an SRAM upside down, the other moves scan_out[0] to the south edge.
+ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
+	@mkdir -p $(CI_DIR)/orientation $(CI_DIR)/south_pin
+	awk '!done && /fakeram/ && / (N|FN) ;$$/ { sub(/ (N|FN) ;$$/, " S ;"); done = 1 } { print }' \
+	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/orientation/$(DESIGN).def
+	awk '/^ *- scan_out\[0\] / { pin = 1 } pin && /FIXED|PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " 128 )"); pin = 0 } { print }' \
+	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/south_pin/$(DESIGN).def
+	@for damage in orientation:sram_orientation south_pin:pins; do \
+	  folder=$${damage%:*}; item=$${damage#*:}; \
+	  cmp -s $(BUILD_DIR)/place/$(DESIGN).def $(CI_DIR)/$$folder/$(DESIGN).def \
+	    && { echo "$$folder: the copy is not damaged"; exit 1; }; \
+	  STAGE=ci/$$folder openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(CI_DIR)/$$folder/check.log 2>&1 \
+	    && { echo "$$folder: the check passed a damaged design"; exit 1; }; \
+	  grep -q "^FAIL $$item " $(CI_DIR)/$$folder/check.log \
+	    || { echo "$$folder: $$item did not fail"; tail -5 $(CI_DIR)/$$folder/check.log; exit 1; }; \
+	  echo "$$folder: $$(grep "^FAIL $$item " $(CI_DIR)/$$folder/check.log | cut -c1-120)"; \
+	done
+
+# Each step runs under its limit into its own log, and the first failure ends
+# the run with the end of that log.
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/times.txt
+	@for step in $(CI_STEPS); do \
+	  target=$${step%:*}; minutes=$${step#*:}; start=$$(date +%s); \
+	  timeout $${minutes}m $(MAKE) --no-print-directory $$target > $(CI_DIR)/$$target.log 2>&1; status=$$?; \
+	  printf '%-12s %5d s  exit %d\n' $$target $$(( $$(date +%s) - start )) $$status | tee -a $(CI_DIR)/times.txt; \
+	  [ $$status -eq 0 ] || { tail -20 $(CI_DIR)/$$target.log; exit 1; }; \
+	done
+	@awk '{ total += $$2 } END { printf "total %d s\n", total }' $(CI_DIR)/times.txt
