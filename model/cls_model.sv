@@ -1,5 +1,7 @@
 // Reference model of willemite_cls: register map, walk, key, match and stream cost
 package cls_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int MAX_DIMENSIONS = 8;
   localparam int BOUNDARIES = 63;
@@ -335,12 +337,10 @@ package cls_model_pkg;
     bit [511:0] data [$];
     bit [63:0]  keep [$];
     bit [15:0]  tag;
-    int         headers;
     string      label;
 
     function new();
       tag = '0;
-      headers = 0;
       label = "";
     endfunction
 
