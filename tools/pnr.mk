@@ -1,6 +1,7 @@
 # Place and route runs in laypnr, which takes OpenROAD's Tcl.
 
 PNR ?= laypnr
+export PNR_SETTINGS ?= tools/pnr_settings.tcl
 
 # $(call pnr_stage,STAGE): run flow/STAGE.tcl into build/STAGE/
 define pnr_stage
