@@ -19,14 +19,13 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl
 -include tools/tools.mk
 include tools/pnr.mk
 
-.PHONY: all layout floorplan grid scan place picture congestion check early clean-layout
+.PHONY: all layout floorplan grid scan place cts route eco finish gds final picture congestion check early clean-layout
 
 all: layout
 layout: place picture check
 
 # Each stage reads the database of the one before and writes its own with a
 # DEF beside it, so make restarts from the stage whose inputs changed.
-# Clock tree, routing, fill and GDS follow place the same way.
 
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(NETLIST) $(TECH_LEF) flow/floorplan.tcl $(FLOW_COMMON)
 	$(call pnr_stage,floorplan)
@@ -43,6 +42,46 @@ scan: $(BUILD_DIR)/scan/$(DESIGN).odb
 $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(SDC) flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 	$(call pnr_stage,place)
 place: $(BUILD_DIR)/place/$(DESIGN).odb
+
+TIMED_STAGE := $(SDC) flow/report.tcl flow/resets.tcl $(FLOW_COMMON) $(PNR_SETTINGS)
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl $(TIMED_STAGE)
+	$(call pnr_stage,cts)
+cts: $(BUILD_DIR)/cts/$(DESIGN).odb
+
+$(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb flow/route.tcl $(TIMED_STAGE)
+	$(call pnr_stage,route)
+route: $(BUILD_DIR)/route/$(DESIGN).odb
+
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(TIMED_STAGE)
+	$(call pnr_stage,eco)
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
+
+$(BUILD_DIR)/finish/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb flow/finish.tcl $(TIMED_STAGE)
+	$(call pnr_stage,finish)
+finish: $(BUILD_DIR)/finish/$(DESIGN).odb
+
+# The final DEF and netlist are those of the finish stage, and the GDS is
+# streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
+# have no layout and stay empty.
+VTS := R L SL
+SRAM_MASTERS := fakeram7_64x256 fakeram_256x64 fakeram7_256x32
+LAYOUT_LEFS := $(TECH_LEF) $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/finish/$(DESIGN).odb
+	@mkdir -p $(BUILD_DIR)/final
+	cp $(BUILD_DIR)/finish/$(DESIGN).def $@
+	cp $(BUILD_DIR)/finish/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
+
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(LAYOUT_LEFS))" -rd gds_files="$(CELL_GDS)" -rd empty='fakeram.*' \
+	  > $(BUILD_DIR)/final/gds.log 2>&1 || { tail -5 $(BUILD_DIR)/final/gds.log; exit 1; }
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
+
+final: $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).gds
 
 # Layout picture, drawn by OpenROAD from the DEF. Cells under a pixel are not
 # drawn, so the picture is taken at 0.1 um a pixel and scaled down, to 800
@@ -66,4 +105,9 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion)
+	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish final)
+
+-include scripts/ci.mk
+-include tools/equiv.mk
+
+-include scripts/checks.mk

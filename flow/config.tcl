@@ -63,6 +63,38 @@ set scan_chains 8
 set scan_band_height 10.0
 set max_fanout 24
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set gated_port_names {s_axis_tready result_valid s_axil_awready s_axil_wready s_axil_arready}
+
+# clock tree, repaired at both corners
+set corners {slow SS fast FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_sink_slew 60
+set axil_clock_lead 10
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step 19.0
+set sram_clock_lead 40
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_reach 40.0
+set sram_buffer_delay 30.0
+set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+set route_failing_limit 50
+set route_time_limit 3600
+
+# ECO
+set eco_setup_margin 5
+set eco_axil_clock_lead 16
+set axil_clock_limit 18
+set port_buffer BUFx3_ASAP7_75t_SL
+
+# finish
+# The filler placer matches the implant of the cells beside each gap, so every
+# threshold needs fillers of its own, named exactly.
+set filler_masters {}
+foreach vt $cell_vts {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,4 +1,5 @@
-# Libraries of every stage, at the slow corner
+# Libraries of every stage, at the slow corner, or at each corner of
+# timing_corners where a stage sets it
 
 set platform $::env(PLATFORM_DIR)
 
@@ -10,11 +11,28 @@ foreach master $sram_masters {
   read_lef $platform/lef/$master.lef
 }
 
-foreach vt $library_vts {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+proc library_files {process} {
+  set files {}
+  foreach vt $::library_vts {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
+    }
   }
+  foreach master $::sram_masters {
+    lappend files $::platform/lib/NLDM/$master.lib
+  }
+  return $files
 }
-foreach master $sram_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+
+if {[info exists timing_corners]} {
+  define_corners {*}[dict keys $timing_corners]
+  dict for {corner process} $timing_corners {
+    foreach file [library_files $process] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [library_files SS] {
+    read_liberty $file
+  }
 }

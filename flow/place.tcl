@@ -27,7 +27,130 @@ source $::env(FLOW_DIR)/scan_chains.tcl
 
 # scan enable tree, grown by the fanout repair below from one root buffer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_root -net_name scan_en_tree
+
+# reset synchronizers under the ready pins
+# A synchronizer whose output gates only ready and valid ports is moved under
+# those pins. Its weak flop output then drives a short wire, and the long run
+# from the reset pin is buffered by the repair instead, which the assertion
+# path to the port needs.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc is_register {inst} {
+  expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}
+}
+
+set gated_ports [lmap port $gated_port_names {$block findBTerm $port}]
+set cone {}
+set synchronizers {}
+foreach bterm $gated_ports {
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      set inst [driver_of $net]
+      if {$inst eq "NULL" || [dict exists $cone [$inst getName]]} continue
+      dict lappend cone [$inst getName] $bterm
+      if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        dict lappend synchronizers [$inst getName] $bterm
+        continue
+      }
+      if {[is_register $inst]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+
+# The gates between the synchronizer and its ports go along. A synchronizer
+# stays where it is if its flop output reaches logic off that chain, or if a
+# gate of the chain drives a wide net.
+proc downstream {net} {
+  set found {}
+  set nets [list $net]
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $found [$inst getName]] || ![dict exists $::cone [$inst getName]] || [is_register $inst]} continue
+        dict set found [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc is_private {output gates} {
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $gates [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  foreach inst [dict values $gates] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 8} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set core_top [expr {[[$block getCoreArea] yMax] - round(2.0 * $dbu)}]
+dict for {name ports} $synchronizers {
+  set last_stage [$block findInst $name]
+  set output [[$last_stage findITerm QN] getNet]
+  set gates [downstream $output]
+  if {![is_private $output $gates]} continue
+  set pins [lsort -unique $ports]
+  set x 0
+  foreach bterm $pins {
+    set x [expr {$x + [[$bterm getBBox] xMin]}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set moved [list $last_stage]
+  lappend moved {*}[dict values $gates]
+  set first_stage [driver_of [[$last_stage findITerm D] getNet]]
+  if {$first_stage ne "NULL" && [string match INV* [[$first_stage getMaster] getName]]} {
+    lappend moved $first_stage
+    set first_stage [driver_of [[$first_stage findITerm A] getNet]]
+  }
+  if {$first_stage ne "NULL" && [string match DFFASRHQN* [[$first_stage getMaster] getName]]} {
+    lappend moved $first_stage
+    set tie [driver_of [[$first_stage findITerm D] getNet]]
+    if {$tie ne "NULL" && [string match TIE* [[$tie getMaster] getName]]} {
+      lappend moved $tie
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $core_top
+  }
+  puts [format "synchronizer: %s and %d cells moved under %s, at x %.1f um" [$last_stage getName] \
+    [expr {[llength $moved] - 1}] [join [lmap bterm $pins {$bterm getName}] {, }] [expr {double($x) / $dbu}]]
+}
+
+# A buffer of its own at every port that switches, which the repairs keep
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
@@ -81,3 +204,5 @@ report_cell_usage
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+
+write_verilog $::env(BUILD_DIR)/place/$design.v

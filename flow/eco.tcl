@@ -1,0 +1,172 @@
+# ECO on the routed design: repair on extracted wires, then the changed nets routed again
+
+source $::env(FLOW_DIR)/config.tcl
+set timing_corners $corners
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/resets.tcl
+read_db $::env(BUILD_DIR)/route/$design.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/rc.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+set stage_dir $::env(BUILD_DIR)/eco
+file mkdir $stage_dir
+
+set block [ord::get_db_block]
+set extraction_rules $platform/rcx_patterns.rules
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corners routed
+
+# axil_clk lead on extracted wires
+# The wires move axil_clk about 10 ps later against core_clk than the tree
+# stage saw. Its delay chain is trimmed here by threshold alone: an LVT delay
+# buffer that becomes SLVT keeps its footprint and wires and arrives a few ps
+# earlier. The trim stops at the lead or where the fast corner would pass the
+# match limit.
+set slow [lindex [dict keys $corners] 0]
+set fast [lindex [dict keys $corners] end]
+set core_pins [register_clock_pins core_clk]
+set axil_pins [register_clock_pins axil_clk]
+set core_means [dict create $slow [mean_arrival $core_pins $slow] $fast [mean_arrival $core_pins $fast]]
+
+proc axil_leads {} {
+  lmap corner [list $::slow $::fast] {expr {[dict get $::core_means $corner] - [mean_arrival $::axil_pins $corner]}}
+}
+
+set chain {}
+set net [[$block findBTerm axil_clk] getNet]
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_delay_buffer} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} break
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+set faster [string map {_L _SL} $clock_delay_buffer]
+lassign [axil_leads] slow_lead fast_lead
+set trimmed 0
+foreach buffer $chain {
+  if {$slow_lead >= $eco_axil_clock_lead} break
+  replace_cell [$buffer getName] $faster
+  lassign [axil_leads] new_slow new_fast
+  if {$new_fast > $axil_clock_limit} {
+    replace_cell [$buffer getName] $clock_delay_buffer
+    break
+  }
+  lassign [list $new_slow $new_fast] slow_lead fast_lead
+  incr trimmed
+}
+puts [format "axil_clk: %d of %d delay buffers made faster, %.1f ps ahead of core_clk at %s and %.1f at %s" \
+  $trimmed [llength $chain] $slow_lead $slow $fast_lead $fast]
+report_corners trimmed
+
+# cells and net pins as routed
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+set cells_before [cell_states]
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+# The setup margin covers the change from the estimate of a new wire to its
+# extracted value, which the repair cannot see.
+global_route -start_incremental
+set reset_nets [reset_clear_nets]
+set_dont_touch $reset_nets
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $reset_nets
+
+# Setup repair takes out some of the input buffers that placement put on the
+# ports, and each input port needs a buffer of its own between it and logic.
+set bare_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_buffer
+    incr bare_ports
+  }
+}
+puts "eco: $bare_ports input ports buffered again"
+detailed_placement
+check_placement
+
+# A net whose pins changed, or that meets a cell that is new, resized or
+# moved, loses its wires, so that the router takes it up again from the
+# incremental global route.
+set changed 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+if {[dict size $rerouted]} {
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_time_limit $route_time_limit
+  set report [open $stage_dir/drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts "eco: $violations violations after detailed routing"
+}
+
+write_db $stage_dir/$design.odb
+write_def $stage_dir/$design.def
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corners eco
+report_clock_arrivals eco

@@ -1,0 +1,18 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+first-route-1,d6c740d,place,16.95,0.0,,,,9522.8,ideal clocks at SS; flow as handed over with the filler names fixed
+first-route-1,d6c740d,cts,-35.6,-35.6,8.1,,,10213.0,hold is the worse of SS (14.5) and FF (8.1)
+first-route-1,d6c740d,route,-29.8,-29.8,9.1,0,0,10407.0,global routes; 98 gcell edges over the adjusted capacity with free tracks
+first-route-1,d6c740d,finish,-19.1,-19.1,3.4,0,0,10407.0,extracted; s_axis_tready from core_rst_n; SRAM g_dimension[4] only 4 ps ahead
+first-route-5,d6c740d,place,15.11,0.0,,,,9519.1,synchronizers under the ready pins
+first-route-5,d6c740d,cts,-27.3,-48.6,8.0,,,10070.7,axil_clk aimed 10 ps ahead
+first-route-5,d6c740d,route,-9.7,-9.7,4.1,0,0,10306.1,extracted after detailed routing
+first-route-5,d6c740d,eco,3.0,0.0,14.0,0,0,10443.7,4 of 10 axil_clk delay buffers to SLVT; 1783 hold buffers
+first-route-5,d6c740d,signoff,22.7,,-64.0,,0,10444,hold figure is removal in shift (min input 0 then); port_buffers failed on 59 ports
+first-route-8,d6c740d,place,0.86,0.0,,,,9575.7,buffer_ports added
+first-route-8,d6c740d,cts,-40.3,-51.7,8.1,,,10162.6,reset nets to the clear pins held through every repair
+first-route-8,d6c740d,route,-36.4,-53.1,3.9,0,0,10404.2,extracted after detailed routing; 88 gcell edges over the adjusted capacity with free tracks
+first-route-8,d6c740d,eco,-14.1,-14.1,13.2,0,0,10523.4,7 of 11 axil_clk delay buffers to SLVT; 18.0 ps ahead at SS and 10.3 at FF
+first-route-8,d6c740d,finish,-14.1,-14.1,13.2,0,0,10523.4,extracted; only s_axis_tready misses in the flow
+first-route-8,e259578,signoff,8.3,,12.7,,0,10523,slack passes; port_buffers failed on 6 input ports whose buffers setup repair removed
+first-route-9,5220ba5,eco,-14.1,-14.1,13.2,0,0,10524.0,7 input ports buffered again in the ECO
+first-route-9,5220ba5,signoff,8.3,,12.7,,0,10524,slack electrical placement grid and routing pass
