@@ -1,6 +1,9 @@
 # willemite_cls: synthesis, layout and sign-off
 
 DESIGN := willemite_cls
+
+# A stage that fails leaves no database behind, so make runs it again.
+.DELETE_ON_ERROR:
 DIMENSIONS ?= 5
 THREADS ?= 8
 

@@ -161,6 +161,23 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# check_power_grid looks only at the grid's shapes, so an instance whose
+# supply pin sits on no supply net would pass it. The flow stops on one.
+set unsupplied {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ne "POWER" && $kind ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unsupplied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unsupplied] > 0} {
+  error "place: [llength $unsupplied] supply pins on no supply net, first [lindex $unsupplied 0]"
+}
+
 # scan enable tree as built, of buffers and inverter pairs
 proc buffer_tree {net depth} {
   set buffers 0

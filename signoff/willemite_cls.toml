@@ -74,3 +74,15 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# The slave answers only OKAY and SLVERR, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, as the interface description's port table says"
+
+# Registers are 32 bits wide and word aligned, so the byte address bits are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "address bits 1:0 select a byte inside a 32-bit register and are ignored, as the interface description's port table says"
