@@ -25,8 +25,8 @@ The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
        Issue waited for room in a two-entry skid buffer, which frees an entry
        about nine cycles after issue, so the block gave 244 to 275 Mpps.
      - serious
-     - Result FIFO of ten entries ahead of the skid buffer, its depth derived
-       from the credit loop.
+     - Result FIFO of eight entries ahead of the skid buffer, its depth
+       derived from the credit loop.
      - ``workload`` (550 Mpps or more), ``latency`` (walks ending in
        consecutive cycles lose no cycle)
    * - R2
@@ -126,14 +126,16 @@ The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
      - A completed key overwrites the one waiting in a held issue register.
      - serious
      - The context is left unchanged and the step repeats.
-     - ``tables`` (issue held while walks end), ``workload``
+     - ``malformed`` (walks ending together while table writes hold key
+       issue), ``tables``, ``workload``
    * - S4
      - Asynchronous gating of ready can fall just before the master's edge,
        and the master hangs on a handshake the block never took.
      - serious
-     - Resets asserted just after an ``axil_clk`` edge, the assertion path
-       timed against the port budgets, the ready gate released from an
-       ``axil_clk`` register.
+     - Resets asserted 100 to 200 ps after an ``axil_clk`` edge, the assertion
+       path timed against the port budgets through synchronizers of their own
+       beside the gated pins (the AXI4-Lite one on ``axil_clk``), and the
+       ready gate released from an ``axil_clk`` register.
      - ``reset_core``, ``reset_axil``, ``reset_both``, signoff port budgets
    * - S5
      - The skew between the two clock ports is unspecified, so transfers

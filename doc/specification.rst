@@ -10,16 +10,19 @@ software writes the tables over AXI4-Lite. The chip carries eight copies, one
 per 400G ingress pipeline, so we close the block once and place it eight times.
 
 The block is one flat level, ``willemite_cls``, on ASAP7 with metal layers M1 to
-M7 only. It runs at 1.1 GHz and has about 50,000 cells and twelve SRAMs. What is
+M7 only. It runs at 1.1 GHz and has about 52,000 cells and eleven SRAMs. What is
 seen at the ports and registers is given in the interface description
 (*Willemite-CLS interface*), and this document does not repeat its tables. Here
 we explain how the block works and derive its sizes and margins.
 
-``DIMENSIONS`` is 6 by default and may be 4 to 7. After the first synthesis it
-is set to the value whose cell count, scan flops and clock gates included, comes
-nearest 50,000. Each dimension costs about 4,500 cells and one SRAM, and nothing
-else scales with it. Sizes below are for six, with seven noted where it
-matters.
+``DIMENSIONS`` may be 4 to 7. After the first synthesis it was set to the
+value whose cell count, scan flops and clock gates included, comes nearest
+50,000. Each dimension costs about 7,000 cells and one SRAM, against the 4,500
+that the plan assumed, so five dimensions (52,420 cells) came nearest, ahead of
+six (59,361). The counts are in the run record of that synthesis. Five
+dimensions give eleven SRAMs, and the last interval SRAM stands alone at the
+east end of the south band. Nothing else scales with the value. Sizes below are
+for five, with six and seven noted where it matters.
 
 
 Units and data flow
@@ -248,14 +251,15 @@ no access takes the SRAM port from a key already in the pipeline.
 register and skid register), so back-pressure cannot reach the matcher's stall
 logic in the same cycle. Instead, a key issues only while the result FIFO has
 room for all keys in flight. The credit counter sits beside the issue register.
-A credit is taken in stage 1 and returned when the result enters the skid buffer
-at the end of stage 8. The return crosses from the east end in a register, and
-the counter adds it at the end of the next cycle. A credit taken in cycle 1 can
-therefore be taken again in cycle 10, and nine credits carry one key a cycle.
-We give the FIFO ten entries. A single cycle of ``result_ready`` low is absorbed
-by the skid buffer but delays one return by a cycle, and the tenth credit keeps that delay from reaching the walker, where a
-refused key costs its context a repeated step. When the FIFO is empty and the
-skid buffer can take it, stage 8 loads the output register directly.
+A credit is taken at the edge that moves a key out of the issue register and
+returned at the edge where its result leaves the FIFO for the skid buffer,
+seven cycles later. The issue logic can spend it again for the key that moves
+at the next edge, so one key a cycle holds eight credits at once, and the FIFO
+has eight entries. With seven, the rate falls to seven keys in eight cycles.
+The eight entries also hold every key in flight while ``result_ready`` is low,
+so a stalled port stops key issue without losing a result. When the FIFO is
+empty and the skid buffer can take it, stage 8 loads the output register
+directly.
 
 The result word is given in the interface description, *Result word*. It carries
 the end reason, so downstream logic knows how each walk ended.
@@ -348,14 +352,27 @@ AXI4-Lite readies behind both). ``result_valid`` is gated by the core reset.
 An asynchronous fall of a ready output could land just before the master's
 clock edge, and the master could then see a handshake that the block never took
 and wait for ever for its response. The chip's reset controller therefore
-asserts and releases each reset just after an ``axil_clk`` edge, and we time the
-assertion path from the reset ports to the ready outputs against the port
-budgets. Each path gets its clock period less the reset input delay and the
-port's output budget, which leaves 259 ps to ``s_axis_tready``, 309 ps to
-``result_valid`` and 818 ps to the AXI4-Lite readies, before uncertainty. On
-release, the AXI4-Lite readies return from an ``axil_clk`` register once both
-synchronizers have released, so they do not rise on a core edge in the middle of
-an AXI4-Lite cycle.
+asserts and releases each reset 100 to 200 ps after an ``axil_clk`` edge, and we
+time the assertion path from the reset ports to the ready outputs against the
+port budgets. Each path gets its clock period less the 200 ps reset input delay
+and the port's output budget, which leaves 259 ps to ``s_axis_tready``, 309 ps
+to ``result_valid`` and 818 ps to the AXI4-Lite readies, before uncertainty.
+The 100 ps floor is the controller's own clock-to-output and wire, and it
+covers the removal check of the synchronizer flops, which a floor of 0 missed
+by 95 ps at FF.
+
+The synchronizer that clears the whole core drives about 15,000 reset inputs,
+and its tree would take most of those 259 ps. Each gated port therefore takes
+its reset from a synchronizer of its own, placed under its pin:
+``u_stream_port_reset`` and ``u_result_port_reset`` on ``core_clk``, and
+``u_axil_port_core_reset``, a copy of the core reset synchronized on
+``axil_clk``, for the AXI4-Lite readies. The core's own synchronizer output is
+launched on a ``core_clk`` edge that can fall between two ``axil_clk`` edges,
+which leaves 909 - 800 - 47 = 62 ps for the readies, less than one flop's
+clock-to-output, so the AXI4-Lite gate must come from the ``axil_clk`` domain.
+On release, the AXI4-Lite readies return from an ``axil_clk`` register once both
+resets have released, so they do not rise on a core edge in the middle of an
+AXI4-Lite cycle.
 
 The minimum length is set by the slower clock. A register needs one edge of
 its own clock with its reset low, and for ``axil_clk`` that edge may come almost
@@ -405,23 +422,23 @@ from the kit's LEF.
    * - ``DIMENSIONS``
      - SRAMs
      - SRAM area
-     - Cells (estimate)
+     - Cells (first synthesis)
      - Core area
      - Outline
+   * - 5
+     - 9 x (33.25 x 46.8), 16.72 x 42, 8.36 x 42
+     - 15,058 um²
+     - 7,337 um²
+     - 46,656 um²
+     - 305 x 153 um
    * - 6
      - 10 x (33.25 x 46.8), 16.72 x 42, 8.36 x 42
      - 16,614 um²
-     - 8,000 um²
-     - 51,300 um²
-     - 320 x 160 um
-   * - 7
-     - one more 33.25 x 46.8
-     - 18,170 um²
-     - 8,800 um²
-     - 56,200 um²
-     - 335 x 168 um
+     - 8,307 um²
+     - 51,900 um²
+     - 322 x 161 um
 
-The cell areas are estimates until the first synthesis. The SRAMs have all
+The cell areas are those of the first synthesis at each value. The SRAMs have all
 their signal pins on their west edge on M4, so they are placed as R0 or MY in
 pairs whose pins face a shared channel of about 25 um.
 
@@ -441,19 +458,24 @@ pairs whose pins face a shared channel of about 25 um.
   only the 32-bit table bus crosses the die. With an odd ``DIMENSIONS`` the last
   SRAM stands alone at the east end with its own channel.
 
-The SRAMs set the band heights. Of 160 um, the north band takes about 52 um
-(46.8 um of SRAM, the input row and a halo), the south band about 50 um, and the
-middle band about 58 um, which holds the 42 um parse-graph and action SRAMs and,
-along its south side, the dimensions' comparators. Across the width, three pairs
-take 3 x (2 x 33.25 + 25) = 274.5 um of 320 um. At seven dimensions the south
-band holds seven SRAMs and four channels in 335 um, which leaves about 2 um, so
-there the channels must not grow past 25 um.
+The SRAMs set the band heights. At five dimensions the die is 312.7 x
+156.3 um. The north band takes the 46.8 um header-buffer SRAMs and a 14 um strip
+of input registers under the pins, and the south band the 46.8 um interval
+SRAMs, which leaves about 50 um between them for the walker, the extractor, the
+comparators and the final AND. The parse-graph SRAM (42 um tall) hangs from the
+seam between the two header-buffer pairs into that band, and the action SRAM
+stands at the east end of the north band under the result and AXI4-Lite pins.
+Across the width, two interval pairs and the lone fifth SRAM take
+2 x (2 x 33.25 + 25) + 33.25 = 216 um of 312 um, and the gaps between them are
+about 25 um. At seven dimensions the south band holds seven SRAMs and four
+channels in 335 um, which leaves about 2 um, so there the channels must not
+grow past 25 um.
 
 **Pins.** The ports add up to 797 pins: 594 for the stream input, 1 for ready,
 66 for the result port, 114 for AXI4-Lite, 4 clocks and resets and 18 for test.
-They alternate between M5 and M7 (both vertical) along the 320 um north edge,
-which gives each layer one pin per 0.80 um, or one per 17 M5 tracks (0.048 um
-pitch) and one per 12.5 M7 tracks (0.064 um pitch). The power straps take about
+They alternate between M5 and M7 (both vertical) along the 312 um north edge,
+which gives each layer one pin per 0.78 um, or one per 16 M5 tracks (0.048 um
+pitch) and one per 12 M7 tracks (0.064 um pitch). The power straps take about
 a quarter of the M7 tracks and about a third of the M5 tracks at the edge, so a
 pin still finds a free track about one in ten. The pin count is not the limit.
 The risk is the routing beneath the byte pins, where the input row and the
@@ -473,8 +495,8 @@ them. The SRAMs' M4 rails are reached by M5 straps over them.
 
 For IR analysis each SRAM counts as 3 mW. The flow adds to each SRAM master the
 difference between 3 mW and the lowest Liberty power of its instances in the
-workload, so no SRAM counts less. Twelve SRAMs give 36 mW, and the logic is
-estimated at 30 to 50 mW at the typical corner. At 0.7 V that is 94 to 123 mA
+workload, so no SRAM counts less. Eleven SRAMs give 33 mW, and the logic is
+estimated at 30 to 50 mW at the typical corner. At 0.7 V that is 90 to 119 mA
 per rail.
 
 The straps form a sheet fed from two edges a height *H* apart, with a uniform
@@ -482,8 +504,8 @@ load. Its drop at the middle is j R H² / 8, with j = I / (W H) and R = 1 / G,
 which for W = 2H is I / (16 G). G is the north-south conductance of a rail's
 straps in siemens per square. With sheet resistances of 0.40 ohm for M7 and 0.46
 ohm for M5, M7 straps on 9% of the width per rail and M5 straps on 12% per rail
-give G = 0.09 / 0.40 + 0.12 / 0.46 = 0.49. The drop is then 12 to 16 mV, or 1.7%
-to 2.3% of 0.7 V, against the 2.5% limit. The outline keeps its 2:1 ratio at
+give G = 0.09 / 0.40 + 0.12 / 0.46 = 0.49. The drop is then 11 to 15 mV, or 1.6%
+to 2.2% of 0.7 V, against the 2.5% limit. The outline keeps its 2:1 ratio at
 seven dimensions, so the drop there grows only with the current, to about 2.4%.
 Each rail is judged alone. The margin at the high end is small, and the drop in
 vias and the M1 and M2 rails comes on top of this sheet estimate, so the IR run
