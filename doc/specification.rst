@@ -511,8 +511,8 @@ Each rail is judged alone. The margin at the high end is small, and the drop in
 vias and the M1 and M2 rails comes on top of this sheet estimate, so the IR run
 is the real check.
 
-The M7 straps are 0.544 um wide, one per rail every 6.0 um, and the M5 straps
-0.504 um wide, one per rail every 4.2 um. A wide strap blocks more tracks than
+The M7 straps are 0.544 um wide, one per rail every 6.016 um, and the M5 straps
+0.600 um wide, one per rail every 4.992 um. A wide strap blocks more tracks than
 its width, because wide metal needs 0.072 um of space, so a 0.544 um strap
 blocks 11 M7 tracks for 8.5 tracks of metal. The two rails then
 take about 23% of the M7 tracks, under the 25% limit, which is why the M7 share
