@@ -110,7 +110,16 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish final)
 
+# The whole sign-off: the layout to GDS with its ECO stage, the project's own
+# checks, which rewrite their rows in signoff/pending, and the sign-off command
+# on every check. It runs outside CI, and its failures are the next work.
+.PHONY: signoff
+signoff: final
+	$(MAKE) --no-print-directory own-checks || true
+	signoff run signoff/$(DESIGN).toml
+
 -include scripts/ci.mk
 -include tools/equiv.mk
 
 -include scripts/checks.mk
+-include flow/views.mk

@@ -4,7 +4,7 @@ CI_DIR ?= $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # step and its time limit in minutes, in order
-CI_STEPS ?= ci-bench:15 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
+CI_STEPS ?= ci-bench:25 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
 
 .PHONY: ci ci-bench ci-early ci-damaged
 
@@ -24,7 +24,7 @@ endef
 
 ci-bench:
 	$(signoff_idle)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-early: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(signoff_idle)
