@@ -7,7 +7,7 @@ willemite_cls,excepted_endpoints,0
 willemite_cls,exceptions,4
 willemite_cls,hold_slack_ns,0.012715
 willemite_cls,period_ns,0.909
-willemite_cls,power_mw,82.0496
+willemite_cls,power_mw,49.0496
 willemite_cls,setup_slack_ns,0.008292
 willemite_cls,synth_cells,53126
 willemite_cls,timed_endpoints,58074

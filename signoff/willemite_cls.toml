@@ -36,10 +36,10 @@ model = ["models/fakeram7_256x32.v"]
 # difference between 3 mW and the lowest Liberty power of its instances in the
 # workload. The whole run of commit 43f664a (power/instances.tsv) gave 3.089 mW
 # for the lowest fakeram7_64x256, 3.101 mW for fakeram7_256x32 and 3.091 mW for
-# fakeram_256x64, all above 3 mW already, so nothing is added.
+# fakeram_256x64, all above 3 mW already, so nothing is added, and macro_mw
+# (which takes only a power above zero) is left out.
 [power]
 workload = "test=workload"
-macro_mw = { fakeram7_64x256 = 0.0, fakeram_256x64 = 0.0, fakeram7_256x32 = 0.0 }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
