@@ -41,7 +41,7 @@ SRAM's own power, and the run's power/instances.tsv showed that each SRAM's
 Liberty power in the workload is already 3.089 to 3.101 mW (macro power
 67.4 mW of 82.0). The plan's rule adds the difference up to 3 mW, which is
 nothing here, so the key was dropped (sign-off takes only a power above zero).
-``--only power,ir --record`` on commit 1acd504 then gave:
+``--only power,ir --record`` with the configuration of commit fb6c9f0 then gave:
 
 .. list-table::
    :header-rows: 1
