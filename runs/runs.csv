@@ -16,3 +16,5 @@ first-route-8,d6c740d,finish,-14.1,-14.1,13.2,0,0,10523.4,extracted; only s_axis
 first-route-8,e259578,signoff,8.3,,12.7,,0,10523,slack passes; port_buffers failed on 6 input ports whose buffers setup repair removed
 first-route-9,5220ba5,eco,-14.1,-14.1,13.2,0,0,10524.0,7 input ports buffered again in the ECO
 first-route-9,5220ba5,signoff,8.3,,12.7,,0,10524,slack electrical placement grid and routing pass
+signoff-1,43f664a,signoff,8.3,,12.7,0,0,10524,whole run on the layout of first-route-9; structure and ir (3 mW added per SRAM: 2.81% VDD 3.34% VSS) and mutants (23 of 30) failed
+signoff-ir,fb6c9f0,signoff,,,,,,10524,power and ir only; 49.05 mW; drop 1.53% VDD 1.86% VSS
