@@ -545,3 +545,14 @@ The block needs the following from the chip:
 - **Power.** The chip grid feeds the block's M7 strap ends on the north and
   south edges. The block's 2.5% is measured from those pins, and the chip
   grid's own drop to them adds to it and must be budgeted at the chip level.
+- **Views.** ``make views`` writes the hand-off views into build/views/: the
+  GDS and the final netlist, an abstract LEF with the pins in the order above
+  and obstructions on M1 to M7, a Liberty timing model for each of SS, TT and
+  FF (each written in a session with only that corner loaded, from the
+  constraints without the driving cell), the extracted parasitics and the
+  functional constraints. The models hold ``scan_en`` and ``test_mode`` at 0,
+  so they describe functional mode only. The constraints use the sign-off
+  helper ``at_mean_arrival`` for the port budgets, which the chip's timing
+  session must provide or replace by the numbers it gives. The three SPEF
+  files come from the kit's single set of extraction rules and differ only in
+  rounding.
