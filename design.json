@@ -61,7 +61,9 @@
       "+test=reset_axil +seed=1",
       "+test=reset_both +seed=1",
       "+test=malformed",
-      "+test=latency"
+      "+test=latency",
+      "+test=fields",
+      "+test=readback"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,8 @@ reset timing), and six more cases held, S1 to S6. Every fault is fixed in the
 specification, and no requirement was eased.
 
 The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
-``reset_core``, ``reset_axil``, ``reset_both``, ``malformed`` and ``latency``.
+``reset_core``, ``reset_axil``, ``reset_both``, ``malformed``, ``latency``,
+``fields`` and ``readback``.
 
 .. list-table::
    :header-rows: 1

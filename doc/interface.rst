@@ -506,7 +506,8 @@ for at least four ``core_clk`` cycles.
        The memories keep their contents. Packets in flight give no result.
        ``s_axis_tready``, ``result_valid`` and the AXI4-Lite ready outputs are
        low from the assertion on. A transaction that the slave accepted before
-       gets SLVERR.
+       gets SLVERR. A parse-graph, interval or action write that the reset
+       meets in flight may or may not reach the memory (the outcome is free).
    * - ``axil_rst_n``
      - Clears the AXI4-Lite slave. A response from the core to a transaction
        that the reset cleared is dropped; the core completes or drops the

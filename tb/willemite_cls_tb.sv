@@ -1539,6 +1539,260 @@ module willemite_cls_tb;
     check_counters();
   endtask
 
+  // field sweep
+  localparam bit [7:0] PROTOCOL_SKIP = 8'd200;
+  // fields 0 to 7 take the eight values of one class word
+  localparam bit [7:0] PROTOCOL_FIELD = 8'd208;
+
+  // Row x has its lowest set bit at x; row 0 has bits 63:0 set, so a dimension whose key
+  // stays below every boundary passes the other dimension's rule unchanged.
+  function automatic bit [255:0] ladder_row(int row);
+    bit [255:0] value;
+    value = random.vector(50);
+    if (row == 0) begin
+      value[63:0] = '1;
+    end else begin
+      for (int r = 0; r < row; r++)
+        value[r] = 1'b0;
+      value[row] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // Boundaries at v and at v with each of its clear bits set, for v and ~v, so that any bit
+  // of an extracted v that flips moves the interval index. The rest are distinct random values.
+  function automatic void ladder_boundaries(bit [15:0] values [$],
+                                           output bit [15:0] boundaries [BOUNDARIES]);
+    bit [15:0] wanted [$];
+    bit taken [bit [15:0]];
+    bit [15:0] value;
+    int slot;
+    foreach (values[i]) begin
+      wanted.push_back(values[i]);
+      for (int b = 0; b < 16; b++)
+        if (!values[i][b])
+          wanted.push_back(values[i] | 16'(1 << b));
+    end
+    while (wanted.size() < BOUNDARIES) begin
+      value = 16'(random.next());
+      if (value != 0)
+        wanted.push_back(value);
+    end
+    for (int i = wanted.size() - 1; i > 0; i--) begin
+      slot = random.range(0, i);
+      value = wanted[i];
+      wanted[i] = wanted[slot];
+      wanted[slot] = value;
+    end
+    slot = 0;
+    foreach (wanted[i]) begin
+      if (taken.exists(wanted[i]) || slot == BOUNDARIES)
+        continue;
+      taken[wanted[i]] = 1'b1;
+      boundaries[slot] = wanted[i];
+      slot++;
+    end
+    while (slot < BOUNDARIES) begin
+      value = 16'(random.next());
+      if (value == 0 || taken.exists(value))
+        continue;
+      taken[value] = 1'b1;
+      boundaries[slot] = value;
+      slot++;
+    end
+  endfunction
+
+  // 8-byte headers from offset 40 up to the field header
+  function automatic cls_packet field_packet(int offset, int field, bit [15:0] value);
+    cls_packet packet;
+    int halfword;
+    halfword = field % 4;
+    builder.bytes.delete();
+    builder.base((offset == 40) ? PROTOCOL_FIELD + 8'(field) : PROTOCOL_SKIP, 0);
+    for (int o = 40; o < offset; o += 8) begin
+      builder.bytes.push_back((o + 8 == offset) ? PROTOCOL_FIELD + 8'(field) : PROTOCOL_SKIP);
+      builder.push_random(7);
+    end
+    builder.push_random(8);
+    builder.bytes[offset + 2 * halfword] = value[15:8];
+    builder.bytes[offset + 2 * halfword + 1] = value[7:0];
+    packet = builder.packet(offset + 8 + random.range(0, 40));
+    packet.label = $sformatf("field %0d at offset %0d", field, offset);
+    return packet;
+  endfunction
+
+  task automatic write_field_rows(int dimension);
+    bit [63:0] row;
+    for (int field = 0; field < 8; field++) begin
+      // Fields 4 to 7 come from field 1, and field 0 names the same dimension, so field 1 must win.
+      if (field < 4)
+        row = graph_row(0, LENGTH_NONE, 1, 0, 1, 3'(dimension), 2'(field), 0, 0, 0, 1);
+      else
+        row = graph_row(0, LENGTH_NONE, 1, 0, 1, 3'(dimension), 2'(field + 2), 1, 3'(dimension), 2'(field), 1);
+      row[63:21] = 43'({random.next(), random.next()});
+      write_graph_row(2 + field, row);
+    end
+  endtask
+
+  task automatic test_fields();
+    bit [15:0] values [MAX_DIMENSIONS][$];
+    bit [15:0] boundaries [BOUNDARIES];
+    bit [15:0] value;
+    bit [31:0] word;
+    bit [63:0] row;
+
+    // classes and the skip row
+    write(ADDRESS_CONTROL, 32'd0);
+    write(ADDRESS_DEFAULT_ACTION, random.next());
+    word = class_word(shadow, PROTOCOL_SKIP / 8);
+    word[4 * (PROTOCOL_SKIP % 8) +: 4] = 4'd1;
+    write(class_address(PROTOCOL_SKIP / 8), word);
+    for (int field = 0; field < 8; field++)
+      word[4 * field +: 4] = 4'(2 + field);
+    write(class_address(PROTOCOL_FIELD / 8), word);
+    for (int c = 0; c < 16; c++) begin
+      row = {random.next(), random.next()};
+      row[20] = 1'b0;
+      if (c == 1)
+        row[20:0] = 21'(graph_row(0, LENGTH_EIGHT, 0, 0, 0, 0, 0, 0, 0, 0, 1));
+      write_graph_row(c, row);
+    end
+    for (int rule = 0; rule < 64; rule++)
+      write(action_address(rule), random.next());
+
+    // boundaries and interval rows
+    for (int d = 0; d < dimensions; d++) begin
+      for (int pair = 0; pair < 3; pair++) begin
+        do
+          value = 16'(random.next());
+        while (value == 16'h0000 || value == 16'hFFFF);
+        values[d].push_back(value);
+        values[d].push_back(~value);
+      end
+      ladder_boundaries(values[d], boundaries);
+      for (int i = 0; i < BOUNDARIES; i++)
+        write(boundary_address(d, i), {16'(random.next()), boundaries[i]});
+      for (int x = 0; x < INTERVALS; x++)
+        write_interval_row(d, x, ladder_row(x));
+    end
+    for (int d = 0; d < dimensions; d++) begin
+      for (int i = 0; i < BOUNDARIES; i++)
+        check_read(boundary_address(d, i), i % 2);
+      for (int x = 0; x < INTERVALS; x++)
+        for (int w = 0; w < 8; w++)
+          check_read(interval_address(d, x, w), (x + w) % 2);
+    end
+
+    // sweep, one dimension at a time
+    ready_percent = 90;
+    for (int d = 0; d < dimensions; d++) begin
+      write_field_rows(d);
+      foreach (values[d][i])
+        for (int offset = 40; offset <= 160; offset += 8)
+          for (int field = 0; field < 8; field++)
+            send(field_packet(offset, field, values[d][i]));
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // random contents of every table
+  task automatic test_readback();
+    int rows [2];
+    bit [31:0] word;
+    bit [3:0] strobes [5] = '{4'b0001, 4'b0010, 4'b0100, 4'b1100, 4'b0000};
+
+    // registers, with random values and then their complements
+    for (int pass = 0; pass < 2; pass++) begin
+      write(ADDRESS_CONTROL, pass ? ~shadow.step_limit : random.next());
+      write(ADDRESS_DEFAULT_ACTION, pass ? ~shadow.default_action : random.next());
+      for (int w = 0; w < 32; w++)
+        write(class_address(w), pass ? ~class_word(shadow, w) : random.next());
+      for (int d = 0; d < dimensions; d++)
+        write(dim_cfg_address(d), pass ? ~shadow.dim_cfg[d] : random.next());
+      check_read(ADDRESS_CONTROL, pass);
+      check_read(ADDRESS_DEFAULT_ACTION, 1 - pass);
+      for (int w = 0; w < 32; w++)
+        check_read(class_address(w), (w + pass) % 2);
+      for (int d = 0; d < dimensions; d++)
+        check_read(dim_cfg_address(d), (d + pass) % 2);
+      for (int w = 0; w < 32; w++)
+        write(class_address(w), random.next(), 4'(1 << ((w + pass) % 4)));
+      for (int w = 0; w < 32; w++)
+        check_read(class_address(w), (w + pass + 1) % 2);
+    end
+
+    // memories
+    for (int r = 0; r < 256; r++)
+      write_graph_row(r, {random.next(), random.next()});
+    for (int r = 0; r < 256; r++)
+      write(action_address(r), random.next());
+    for (int r = 0; r < 256; r++) begin
+      check_read(graph_low_address(r), r % 2);
+      check_read(graph_high_address(r), (r + 1) % 2);
+      check_read(action_address(r), r % 2);
+    end
+
+    // Every boundary gets a random value and then its complement, one byte lane at a time, so
+    // that each lane's strobe and each data bit is seen to act on every register.
+    for (int d = 0; d < dimensions; d++)
+      for (int i = 0; i < BOUNDARIES; i++) begin
+        word = random.next();
+        write(boundary_address(d, i), word);
+        write(boundary_address(d, i), ~word, 4'b0010);
+        check_read(boundary_address(d, i), i % 2);
+        write(boundary_address(d, i), ~word, 4'b0001);
+        check_read(boundary_address(d, i), (i + 1) % 2);
+      end
+
+    // other strobes
+    for (int d = 0; d < dimensions; d++)
+      for (int i = 0; i < 4; i++) begin
+        write(boundary_address(d, 15 * i + d), random.next());
+        foreach (strobes[s]) begin
+          write(boundary_address(d, 15 * i + d), random.next(), strobes[s]);
+          check_read(boundary_address(d, 15 * i + d), s % 2);
+        end
+      end
+
+    // staging of two dimensions interleaved
+    for (int first = 0; first < dimensions; first++)
+      for (int second = 0; second < dimensions; second++) begin
+        if (first == second)
+          continue;
+        rows[0] = random.range(0, 63);
+        rows[1] = random.range(0, 63);
+        for (int w = 0; w < 7; w++)
+          write(interval_address(first, rows[0], w), random.next());
+        for (int w = 0; w < 7; w++)
+          write(interval_address(second, rows[1], w), random.next());
+        write(interval_address(second, rows[1], 7), random.next());
+        write(interval_address(first, rows[0], 7), random.next());
+        for (int w = 0; w < 8; w++) begin
+          check_read(interval_address(first, rows[0], w), w % 2);
+          check_read(interval_address(second, rows[1], w), (w + 1) % 2);
+        end
+      end
+
+    // reset values after a core reset
+    pulse_reset(1'b1, 1'b0);
+    check_read(ADDRESS_CONTROL, 0);
+    check_read(ADDRESS_DEFAULT_ACTION, 1);
+    for (int w = 0; w < 32; w++)
+      check_read(class_address(w), w % 2);
+    for (int d = 0; d < dimensions; d++) begin
+      check_read(dim_cfg_address(d), d % 2);
+      for (int i = 0; i < BOUNDARIES; i++)
+        check_read(boundary_address(d, i), i % 2);
+    end
+    for (int r = 0; r < 256; r += 17) begin
+      check_read(graph_low_address(r), 0);
+      check_read(graph_high_address(r), 1);
+      check_read(action_address(r), r % 2);
+    end
+    check_counters();
+  endtask
+
   initial begin : main
     string text;
     bit [31:0] data;
@@ -1548,7 +1802,11 @@ module willemite_cls_tb;
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
     builder = new(random);
-    watchdog_cycles = (test_name == "workload") ? 60000 : 150000;
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "fields", "readback": watchdog_cycles = 400000;
+      default: watchdog_cycles = 150000;
+    endcase
 
     // power-on reset of both domains; scan_en is pulsed early in it, so that the clock gates see
     // their test input move, and the reset then holds long enough to clear what the pulse shifted
@@ -1589,6 +1847,8 @@ module willemite_cls_tb;
       "reset_core": test_reset(1'b1, 1'b0);
       "reset_axil": test_reset(1'b0, 1'b1);
       "reset_both": test_reset(1'b1, 1'b1);
+      "fields": test_fields();
+      "readback": test_readback();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
