@@ -77,3 +77,30 @@ Antenna is not applicable on ASAP7. No ``[[fault]]`` or ``[[rebuilt]]`` view is
 listed. The DRC deck ran on 103 of the die's 512 windows, and 204,214 markers
 of 14 rules that stock blocks also break were not judged. Power and IR rest on
 the SRAMs' typical Liberty only, so sign-off marks both as estimates.
+
+Second whole run
+----------------
+
+With the structure allowances, the SRAM power correction and the bench's
+fields and readback runs in place, ``signoff run signoff/willemite_cls.toml
+--record`` on commit 60513ca, on the same layout, took 21 minutes and ended::
+
+  PASS  slack        48 of 48 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  figures: bench_mpps=550.1 synth_cells=53126 die_area_um2=48878 core_area_um2=48373
+  cell_area_um2=10524 wire_length_um=7.6388e+05 power_mw=49.05 period_ns=0.909
+  setup_slack_ns=0.008292 hold_slack_ns=0.012715 timed_endpoints=58074 exceptions=4
+  SIGNOFF PASS willemite_cls: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make own-checks`` on that layout then printed::
+
+  slvt_share  4.6% of 70230 cells, at most 32%
+  grid_tracks  M6 8.3%, M7 23.4% of the tracks, at most 25% each
+  outline  die 312.660 x 156.330 um (2.000:1), utilization 47.9%
+  upper_metal  no shapes on M8, M9, V7, V8 in willemite_cls (264 cells)
+  scan_shift  8 chains, lengths 1870 1871 1871 1870 1871 1871 1871 92, 64 bits each
+  reset_x  7 control outputs known in 174 samples through 4 resets

@@ -53,3 +53,8 @@ Open at the freeze
   tests, not RTL changes.
 - The static IR drop, which the first run measured with 3 mW added on top of
   each SRAM's own power; see the README for the rerun.
+
+Both were closed after the freeze without an RTL change: the fields and
+readback runs catch 29 of 30 mutants, and the IR drop passes once the SRAMs
+count at their own Liberty power. The whole sign-off run on commit 60513ca
+gave SIGNOFF PASS.

@@ -18,3 +18,4 @@ first-route-9,5220ba5,eco,-14.1,-14.1,13.2,0,0,10524.0,7 input ports buffered ag
 first-route-9,5220ba5,signoff,8.3,,12.7,,0,10524,slack electrical placement grid and routing pass
 signoff-1,43f664a,signoff,8.3,,12.7,0,0,10524,whole run on the layout of first-route-9; structure and ir (3 mW added per SRAM: 2.81% VDD 3.34% VSS) and mutants (23 of 30) failed
 signoff-ir,fb6c9f0,signoff,,,,,,10524,power and ir only; 49.05 mW; drop 1.53% VDD 1.86% VSS
+signoff-2,60513ca,signoff,8.3,,12.7,0,0,10524,whole run SIGNOFF PASS; IR 1.53% VDD 1.86% VSS; mutants 29 of 30 and 20 of 20

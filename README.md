@@ -19,17 +19,18 @@ interval SRAMs along the south edge.
 
 ## Targets and results
 
-The layout figures come from the whole sign-off run on commit 43f664a (the
-layout of run 9 in runs/2026-12-23-first-route.rst), the power and IR figures
-from the rerun of those two checks on commit fb6c9f0, and the project's own checks from
-`make own-checks` on the same layout. runs/runs.csv has the table of runs.
+Every figure below comes from the whole sign-off run on commit 60513ca
+(`signoff run signoff/willemite_cls.toml --record`, SIGNOFF PASS), on the
+layout of run 9 in runs/2026-12-23-first-route.rst, and from `make own-checks`
+on that same layout. runs/runs.csv has the table of runs, and
+runs/2026-12-23-signoff.rst the report lines.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput, two-beat packets with one extension header | 550 Mpps or more | 550.1 Mpps (workload run) |
 | Setup at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | WNS >= 0 | +8.3 ps |
 | Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +30.0 ps (SS), +12.7 ps (FF) |
-| Cells | 100,000 at most (planned 50,000) | 53,126 synthesized, 70,230 placed with tree, hold buffers and fill taps |
+| Cells | 100,000 at most (planned 50,000) | 53,126 synthesized; 70,230 placed with the trees, hold buffers and taps |
 | SLVT share of cells | at most 32% | 4.6% |
 | Outline | 2:1, long edge north | 312.66 x 156.33 um (2.000:1) |
 | Starting utilization | 48% | 47.9% |
@@ -37,18 +38,24 @@ from the rerun of those two checks on commit fb6c9f0, and the project's own chec
 | Power grid share of M6 and M7 tracks | at most 25% each | M6 8.3%, M7 23.4% |
 | Shapes on M8, M9 and their vias in the GDS | none | none |
 | Router violations, DRC, LVS | none | 0, pass, pass |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
+| Coverage of lines and branches | 90% | pass |
 
 ## Status
 
-Not signed off yet. The whole sign-off run on commit 43f664a passed 25 checks
-and failed three. Two are closed since: structure (two constant response bits
-and the ignored byte-address bits, which the interface fixes, are now listed)
-and the IR drop (the run had added 3 mW on top of each SRAM's own 3.09 mW; the
-rerun without it passes). Mutants stay open, at 23 of 30 caught against 26,
-and need better tests. The project's own checks all pass. The RTL is frozen
-at commit db916c2 (runs/rtl-freeze.rst).
+Signed off. The whole sign-off run on commit 60513ca ended with SIGNOFF PASS
+(28 passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), and the project's six own checks pass on the same layout, so
+signoff/pending is empty. The RTL is frozen at commit db916c2
+(runs/rtl-freeze.rst).
 
-signoff/pending lists every miss that stands, with its figure.
+What the figures rest on: the SRAMs have a typical Liberty view only, so their
+timing carries a 10% derate and power and IR drop are estimates. The DRC deck
+ran on 103 of the die's 512 windows. The SRAM clocks lead the registers by 28
+to 77 ps at SS, a wider spread than the 40 ps that the plan aims at, and
+axil_clk leads core_clk by 18 ps at SS against the 20 ps bound, which leaves
+little room. The flow's own timer reads the reset assertion path to
+s_axis_tready 14 ps short where sign-off reads it met.
 
 ## Using it
 
