@@ -89,6 +89,7 @@ set route_time_limit 3600
 set eco_setup_margin 5
 set eco_axil_clock_lead 16
 set axil_clock_limit 18
+set eco_sram_clock_tolerance 3
 set port_buffer BUFx3_ASAP7_75t_SL
 
 # finish

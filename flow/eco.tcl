@@ -70,6 +70,70 @@ puts [format "axil_clk: %d of %d delay buffers made faster, %.1f ps ahead of cor
   $trimmed [llength $chain] $slow_lead $slow $fast_lead $fast]
 report_corners trimmed
 
+# SRAM clock leads on extracted wires
+# The routed wires move each SRAM clock by a different amount, so the leads
+# that the tree stage set spread out again. Each SRAM's branch is set back to
+# the lead here: a delay buffer at the top of the branch for a large miss,
+# then one buffer of the branch at a time moved to RVT (later) or SLVT
+# (earlier), kept only where it brings the SRAM nearer the lead.
+proc sram_lead {sram} {
+  expr {[dict get $::core_means $::slow] - [rise_arrival [get_pins [$sram getName]/clk] $::slow]}
+}
+
+proc sram_branch {sram} {
+  set buffers {}
+  set net [[$sram findITerm clk] getNet]
+  while {[string match sram_clock* [$net getName]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set clock_step_delay [expr {$clock_delay_step * 0.7}]
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  set start [sram_lead $sram]
+  set added 0
+  set swapped 0
+  for {set step 0} {$step < 16} {incr step} {
+    set miss [expr {[sram_lead $sram] - $sram_clock_lead}]
+    if {abs($miss) <= $eco_sram_clock_tolerance} break
+    set branch [sram_branch $sram]
+    if {$miss >= $clock_step_delay} {
+      insert_buffer -load_pins [list [[lindex $branch end] getName]/A] -buffer_cell $clock_delay_buffer \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      incr added
+      continue
+    }
+    set threshold [expr {$miss > 0 ? "_R" : "_SL"}]
+    set nearer 0
+    foreach buffer $branch {
+      set master [[$buffer getMaster] getName]
+      if {![string match *_L $master]} continue
+      replace_cell [$buffer getName] [regsub {_L$} $master $threshold]
+      if {abs([sram_lead $sram] - $sram_clock_lead) < abs($miss)} {
+        set nearer 1
+        incr swapped
+      } else {
+        replace_cell [$buffer getName] $master
+      }
+      break
+    }
+    if {!$nearer} break
+  }
+  puts [format "SRAM clock lead: %s %.1f to %.1f ps at %s, %d delay buffers added, %d buffers to another threshold" \
+    [$sram getName] $start [sram_lead $sram] $slow $added $swapped]
+}
+report_corners leads
+
 # cells and net pins as routed
 proc cell_states {} {
   set states {}
