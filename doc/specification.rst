@@ -551,8 +551,10 @@ The block needs the following from the chip:
   FF (each written in a session with only that corner loaded, from the
   constraints without the driving cell), the extracted parasitics and the
   functional constraints. The models hold ``scan_en`` and ``test_mode`` at 0,
-  so they describe functional mode only. The constraints use the sign-off
-  helper ``at_mean_arrival`` for the port budgets, which the chip's timing
-  session must provide or replace by the numbers it gives. The three SPEF
+  so they describe functional mode only. The handed-off constraints are
+  written by the timer from the layout, so each port budget names the
+  register clock pin that it counts from (``-reference_pin``), chosen nearest
+  the mean arrival at all three corners, and the chip's timing session needs
+  no helper to read them. The three SPEF
   files come from the kit's single set of extraction rules and differ only in
   rounding.

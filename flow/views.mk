@@ -26,13 +26,9 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v): $(VIEWS_DIR)/$(DESIGN)%: $(abspath 
 	@if [ $< -ot $(FINISHED_DB) ]; then echo "$< is older than the finished layout: run make final"; exit 1; fi
 	cp $< $@
 
-# func constraints, and the copy that the timing views are written from
-# The views leave out the input driver, because the model would count the
-# driver of the clock ports into every arc and the top would see it twice.
-$(VIEWS_DIR)/$(DESIGN).sdc: $(SDC)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
+# The copy of the func constraints that the timing views are written from
+# leaves out the input driver, because the model would count the driver of
+# the clock ports into every arc and the top would see it twice.
 VIEW_SDC := $(VIEWS_DIR)/logs/model.sdc
 $(VIEW_SDC): $(SDC)
 	@mkdir -p $(dir $@)
@@ -55,6 +51,12 @@ endef
 # loaded, the fast view takes the slow corner's clock-to-output.
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=$*)
+
+# func constraints with every port budget's reference pin written out,
+# chosen with all the view corners loaded
+$(VIEWS_DIR)/$(DESIGN).sdc: $(ABSTRACT_INPUTS) $(SDC)
+	$(call view_session,constraints,VIEW_CORNER="$(VIEW_CORNERS)" VIEW_CONSTRAINTS=1)
+	@if grep -q '^ *source' $@; then echo "$@ still sources a file"; exit 1; fi
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(ABSTRACT_INPUTS)
 	$(call view_session,abstract,VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_ABSTRACT=1)

@@ -1,8 +1,10 @@
 # Hand-off views of the finished block at one corner (VIEW_CORNER)
 
 source $::env(FLOW_DIR)/config.tcl
-set corner $::env(VIEW_CORNER)
-set timing_corners [dict create $corner $corner]
+set timing_corners [dict create]
+foreach corner $::env(VIEW_CORNER) {
+  dict set timing_corners $corner $corner
+}
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(BUILD_DIR)/finish/$design.odb
 set views_dir $::env(VIEWS_DIR)
@@ -38,6 +40,18 @@ if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
   set channel [open $lef_file w]
   puts -nonewline $channel [join $kept \n]
   close $channel
+  exit
+}
+
+# functional constraints as numbers
+# The port budgets name the register clock pin nearest the mean arrival at
+# every loaded corner, so the top can read them without the helper that
+# chose the pin.
+if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  write_sdc -no_timestamp $views_dir/$design.sdc
   exit
 }
 
