@@ -304,6 +304,48 @@ foreach inst [$block getInsts] {
 }
 result placement [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
+# supplies: every cell's supply pins on an M1 rail of their own net
+# The grid's own check looks only at its shapes, so a row whose rail is
+# missing would pass it with its cells unpowered.
+set rails {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M1"} continue
+      dict lappend rails $net_name,[expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set off_rail {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    set on_rail 0
+    if {$net ne "NULL"} {
+      set pin [$iterm getBBox]
+      set key [$net getName],[expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[dict exists $rails $key]} {
+        foreach span [dict get $rails $key] {
+          lassign $span low high
+          if {$low <= [$pin xMin] && $high >= [$pin xMax]} {
+            set on_rail 1
+            break
+          }
+        }
+      }
+    }
+    if {!$on_rail} {
+      lappend off_rail "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {$supply_pins > 0 && [llength $off_rail] == 0}] \
+  [expr {[llength $off_rail] ? "[llength $off_rail] of $supply_pins supply pins off their rails, first [lindex $off_rail 0]" : "$supply_pins supply pins on M1 rails of their nets"}]
+
 # scan: eight chains from scan_in[k] to scan_out[k], one clock each, every scan flop once
 # Buffers and inverters that repair put in: one input and one output.
 proc repeater {inst} {
