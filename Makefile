@@ -22,7 +22,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl
 -include tools/tools.mk
 include tools/pnr.mk
 
-.PHONY: all layout floorplan grid scan place cts route eco finish gds final picture congestion check early clean-layout
+.PHONY: all layout floorplan grid scan place cts route eco finish gds final picture picture-routed congestion check early clean-layout
 
 all: layout
 layout: place picture check
@@ -94,6 +94,14 @@ $(PICTURE): $(BUILD_DIR)/place/$(DESIGN).odb flow/picture.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 	convert $(BUILD_DIR)/place/layout.png -resize 800x -colors 32 PNG8:$@
 picture: $(PICTURE)
+
+# the same picture of the finished layout
+ROUTED_PICTURE ?= doc/layout_routed.png
+$(ROUTED_PICTURE): $(BUILD_DIR)/finish/$(DESIGN).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=finish IMAGE=$(BUILD_DIR)/finish/layout.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/finish/picture.log 2>&1
+	convert $(BUILD_DIR)/finish/layout.png -resize 800x -colors 32 PNG8:$@
+picture-routed: $(ROUTED_PICTURE)
 
 # congestion of the placed design, from a global route that is thrown away
 congestion: $(BUILD_DIR)/place/$(DESIGN).odb flow/congestion.tcl
