@@ -19,22 +19,23 @@ interval SRAMs along the south edge.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run on commit 60513ca
+Every figure below comes from the whole sign-off run on commit fed3d3b
 (`signoff run signoff/willemite_cls.toml --record`, SIGNOFF PASS), on the
-layout of run 9 in runs/2026-12-23-first-route.rst, and from `make own-checks`
-on that same layout. runs/runs.csv has the table of runs, and
-runs/2026-12-23-signoff.rst the report lines.
+layout that `make final` built from that commit, and from `make own-checks` on
+that same layout. runs/runs.csv has the table of runs,
+runs/2026-12-23-sram-clock-trim.rst the record of this layout and
+runs/2026-12-23-signoff.rst the report lines of the first whole runs.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Throughput, two-beat packets with one extension header | 550 Mpps or more | 550.1 Mpps (workload run) |
-| Setup at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | WNS >= 0 | +8.3 ps |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +30.0 ps (SS), +12.7 ps (FF) |
-| Cells | 100,000 at most (planned 50,000) | 53,126 synthesized; 70,230 placed with the trees, hold buffers and taps |
+| Setup at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | WNS >= 0 | +5.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | +43.2 ps (SS), +12.7 ps (FF) |
+| Cells | 100,000 at most (planned 50,000) | 53,126 synthesized; 70,457 placed with the trees, hold buffers and taps |
 | SLVT share of cells | at most 32% | 4.6% |
 | Outline | 2:1, long edge north | 312.66 x 156.33 um (2.000:1) |
 | Starting utilization | 48% | 47.9% |
-| Static IR drop per rail | at most 2.5% | VDD 1.53%, VSS 1.86% (49.05 mW at TT) |
+| Static IR drop per rail | at most 2.5% | VDD 1.53%, VSS 1.86% (49.06 mW at TT) |
 | Power grid share of M6 and M7 tracks | at most 25% each | M6 8.3%, M7 23.4% |
 | Shapes on M8, M9 and their vias in the GDS | none | none |
 | Router violations, DRC, LVS | none | 0, pass, pass |
@@ -43,19 +44,21 @@ runs/2026-12-23-signoff.rst the report lines.
 
 ## Status
 
-Signed off. The whole sign-off run on commit 60513ca ended with SIGNOFF PASS
+Signed off. The whole sign-off run on commit fed3d3b ended with SIGNOFF PASS
 (28 passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable), and the project's six own checks pass on the same layout, so
 signoff/pending is empty. The RTL is frozen at commit db916c2
-(runs/rtl-freeze.rst).
+(runs/rtl-freeze.rst). Nothing is open against the targets.
 
 What the figures rest on: the SRAMs have a typical Liberty view only, so their
 timing carries a 10% derate and power and IR drop are estimates. The DRC deck
-ran on 103 of the die's 512 windows. The SRAM clocks lead the registers by 28
-to 77 ps at SS, a wider spread than the 40 ps that the plan aims at, and
-axil_clk leads core_clk by 18 ps at SS against the 20 ps bound, which leaves
-little room. The flow's own timer reads the reset assertion path to
-s_axis_tready 14 ps short where sign-off reads it met.
+ran on 103 of the die's 512 windows. The SRAM clocks lead the registers by 36
+to 45 ps at SS against the 40 ps that the plan aims at, and axil_clk leads
+core_clk by 18 ps at SS against the 20 ps bound, which leaves little room.
+The flow's own timer reads the reset assertion path to s_axis_tready 8 to 9 ps
+short where sign-off reads it met, and the cause of that difference is not
+known. The VSS drop is a fifth above the VDD one, probably because the VSS
+grid has one M6 tie and one M5 strap fewer (runs/2026-12-23-sram-clock-trim.rst).
 
 ## Using it
 
@@ -66,6 +69,8 @@ that each runs.
     make ci          # the test command: testbench, flow through placement, equivalence, early sign-off, floorplan check
     make final       # synthesis to GDS in build/final/
     make own-checks  # the targets that sign-off does not measure
+    make views       # hand-off views: GDS, netlist, abstract LEF, Liberty and SPEF per corner, SDC
+    make signoff     # make final, the own checks and the whole sign-off run
 
 The layout flow is in flow/ (one script a stage, OpenROAD commands), the
 constraints in constraints/ (func and shift modes), the sign-off configuration
