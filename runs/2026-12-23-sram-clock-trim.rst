@@ -80,8 +80,28 @@ Not changed
 
 The flow's own timer still reads the reset assertion into s_axis_tready short
 (-9.2 ps with both corners loaded, -8.1 ps in a session with SS alone), where
-sign-off reads it met. The trim aims at SS only, and the FF leads come out at
-about half the SS ones, as the tree's own delays do.
+sign-off reads +47.4 ps. The trim aims at SS only, and the FF leads come out
+at about half the SS ones, as the tree's own delays do.
+
+Flow and sign-off on the output budgets
+---------------------------------------
+
+The first route's record put the difference on s_axis_tready down to the
+flow timing two corners at once. A session with SS alone reads -8.1 ps, so
+that was not the cause. We timed the path once more in the layout tool with
+SS alone and sign-off's own SPEF (-8.8 ps), and in OpenROAD on sign-off's
+exported database with the same SPEF and constraints (+47.4 ps, as sign-off).
+Both pick a reference pin whose midway clock arrival is the mean, 317 ps. The
+launch side counts from the late arrival of the axil_clk reference pin in both
+timers (321 ps). On the capture side, the flow's timer takes the reference
+pin's early arrival (292 ps) and OpenROAD its late one (344 ps)::
+
+  flow:      1201.03  ^ u_result_out.result_data[19]$_SDFFE_PP0P_/CLK   (early 292.03)
+  OpenROAD:  1253.10  ^ u_extractor.contexts[12].key_q[23]$_DFF_P_/CLK  (late 344.10)
+
+So every output budget reads about 50 ps tighter in the flow than at
+sign-off, and the flow's repair works on those paths with that much in
+hand. Sign-off's reading is the one that counts.
 
 VSS drop
 --------

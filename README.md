@@ -56,8 +56,8 @@ ran on 103 of the die's 512 windows. The SRAM clocks lead the registers by 36
 to 45 ps at SS against the 40 ps that the plan aims at, and axil_clk leads
 core_clk by 18 ps at SS against the 20 ps bound, which leaves little room.
 The flow's own timer reads the reset assertion path to s_axis_tready 8 to 9 ps
-short where sign-off reads it met, and the cause of that difference is not
-known. The VSS drop is a fifth above the VDD one, probably because the VSS
+short where sign-off reads +47 ps, because it counts an output budget from
+the early clock arrival at the reference pin and sign-off from the late one. The VSS drop is a fifth above the VDD one, probably because the VSS
 grid has one M6 tie and one M5 strap fewer (runs/2026-12-23-sram-clock-trim.rst).
 
 ## Using it
