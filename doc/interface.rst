@@ -505,9 +505,11 @@ for at least four ``core_clk`` cycles.
        (class table, boundaries, ``DIM_CFG``, ``CONTROL``, ``DEFAULT_ACTION``).
        The memories keep their contents. Packets in flight give no result.
        ``s_axis_tready``, ``result_valid`` and the AXI4-Lite ready outputs are
-       low from the assertion on. A transaction that the slave accepted before
-       gets SLVERR. A parse-graph, interval or action write that the reset
-       meets in flight may or may not reach the memory (the outcome is free).
+       low from the assertion on, and ``result_data`` is 0 from the first
+       ``core_clk`` edge after it until the next result. A transaction that
+       the slave accepted before gets SLVERR. A parse-graph, interval or
+       action write that the reset meets in flight may or may not reach the
+       memory (the outcome is free).
    * - ``axil_rst_n``
      - Clears the AXI4-Lite slave. A response from the core to a transaction
        that the reset cleared is dropped; the core completes or drops the

@@ -53,14 +53,23 @@ then gave::
   pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
   pass control: 100 % (at least 70), 20 of 20 caught
 
-The one survivor left is mutant 10, the core reset synchronizer's second stage
+The one survivor left was mutant 10, the core reset synchronizer's second stage
 losing its asynchronous reset. The core's internal reset then takes hold one
 core cycle late. The port gates have synchronizers of their own, so every ready
 and valid port still falls at once, and the AXI4-Lite side still answers an
-open transaction with SLVERR at its next edge. The only difference left is that
-a memory write in flight at the assertion may still land, which the interface
-description leaves free, and we kept every check as it was. The bars allow
-this survivor.
+open transaction with SLVERR at its next edge. What does change at the ports is
+``result_data``, which the internal reset clears at the first ``core_clk`` edge
+after the assertion, and which the mutant leaves at the last result for one
+more cycle. The interface description now states that ``result_data`` is 0
+from that edge until the next result, and the bench's reset monitor checks it
+in every run. ``signoff run --only lock,design,bench,coverage,mutants`` on the
+bench of the commit after 487cd8d then gave::
+
+  pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+  pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  10,all,caught,"test=reset_both,seed=1",rtl/cls_reset_sync.sv:13: u_core_reset.stage2_n is never reset
+
+The RTL was not changed.
 
 The twelve runs take about 6 s together in Verilator (``fields`` 1.4 s,
 ``readback`` 0.9 s).

@@ -385,6 +385,15 @@ module willemite_cls_tb;
     end
   end
 
+  // core_clk edges since core_rst_n fell
+  int core_reset_edges = 0;
+  initial begin : reset_edge_count
+    forever begin
+      @(posedge core_clk);
+      core_reset_edges = (core_rst_n === 1'b1) ? 0 : core_reset_edges + 1;
+    end
+  end
+
   // no handshake while the logic behind a port is in reset
   initial begin : reset_monitor
     forever begin
@@ -392,6 +401,9 @@ module willemite_cls_tb;
       if (checks_on && core_rst_n !== 1'b1) begin
         if (s_axis_tready !== 1'b0)
           fail("s_axis_tready not low during core reset");
+        if (core_reset_edges > 0 && result_data !== 64'h0)
+          fail($sformatf("result_data %016h, not 0, %0d core_clk edges into core reset", result_data,
+                         core_reset_edges));
         if (result_valid !== 1'b0)
           fail("result_valid not low during core reset");
         if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
