@@ -22,3 +22,4 @@ signoff-2,60513ca,signoff,8.3,,12.7,0,0,10524,whole run SIGNOFF PASS; IR 1.53% V
 sram-trim-1,fed3d3b,eco,-14.1,-14.1,13.2,0,0,10542.2,SRAM clock leads set back on extracted wires: 36.1 to 45.2 ps at SS; 1982 cells new or changed
 sram-trim-1,fed3d3b,finish,-9.2,-9.2,13.2,0,0,10542.2,extracted; the SDC read again after the ECO picks the reference pins on the trimmed tree
 sram-trim-1,fed3d3b,signoff,5.0,,12.7,0,0,10542,whole run SIGNOFF PASS; worst setup result_ready to result_data[60]; IR 1.53% VDD 1.86% VSS
+signoff-4,7a473a6,signoff,5.0,,12.7,0,0,10542,whole run SIGNOFF PASS on the layout of sram-trim-1; bench checks result_data in core reset; mutants 30 of 30 and 20 of 20

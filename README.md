@@ -19,10 +19,10 @@ interval SRAMs along the south edge.
 
 ## Targets and results
 
-Every figure below comes from the whole sign-off run on commit fed3d3b
+Every figure below comes from the whole sign-off run on commit 7a473a6
 (`signoff run signoff/willemite_cls.toml --record`, SIGNOFF PASS), on the
-layout that `make final` built from that commit, and from `make own-checks` on
-that same layout. runs/runs.csv has the table of runs,
+layout that `make final` built from that commit, whose flow is that of
+commit fed3d3b, and from `make own-checks` on that same layout. runs/runs.csv has the table of runs,
 runs/2026-12-23-sram-clock-trim.rst the record of this layout and
 runs/2026-12-23-signoff.rst the report lines of the first whole runs.
 
@@ -39,12 +39,12 @@ runs/2026-12-23-signoff.rst the report lines of the first whole runs.
 | Power grid share of M6 and M7 tracks | at most 25% each | M6 8.3%, M7 23.4% |
 | Shapes on M8, M9 and their vias in the GDS | none | none |
 | Router violations, DRC, LVS | none | 0, pass, pass |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 |
 | Coverage of lines and branches | 90% | pass |
 
 ## Status
 
-Signed off. The whole sign-off run on commit fed3d3b ended with SIGNOFF PASS
+Signed off. The whole sign-off run on commit 7a473a6 ended with SIGNOFF PASS
 (28 passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable), and the project's six own checks pass on the same layout, so
 signoff/pending is empty. The RTL is frozen at commit db916c2
