@@ -61,3 +61,10 @@ output_ns = [0.0, 0.800]
 [[goal]]
 figure = "bench_mpps"
 min = 550.0
+
+# outline at RTL freeze: 312.66 x 156.33 um, 2:1 with the long edge north,
+# which gives the 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 48850.0
+max = 48900.0
