@@ -17,7 +17,7 @@ export SDC ?= constraints/func.sdc
 
 PICTURE ?= doc/layout.png
 
-FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl
 
 -include tools/tools.mk
 include tools/pnr.mk

@@ -9,12 +9,20 @@ set library_vts {RVT LVT SLVT}
 set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 
 # floorplan
+# The outline is frozen at the RTL freeze. It was derived as (cell area +
+# SRAM area) / utilization with the aspect ratio below, and the floorplan
+# check holds the starting utilization to it.
+set die_width 312.660
+set die_height 156.330
 set utilization 0.48
 set aspect_ratio 2.0
 set core_margin 0.54
 set row_height 0.27
 set site_width 0.054
 set macro_halo 2.0
+# Rows stop a little further above and below an SRAM, so that each band of
+# SRAMs cuts as many VDD rails as VSS rails.
+set macro_halo_y 2.2
 set tap_distance 25
 set channel_width 25.0
 set pin_strip 14.04
@@ -25,19 +33,24 @@ set pin_length 0.256
 set min_row_length 14.0
 
 # grid, per rail
-# M7 straps cover 9% of the width per rail and M5 straps 12%, which keeps M7
+# M7 straps cover 8.5% of the width per rail and M5 straps 12%, which keeps M7
 # under a quarter of its tracks. Each VDD strap centre sits on a track, and
-# VSS follows half a pitch east or north.
+# VSS follows half a pitch east or north. The first VDD strap and the last
+# VSS strap stand about equally far from the core edges, so both rails have
+# the same number of straps, and the SRAMs are placed so that each has the
+# same number of each rail's straps over it. At these pitches a 33.25 um SRAM
+# holds an even number of M5 and M7 straps at many places; at the old ones
+# (4.992 and 6.016 um) M5 always gave one rail a strap more.
 set rail_width 0.018
-set m5_width 0.600
-set m5_pitch 4.992
-set m5_first 1.260
+set m5_width 0.504
+set m5_pitch 4.224
+set m5_first 1.116
 set m6_width 0.288
 set m6_pitch 10.880
-set m6_first 2.704
 set m7_width 0.544
-set m7_pitch 6.016
-set m7_first 1.552
+set m7_pitch 6.400
+set m7_first 1.104
+set strap_margin 0.05
 set m67_cut_pitch 0.078
 set wide_spacing 0.072
 

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/straps.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
@@ -17,7 +18,7 @@ proc snap {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
 }
 
-# outline from the netlist
+# frozen outline, and the utilization that the netlist gives on it
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -29,16 +30,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set rows [expr {int(floor(sqrt($core_area / $aspect_ratio) / $row_height))}]
-while {1} {
-  set height [expr {$rows * $row_height + 2 * $core_margin}]
-  set width [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
-  set core_width [expr {$width - 2 * $core_margin}]
-  set core_height [expr {$height - 2 * $core_margin}]
-  if {$core_width * $core_height >= $core_area} break
-  incr rows
-}
+set width $die_width
+set height $die_height
+set core_width [expr {$width - 2 * $core_margin}]
+set core_height [expr {$height - 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.3f" \
   $cell_area $sram_area $width $height $core_width $core_height \
   [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
@@ -70,8 +65,48 @@ proc instances_of {master_name} {
   lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}
 }
 
-# SRAM coordinates count from the core's lower-left corner.
+# SRAM coordinates count from the core's lower-left corner. Each SRAM moves
+# in 5 nm steps, the least that it can, to where both rails have the same
+# number of M5 and M7 straps over it and no strap lies partly over it, without
+# running into an SRAM placed before it. The places that suit both layers are
+# a few tens of nanometres wide.
+proc free_of_srams {x y width height} {
+  set margin 1e-6
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![[$other getMaster] isBlock] || [$other getPlacementStatus] ne "FIRM"} continue
+    set box [$other getBBox]
+    set x0 [expr {[microns [$box xMin]] - $::core_margin}]
+    set y0 [expr {[microns [$box yMin]] - $::core_margin}]
+    set x1 [expr {[microns [$box xMax]] - $::core_margin}]
+    set y1 [expr {[microns [$box yMax]] - $::core_margin}]
+    if {$x < $x1 - $margin && $x0 < $x + $width - $margin && $y < $y1 - $margin && $y0 < $y + $height - $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc on_strap_grid {x y width height} {
+  set limit [expr {$::core_width - $width}]
+  for {set step 0} {$step <= 1000} {incr step} {
+    foreach shift [list $step [expr {-$step}]] {
+      set moved [expr {$x + $shift * 0.005}]
+      if {$moved < -1e-9 || $moved > $limit + 1e-9} continue
+      set low [expr {$moved + $::core_margin}]
+      set high [expr {$low + $width}]
+      if {[straps_balanced $::m5_first $::m5_pitch $::m5_width $low $high $::strap_margin]
+          && [straps_balanced $::m7_first $::m7_pitch $::m7_width $low $high $::strap_margin]
+          && [free_of_srams $moved $y $width $height]} {
+        return $moved
+      }
+    }
+  }
+  error [format "floorplan: no place near x %.3f um balances the straps over an SRAM" $x]
+}
+
 proc place_sram {inst x y orient} {
+  set master [$inst getMaster]
+  set x [on_strap_grid $x $y [microns [$master getWidth]] [microns [$master getHeight]]]
   $inst setOrient $orient
   $inst setLocation [expr {round(($x + $::core_margin) * $::dbu)}] [expr {round(($y + $::core_margin) * $::dbu)}]
   $inst setPlacementStatus FIRM
@@ -220,7 +255,7 @@ foreach master $sram_masters {
 # Row pieces too short for a tap are dropped, so no cell can land out of a
 # tap's reach.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
+  -halo_width_x $macro_halo -halo_width_y $macro_halo_y -row_min_width $min_row_length
 
 # pins, west to east in the ingress parser's order
 proc port_bits {pattern} {

@@ -2,7 +2,49 @@
 
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/straps.tcl
 read_db $::env(BUILD_DIR)/floorplan/$design.odb
+
+# M6 ties: the offset on the M6 tracks nearest the centred one at which both
+# rails have as many ties across the core and over every SRAM
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_low [expr {double([$core yMin]) / $dbu}]
+set core_high [expr {double([$core yMax]) / $dbu}]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+lassign [dict get $tracks M6] x_offset x_pitch track_offset track_pitch
+set m6_first ""
+set best_skew ""
+for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
+  set first [expr {$track_offset + ceil(($core_low + $m6_width / 2 - $track_offset) / $track_pitch) * $track_pitch + $track * $track_pitch}]
+  set count [straps_over $first $m6_pitch $m6_width $core_low $core_high]
+  if {$count != [straps_over [expr {$first + $m6_pitch / 2}] $m6_pitch $m6_width $core_low $core_high]} continue
+  set ok 1
+  foreach span $spans {
+    if {![straps_balanced $first $m6_pitch $m6_width {*}$span $strap_margin]} {
+      set ok 0
+      break
+    }
+  }
+  if {!$ok} continue
+  set last [expr {$first + $m6_pitch / 2 + ($count - 1) * $m6_pitch}]
+  set skew [expr {abs(($first - $core_low) - ($core_high - $last))}]
+  if {$best_skew eq "" || $skew < $best_skew} {
+    set m6_first $first
+    set best_skew $skew
+  }
+}
+if {$m6_first eq ""} {
+  error "grid: no M6 offset balances the ties over every SRAM"
+}
+puts [format "grid: first M6 tie at %.3f um" $m6_first]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -37,7 +79,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen -dont_add_pins -skip_trim
 
 # supply pins at the north and south ends of the M7 straps only
-set block [ord::get_db_block]
 set top [[$block getDieArea] yMax]
 set depth [expr {round($m7_width * [$block getDbUnitsPerMicron])}]
 set m7 [[ord::get_db_tech] findLayer M7]

@@ -158,7 +158,8 @@ foreach inst $macros {
     }
   }
   if {$partner eq ""} {
-    if {[$inst getOrient] eq "R0" && [$box xMax] == [$core xMax] && [$box yMin] == [$core yMin]} {
+    # The strap grid may hold the lone SRAM a little short of the edge.
+    if {[$inst getOrient] eq "R0" && [$box xMax] >= [$core xMax] - round($m7_pitch * $dbu) && [$box yMin] == [$core yMin]} {
       incr lone
     } else {
       lappend bad "[$inst getName] has no facing partner"
@@ -294,6 +295,83 @@ foreach {layer vertical} {M6 0 M7 1} {
 }
 lassign [track_share M5 1] vdd vss
 puts [format "%-4s %-22s %s" INFO grid_M5 [format "%.1f%% of the tracks (VDD %.1f%%, VSS %.1f%%)" [expr {$vdd + $vss}] $vdd $vss]]
+
+# grid balance: both rails with the same straps, ties and vias, across the
+# core and over each SRAM, and no strap partly over an SRAM
+# The via stacks from the cell rails up to M5 (bottom layers M1 to M4 outside
+# the SRAMs) follow where the rows between the SRAMs end, so they are counted
+# and shown but not held equal.
+proc via_bottom {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  [$via getBottomLayer] getName
+}
+
+set tally {}
+set partly {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set key "via [via_bottom $box]"
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict incr tally "$key core $net_name"
+        foreach macro $macros {
+          set mbox [$macro getBBox]
+          if {$x > [$mbox xMin] && $x < [$mbox xMax] && $y > [$mbox yMin] && $y < [$mbox yMax]} {
+            dict incr tally "$key [$macro getName] $net_name"
+          }
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {M5 M6 M7}} continue
+      set vertical [expr {$layer ne "M6"}]
+      if {($vertical && [$box getDY] <= [$die dy] / 2) || (!$vertical && [$box getDX] <= [$die dx] / 2)} continue
+      dict incr tally "strap $layer core $net_name"
+      foreach macro $macros {
+        set mbox [$macro getBBox]
+        if {$vertical} {
+          set low [$box xMin]; set high [$box xMax]; set edge_low [$mbox xMin]; set edge_high [$mbox xMax]
+        } else {
+          set low [$box yMin]; set high [$box yMax]; set edge_low [$mbox yMin]; set edge_high [$mbox yMax]
+        }
+        if {$low >= $edge_low && $high <= $edge_high} {
+          dict incr tally "strap $layer [$macro getName] $net_name"
+        } elseif {$low < $edge_high && $high > $edge_low} {
+          lappend partly "$net_name $layer strap partly over [$macro getName]"
+        }
+      }
+    }
+  }
+}
+set unequal {}
+set places {}
+dict for {key count} $tally {
+  set place [lrange $key 0 end-1]
+  dict set places $place 1
+}
+set rail_stacks {}
+foreach place [dict keys $places] {
+  set vdd [expr {[dict exists $tally "$place VDD"] ? [dict get $tally "$place VDD"] : 0}]
+  set vss [expr {[dict exists $tally "$place VSS"] ? [dict get $tally "$place VSS"] : 0}]
+  if {[lindex $place 0] eq "via" && [lindex $place 1] in {M1 M2 M3 M4} && [lindex $place 2] eq "core"} {
+    lappend rail_stacks "[lindex $place 1] $vdd/$vss"
+  } elseif {$vdd != $vss} {
+    lappend unequal "$place: VDD $vdd, VSS $vss"
+  }
+}
+set core_counts [lmap place [lsort [dict keys $places]] {
+  expr {[lindex $place 2] eq "core" && !([lindex $place 0] eq "via" && [lindex $place 1] in {M1 M2 M3 M4})
+    ? "[lrange $place 0 1] [dict get $tally "$place VDD"]" : [continue]}
+}]
+set problems [concat $unequal $partly]
+result grid_balance [expr {[llength $core_counts] > 0 && [llength $problems] == 0}] \
+  [expr {[llength $problems] ? "[llength $problems] differences, first: [join [lrange $problems 0 5] {; }]" : "each rail: [join $core_counts {, }]; the same over [llength $macros] SRAMs"}]
+puts [format "%-4s %-22s %s" INFO rail_vias "VDD/VSS vias by bottom layer: [join [lsort $rail_stacks] {, }]"]
 
 # placement
 set unplaced 0

@@ -31,17 +31,19 @@ ci-early: $(BUILD_DIR)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def --out $(CI_DIR)/early
 
 # damaged copies of the placed design, which the floorplan check must fail
-# One turns an SRAM upside down, one moves scan_out[0] to the south edge, and
-# one loses a piece of an M1 rail.
+# One turns an SRAM upside down, one moves scan_out[0] to the south edge, one
+# loses a piece of an M1 rail and one loses a VSS strap on M5.
 ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
-	@mkdir -p $(CI_DIR)/orientation $(CI_DIR)/south_pin $(CI_DIR)/rail
+	@mkdir -p $(CI_DIR)/orientation $(CI_DIR)/south_pin $(CI_DIR)/rail $(CI_DIR)/strap
 	awk '!done && /fakeram/ && / (N|FN) ;$$/ { sub(/ (N|FN) ;$$/, " S ;"); done = 1 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/orientation/$(DESIGN).def
 	awk '/^ *- scan_out\[0\] / { pin = 1 } pin && /FIXED|PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " 128 )"); pin = 0 } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/south_pin/$(DESIGN).def
 	awk '!done && /^ *NEW M1 .*FOLLOWPIN/ { done = 1; next } { print }' \
 	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/rail/$(DESIGN).def
-	@for damage in orientation:sram_orientation south_pin:pins rail:supplies; do \
+	awk '/^ *- VSS \( PIN VSS / { ground = 1 } ground && !done && / M5 [0-9]+ \+ SHAPE STRIPE / { done = 1; next } { print }' \
+	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/strap/$(DESIGN).def
+	@for damage in orientation:sram_orientation south_pin:pins rail:supplies strap:grid_balance; do \
 	  folder=$${damage%:*}; item=$${damage#*:}; \
 	  cmp -s $(BUILD_DIR)/place/$(DESIGN).def $(CI_DIR)/$$folder/$(DESIGN).def \
 	    && { echo "$$folder: the copy is not damaged"; exit 1; }; \
