@@ -104,6 +104,9 @@ set eco_axil_clock_lead 16
 set axil_clock_limit 18
 set eco_sram_clock_tolerance 3
 set port_buffer BUFx3_ASAP7_75t_SL
+set reset_feed_ports {s_axis_tready result_valid}
+set reset_feed_buffer BUFx12f_ASAP7_75t_SL
+set reset_feed_inverter INVx3_ASAP7_75t_SL
 
 # finish
 # The filler placer matches the implant of the cells beside each gap, so every

@@ -159,11 +159,175 @@ foreach net [$block getNets] {
 # The setup margin covers the change from the estimate of a new wire to its
 # extracted value, which the repair cannot see.
 global_route -start_incremental
+
+# reset feeds
+# The assertion of core_rst_n reaches s_axis_tready and result_valid through
+# the synchronizers under those pins, and the port budgets must hold whether a
+# timer takes the early or the late clock arrival at their reference pin.
+# Placement buffered the reset net for all its loads, which left these clears
+# two or three buffers from the reset pin. These synchronizers get a strong
+# buffer of their own at the reset pin, which drives their last stages' clears
+# and the reset bypass in the gates beside them. The bypass is held off in
+# functional mode, but the timer cannot see that through the merged gate, so
+# its path is timed too. It takes an inverter of its own where it was fed
+# inverted.
+proc reset_source {net} {
+  for {set hops 0} {$hops < 16} {incr hops} {
+    if {[llength [$net getBTerms]]} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "eco: the clear net [$net getName] is not buffered straight from a port"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco: no reset port behind [$net getName]"
+}
+
+# the reset port behind a gate input through buffers and inverters, and the
+# number of inversions, or nothing
+proc bypass_source {net} {
+  set inversions 0
+  for {set hops 0} {$hops < 16} {incr hops} {
+    if {[llength [$net getBTerms]]} {
+      return [list $net $inversions]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set feeds 0
+set feed_of {}
+set bypasses 0
+foreach port_name $reset_feed_ports {
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set last_stages {}
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match DFFASRHQN* [$master getName]]} {
+          dict set last_stages [$inst getName] $inst
+        } elseif {![$master isBlock] && ![regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[dict size $last_stages] != 1} {
+    error "eco: $port_name is gated by [dict size $last_stages] synchronizers"
+  }
+  set last_stage [lindex [dict values $last_stages] 0]
+  set stages [list $last_stage]
+  foreach iterm [[[$last_stage findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match DFFASRHQN* [[[$iterm getInst] getMaster] getName]]} {
+      lappend stages [$iterm getInst]
+    }
+  }
+  set port_net [reset_source [[$last_stage findITerm RESETN] getNet]]
+  if {![dict exists $feed_of [$port_net getName]]} {
+    set pin [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $reset_feed_buffer] reset_feed_$feeds]
+    set feed_net [odb::dbNet_create $block reset_feed_net_$feeds]
+    [$feed findITerm A] connect $port_net
+    [$feed findITerm Y] connect $feed_net
+    set x [expr {[[$pin getBBox] xMin] - round(2.0 * [$block getDbUnitsPerMicron])}]
+    $feed setLocation $x [expr {[[$block getCoreArea] yMax] - 2 * round($row_height * [$block getDbUnitsPerMicron])}]
+    $feed setPlacementStatus PLACED
+    dict set feed_of [$port_net getName] [list $feed $feed_net]
+    incr feeds
+  }
+  lassign [dict get $feed_of [$port_net getName]] feed feed_net
+  foreach stage $stages {
+    set clear [$stage findITerm RESETN]
+    $clear disconnect
+    $clear connect $feed_net
+  }
+  puts "eco: [$feed getName] from [$port_net getName] to the clears of [join [lmap stage $stages {$stage getName}] {, }]"
+
+  # gates from the last stage to the port, and their bypass inputs
+  set gates {}
+  set nets [list [[$last_stage findITerm QN] getNet]]
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $gates [$inst getName]] || [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+        dict set gates [$inst getName] $inst
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach gate [dict values $gates] {
+    foreach pin [$gate getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+      set source [bypass_source [$pin getNet]]
+      if {[llength $source] == 0 || [lindex $source 0] ne $port_net} continue
+      $pin disconnect
+      if {[lindex $source 1] % 2} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $reset_feed_inverter] reset_bypass_$bypasses]
+        set inverted [odb::dbNet_create $block reset_bypass_net_$bypasses]
+        [$inverter findITerm A] connect $feed_net
+        [$inverter findITerm Y] connect $inverted
+        $inverter setLocation {*}[$gate getLocation]
+        $inverter setPlacementStatus PLACED
+        $pin connect $inverted
+      } else {
+        $pin connect $feed_net
+      }
+      puts "eco: reset bypass [$gate getName]/[[$pin getMTerm] getName] taken from [$feed getName]"
+      incr bypasses
+    }
+  }
+}
+
+# The buffers on the reset nets are held as well: the repair shrank the first
+# one to BUFx2 once the feeds loaded the reset pin.
 set reset_nets [reset_clear_nets]
+set reset_buffers [get_cells -of_objects [get_pins -of_objects $reset_nets -filter "direction == output"]]
 set_dont_touch $reset_nets
+set_dont_touch $reset_buffers
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch $reset_nets
+unset_dont_touch $reset_buffers
 
 # Setup repair takes out some of the input buffers that placement put on the
 # ports, and each input port needs a buffer of its own between it and logic.

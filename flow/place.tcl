@@ -33,8 +33,8 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_r
 # reset synchronizers under the ready pins
 # A synchronizer whose output gates only ready and valid ports is moved under
 # those pins. Its weak flop output then drives a short wire, and the long run
-# from the reset pin is buffered by the repair instead, which the assertion
-# path to the port needs.
+# from the reset pin is buffered instead, by the repair here and by a buffer
+# of its own in the ECO stage.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
