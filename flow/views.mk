@@ -4,27 +4,54 @@ VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEW_CORNERS ?= SS TT FF
 VIEW_TIMEOUT ?= 1800
 VIEW_LOG_LINES ?= 20
+PYTHON_EXE ?= python3
 
-# The finished layout is named by its absolute path, which has no rule, so
-# make takes it as it stands and never reruns the layout stages for the views.
-FINISHED_DB := $(abspath $(BUILD_DIR)/finish/$(DESIGN).odb)
+# The model's tables are read at their index points, except the output load,
+# which falls between two of them, so model and layout agree to a few tenths
+# of a ps, and 2 ps, a tenth of the clock-port skew budget, is still far below
+# a miss that would matter at the top.
+VIEW_TOLERANCE ?= 2
+
+# The views never remake the layout. They hang on a list of the finished
+# files with their sizes and times, which is rewritten only when one of them
+# changes. Naming the layout files as prerequisites would not do, because
+# with an absolute BUILD_DIR they are the targets of the layout rules.
+HANDOFF_FILES := $(addprefix $(BUILD_DIR)/finish/$(DESIGN),.odb .def) $(addprefix $(BUILD_DIR)/final/$(DESIGN),.gds .v)
+LAYOUT_LIST := $(VIEWS_DIR)/logs/layout.txt
+
+.PHONY: views-layout-changed
+$(LAYOUT_LIST): views-layout-changed
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_FILES); do [ -f $$file ] || { echo "$$file is missing: run make final"; exit 1; }; done
+	@if [ $(BUILD_DIR)/final/$(DESIGN).gds -ot $(BUILD_DIR)/finish/$(DESIGN).odb ]; then \
+	  echo "the final GDS is older than the finished layout: run make final"; exit 1; fi
+	@stat -c '%n %s %Y' $(HANDOFF_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .lef .sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+LAYOUT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/layout_$(corner).txt)
 
-.PHONY: views
-views: $(VIEW_FILES) scripts/check_views.py
-	$(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
-	  --def $(BUILD_DIR)/finish/$(DESIGN).def --lef $(VIEWS_DIR)/$(DESIGN).lef --clocks core_clk axil_clk \
-	  --libs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	  > $(VIEWS_DIR)/summary.txt; status=$$?; cat $(VIEWS_DIR)/summary.txt; exit $$status
+# seven-layer technology set-up
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TECH_VIEWS_DIR := $(VIEWS_DIR)/tech
+TECH_VIEW_FILES := $(addprefix $(TECH_VIEWS_DIR)/,$(notdir $(TECH_LEF)) rc.tcl sources.txt)
+
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
+  --def $(BUILD_DIR)/finish/$(DESIGN).def --sdc $(VIEWS_DIR)/$(DESIGN).sdc --clocks core_clk axil_clk \
+  --corners $(VIEW_CORNERS) --libs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  --layout-timing $(LAYOUT_TIMING) --tolerance $(VIEW_TOLERANCE)
+
+.PHONY: views views-damaged check-techlef bad-techlef
+views: $(VIEW_FILES) $(LAYOUT_TIMING) $(TECH_VIEW_FILES) scripts/check_views.py scripts/check_techlef.py
+	@( $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN).lef; status=$$?; \
+	  $(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $(TECH_VIEWS_DIR)/$(notdir $(TECH_LEF)) || status=1; \
+	  exit $$status ) > $(VIEWS_DIR)/summary.txt; status=$$?; cat $(VIEWS_DIR)/summary.txt; exit $$status
 
 # GDS and netlist as handed off by make final
-$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v): $(VIEWS_DIR)/$(DESIGN)%: $(abspath $(BUILD_DIR))/final/$(DESIGN)% $(FINISHED_DB)
-	@mkdir -p $(VIEWS_DIR)
-	@if [ $< -ot $(FINISHED_DB) ]; then echo "$< is older than the finished layout: run make final"; exit 1; fi
-	cp $< $@
+$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v): $(VIEWS_DIR)/$(DESIGN)%: $(LAYOUT_LIST)
+	cp $(BUILD_DIR)/final/$(DESIGN)$* $@
 
 # The copy of the func constraints that the timing views are written from
 # leaves out the input driver, because the model would count the driver of
@@ -34,7 +61,7 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-ABSTRACT_INPUTS := $(FINISHED_DB) flow/views.tcl flow/config.tcl flow/load.tcl
+ABSTRACT_INPUTS := $(LAYOUT_LIST) flow/views.tcl flow/config.tcl flow/load.tcl
 VIEW_INPUTS := $(ABSTRACT_INPUTS) $(VIEW_SDC)
 
 # $(call view_session,LOG,SETTINGS): one session, with SETTINGS in its environment
@@ -52,6 +79,11 @@ endef
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=$*)
 
+# the layout's own timing at one corner, on that corner's SPEF, for the
+# comparison with its model
+$(VIEWS_DIR)/logs/layout_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEW_INPUTS)
+	$(call view_session,layout_$*,VIEW_CORNER=$* VIEW_LAYOUT_TIMING=1 VIEW_FIGURES=$@)
+
 # func constraints with every port budget's reference pin written out,
 # chosen with all the view corners loaded
 $(VIEWS_DIR)/$(DESIGN).sdc: $(ABSTRACT_INPUTS) $(SDC)
@@ -60,3 +92,61 @@ $(VIEWS_DIR)/$(DESIGN).sdc: $(ABSTRACT_INPUTS) $(SDC)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(ABSTRACT_INPUTS)
 	$(call view_session,abstract,VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_ABSTRACT=1)
+
+# Damaged abstract: s_axis_tlast and s_axis_tvalid trade places. The check
+# must fail on it, and on the pin order.
+DAMAGED_VIEWS_DIR := $(VIEWS_DIR)/damaged
+views-damaged: $(VIEW_FILES) $(LAYOUT_TIMING) scripts/check_views.py
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	sed -E -e 's/^(  (PIN|END) )s_axis_tlast$$/\1swapped/' -e 's/^(  (PIN|END) )s_axis_tvalid$$/\1s_axis_tlast/' \
+	  -e 's/^(  (PIN|END) )swapped$$/\1s_axis_tvalid/' $(VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef
+	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef; then echo "the copy is not damaged"; exit 1; fi
+	@$(CHECK_VIEWS) --lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/summary.txt; status=$$?; \
+	  grep -E '^(fault|views) ' $(DAMAGED_VIEWS_DIR)/summary.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^fault   LEF pin order' $(DAMAGED_VIEWS_DIR)/summary.txt; then \
+	    echo "the view check did not fail on the pin order of the damaged abstract (exit $$status)"; exit 1; fi
+
+# The flow, the GDS merge and sign-off read the generated LEF. The RC table
+# is the one set-up restricted to M1 to M7. Extraction and the GDS layer map
+# are the kit's for all nine layers, so they are named and not copied.
+$(TECH_VIEWS_DIR)/$(notdir $(TECH_LEF)): $(TECH_LEF) $(KIT_TECH_LEF) scripts/check_techlef.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $< > $(TECH_VIEWS_DIR)/check.txt \
+	  || { cat $(TECH_VIEWS_DIR)/check.txt; exit 1; }
+	cp $< $@
+
+$(TECH_VIEWS_DIR)/rc.tcl: flow/rc.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TECH_VIEWS_DIR)/sources.txt: flow/views.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  "$(notdir $(TECH_LEF))  from $(KIT_TECH_LEF) by flow/techlef.tcl, without $(shell sed -n 's/^set removed_layers {\(.*\)}/\1/p' flow/techlef.tcl) and the vias and via rules that name them" \
+	  "  read by synthesis, every layout stage, the GDS merge (flow/gds.py) and sign-off ([platform] lef)" \
+	  "rc.tcl  wire values of M1 to M7 and V1 to V6, read by synthesis and every layout stage" \
+	  "not copied: $(PLATFORM_DIR)/rcx_patterns.rules (extraction) and $(PLATFORM_DIR)/KLayout/asap7.lyt (GDS layer map)" \
+	  > $@
+
+# technology LEF against the kit's, without a layout
+TECH_CHECK_DIR ?= $(BUILD_DIR)/checks/techlef
+check-techlef: $(TECH_LEF) $(KIT_TECH_LEF) scripts/check_techlef.py
+	$(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $(TECH_LEF)
+
+# Two bad copies, which the check must fail: the M7 pitch changed, and the
+# kit's M8 left in after M7.
+bad-techlef: $(TECH_LEF) $(KIT_TECH_LEF) scripts/check_techlef.py
+	@mkdir -p $(TECH_CHECK_DIR)
+	awk '/^LAYER M7/ { inside = 1 } inside && !done && sub(/PITCH 0\.064/, "PITCH 0.065") { done = 1 } /^END M7/ { inside = 0 } 1' \
+	  $(TECH_LEF) > $(TECH_CHECK_DIR)/m7_pitch.lef
+	awk 'FNR == NR { if (/^LAYER M8/) copy = 1; if (copy) block = block $$0 "\n"; if (/^END M8/) copy = 0; next } \
+	  { print } /^END M7/ { printf "\n%s", block }' $(KIT_TECH_LEF) $(TECH_LEF) > $(TECH_CHECK_DIR)/m8_kept.lef
+	@for damage in "m7_pitch:LAYER M7 differs" "m8_kept:LAYER M8 names a removed layer"; do \
+	  name=$${damage%%:*}; expected=$${damage#*:}; \
+	  cmp -s $(TECH_LEF) $(TECH_CHECK_DIR)/$$name.lef && { echo "$$name: the copy is not damaged"; exit 1; }; \
+	  $(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $(TECH_CHECK_DIR)/$$name.lef > $(TECH_CHECK_DIR)/$$name.txt; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "fault: $$expected" $(TECH_CHECK_DIR)/$$name.txt; then \
+	    echo "$$name: the check did not fail as expected (exit $$status)"; cat $(TECH_CHECK_DIR)/$$name.txt; exit 1; fi; \
+	  echo "$$name: $$(grep -m 1 'fault:' $(TECH_CHECK_DIR)/$$name.txt)"; \
+	done

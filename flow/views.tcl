@@ -55,6 +55,55 @@ if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)} {
   exit
 }
 
+# layout timing at one corner, on the handed-off wires
+# The figures are those that the corner's model gives at ideal port slews.
+# Arrivals along a path count from its launching edge, so each input is
+# timed from its own arrival and each output from that edge.
+if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  read_spef $views_dir/${design}_$corner.spef
+  set figures [open $::env(VIEW_FIGURES) w]
+
+  # input setup, from the port to each capturing register
+  set worst_setup {}
+  foreach port [all_inputs] {
+    foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+      if {![$path_end is_check] || [$path_end is_output_delay]} continue
+      set points [$path_end points]
+      set data_delay [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
+      set capture_latency [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time]}]
+      set setup [expr {1e12 * ($data_delay + [$path_end margin] - $capture_latency)}]
+      if {$worst_setup eq "" || $setup > [lindex $worst_setup 0]} {
+        set worst_setup [list $setup [get_full_name $port] [get_full_name [$path_end target_clk]]]
+      }
+    }
+  }
+  puts $figures [format "setup %.3f %s %s" {*}$worst_setup]
+
+  # clock to output, from registers only
+  set worst_output {}
+  foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay max \
+                      -group_path_count [llength [all_outputs]] -endpoint_path_count 1] {
+    set arrival [expr {1e12 * [[lindex [$path_end points] end] arrival]}]
+    if {$worst_output eq "" || $arrival > [lindex $worst_output 0]} {
+      set worst_output [list $arrival [get_full_name [$path_end pin]] [get_full_name [$path_end source_clk]]]
+    }
+  }
+  puts $figures [format "output %.3f %s %s" {*}$worst_output]
+
+  # clock insertion at the register clock pins, rising edge
+  foreach clock {core_clk axil_clk} {
+    with_output_to_variable latency {report_clock_latency -clock $clock -digits 3}
+    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $latency - earliest latest]} {
+      error "views: no rising latency of $clock in\n$latency"
+    }
+    puts $figures "insertion $earliest $latest $clock"
+  }
+  close $figures
+  exit
+}
+
 # extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

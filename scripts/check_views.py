@@ -2,11 +2,27 @@
 """Checks of the hand-off views against the final netlist and layout"""
 
 import argparse
+import bisect
+import fnmatch
 import re
 import sys
 
 ROUTING_LAYERS = [f"M{number}" for number in range(1, 8)]
+PIN_LAYERS = {"M5", "M7"}
+SUPPLY_LAYER = "M7"
 EDGE_TOLERANCE = 0.0005
+
+# nominal voltage and temperature of the kit's libraries at each corner
+CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
+
+# west to east after the 64 header bytes
+SIDE_PORTS = """
+  s_axis_tlast s_axis_tuser* s_axis_tvalid s_axis_tready result_data* result_valid result_ready
+  s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_wready
+  s_axil_bresp* s_axil_bvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_arready
+  s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready
+  core_clk axil_clk core_rst_n axil_rst_n scan_en test_mode scan_in* scan_out*
+""".split()
 
 
 def netlist_ports(path, design):
@@ -37,6 +53,22 @@ def netlist_ports(path, design):
     if not ports:
         raise ValueError(f"{path}: no ports of {design}")
     return ports
+
+
+def bit_key(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def ingress_order(ports):
+    """Port bits west to east: each header byte's data bits, then its keep bit, then the rest"""
+    order = []
+    for byte in range(64):
+        order += [f"s_axis_tdata[{bit}]" for bit in range(8 * byte, 8 * byte + 8)]
+        order.append(f"s_axis_tkeep[{byte}]")
+    for pattern in SIDE_PORTS:
+        order += sorted((name for name in ports if fnmatch.fnmatchcase(name, pattern)), key=bit_key)
+    return order
 
 
 def def_pins(path):
@@ -114,33 +146,202 @@ def lef_macro(path):
     return size, pins, obstructions
 
 
-def liberty_pins(path):
-    """Pin directions, clock pins and arc counts of a one-cell Liberty file"""
-    pins = {}
-    clocks = set()
-    arcs = 0
-    stack = []
+def parse_liberty(path):
+    """Liberty groups as dicts of kind, arguments, attributes and subgroups"""
     with open(path) as liberty:
-        for line in liberty:
-            group = re.match(r'\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
-            if group:
-                stack.append(group.groups())
-                if group.group(1) == "timing":
-                    arcs += 1
+        text = liberty.read()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    root = {"kind": "file", "args": [], "attributes": {}, "groups": []}
+    stack = [root]
+    for match in re.finditer(r'((?:[^{};"]|"[^"]*")*)([{};])', text):
+        head, mark = match.group(1).strip(), match.group(2)
+        if mark == "}":
+            if len(stack) == 1:
+                raise ValueError(f"{path}: unbalanced braces")
+            stack.pop()
+            continue
+        if not head:
+            continue
+        complex_form = re.fullmatch(r"(\w+)\s*\((.*)\)", head, flags=re.S)
+        if mark == "{":
+            if not complex_form:
+                raise ValueError(f"{path}: cannot read group {head[:60]}")
+            group = {"kind": complex_form.group(1), "args": split_values(complex_form.group(2)),
+                     "attributes": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif complex_form and ":" not in head.split("(")[0]:
+            stack[-1]["attributes"][complex_form.group(1)] = split_values(complex_form.group(2))
+        elif ":" in head:
+            name, value = head.split(":", 1)
+            stack[-1]["attributes"][name.strip()] = value.strip().strip('"')
+        else:
+            raise ValueError(f"{path}: cannot read {head[:60]}")
+    if len(stack) != 1 or len(root["groups"]) != 1:
+        raise ValueError(f"{path}: not one closed library group")
+    return root["groups"][0]
+
+
+def split_values(text):
+    return [value.strip() for part in re.findall(r'"([^"]*)"|([^,"]+)', text)
+            for value in (part[0] or part[1]).split(",") if value.strip()]
+
+
+def subgroups(group, kind):
+    return [child for child in group["groups"] if child["kind"] == kind]
+
+
+class LibertyModel:
+    """The one cell of a timing model, with its tables"""
+
+    def __init__(self, path):
+        self.path = path
+        library = parse_liberty(path)
+        self.name = library["args"][0]
+        self.voltage = float(library["attributes"].get("nom_voltage", "nan"))
+        self.temperature = float(library["attributes"].get("nom_temperature", "nan"))
+        self.templates = {}
+        for template in subgroups(library, "lu_table_template"):
+            self.templates[template["args"][0]] = [
+                (template["attributes"].get(f"variable_{axis}"),
+                 [float(value) for value in template["attributes"].get(f"index_{axis}", [])])
+                for axis in (1, 2, 3) if f"variable_{axis}" in template["attributes"]]
+        cells = subgroups(library, "cell")
+        if len(cells) != 1:
+            raise ValueError(f"{path}: {len(cells)} cells, not one")
+        self.pins = {}
+        for pin in subgroups(cells[0], "pin") + [bit for bus in subgroups(cells[0], "bus")
+                                                  for bit in subgroups(bus, "pin")]:
+            self.pins[pin["args"][0]] = pin
+
+    def direction(self, name):
+        return self.pins[name]["attributes"].get("direction")
+
+    def arcs(self, name, *types):
+        return [arc for arc in subgroups(self.pins[name], "timing")
+                if arc["attributes"].get("timing_type") in types]
+
+    def at(self, arc, table_kind, **point):
+        """A table of an arc read at the given index values, linear between index points"""
+        table = subgroups(arc, table_kind)
+        if len(table) != 1:
+            raise ValueError(f"{self.path}: {len(table)} {table_kind} tables in one arc")
+        table = table[0]
+        values = [float(value) for value in table["attributes"]["values"]]
+        if table["args"][0] == "scalar":
+            return values[0]
+        axes = self.templates[table["args"][0]]
+        position = 0
+        stride = len(values)
+        for variable, index in axes:
+            if variable not in point:
+                raise ValueError(f"{self.path}: no value given for {variable}")
+            stride //= len(index)
+            place = bisect.bisect_right(index, point[variable]) - 1
+            if place < 0 or (place == len(index) - 1 and point[variable] > index[-1]):
+                raise ValueError(f"{self.path}: {variable} {point[variable]} outside {index[0]} to {index[-1]}")
+            if place < len(index) - 1 and point[variable] > index[place]:
+                if len(axes) != 2 or variable != axes[-1][0]:
+                    raise ValueError(f"{self.path}: only the last of two axes is read between points")
+                low, high = index[place], index[place + 1]
+                share = (point[variable] - low) / (high - low)
+                start = position + place * stride
+                return values[start] * (1 - share) + values[start + stride] * share
+            position += place * stride
+        return values[position]
+
+
+def model_figures(model, loads):
+    """Worst input setup, worst clock to output and clock insertion of a model, at ideal port slews"""
+    setup = None
+    output = None
+    insertion = {}
+    for name in model.pins:
+        direction = model.direction(name)
+        if direction == "input":
+            for arc in model.arcs(name, "setup_rising", "setup_falling", "recovery_rising", "recovery_falling"):
+                value = max(model.at(arc, kind, related_pin_transition=0.0, constrained_pin_transition=0.0)
+                            for kind in ("rise_constraint", "fall_constraint"))
+                if setup is None or value > setup[0]:
+                    setup = (value, name, arc["attributes"]["related_pin"])
+            for kind, edge in (("max_clock_tree_path", 1), ("min_clock_tree_path", 0)):
+                for arc in model.arcs(name, kind):
+                    insertion.setdefault(name, [None, None])[edge] = model.at(arc, "cell_rise", input_net_transition=0.0)
+        elif direction == "output":
+            load = float(model.pins[name]["attributes"]["capacitance"]) + loads[name]
+            for arc in model.arcs(name, "rising_edge"):
+                # the early arc is the one with an sdf_cond
+                if "sdf_cond" in arc["attributes"]:
+                    continue
+                value = max(model.at(arc, kind, input_net_transition=0.0, total_output_net_capacitance=load)
+                            for kind in ("cell_rise", "cell_fall"))
+                if output is None or value > output[0]:
+                    output = (value, name, arc["attributes"]["related_pin"])
+    return setup, output, insertion
+
+
+def layout_figures(path):
+    figures = {"insertion": {}}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if words and words[0] in ("setup", "output") and len(words) == 4:
+                figures[words[0]] = (float(words[1]), words[2], words[3])
+            elif words and words[0] == "insertion" and len(words) == 4:
+                figures["insertion"][words[3]] = [float(words[1]), float(words[2])]
+            elif words:
+                raise ValueError(f"{path}: cannot read {line.strip()}")
+    if "setup" not in figures or "output" not in figures or not figures["insertion"]:
+        raise ValueError(f"{path}: figures missing")
+    return figures
+
+
+def port_names(from_model, from_layout):
+    return from_model if from_model == from_layout else f"{from_model} in the model, {from_layout} in the layout"
+
+
+def sdc_summary(path, ports, clocks):
+    """Port budgets, loads and derates of the handed-off constraints"""
+    budgets = {}
+    loads = {}
+    derates = {}
+    held = set()
+    faults = []
+    with open(path) as sdc:
+        for number, line in enumerate(sdc, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
                 continue
-            if re.match(r"\s*\}", line):
-                if stack:
-                    stack.pop()
-                continue
-            if not stack or stack[-1][0] != "pin":
-                continue
-            name = stack[-1][1]
-            attribute = re.match(r"\s*(direction|clock)\s*:\s*(\w+)\s*;", line)
-            if attribute and attribute.group(1) == "direction":
-                pins[name] = attribute.group(2)
-            elif attribute and attribute.group(2) == "true":
-                clocks.add(name)
-    return pins, clocks, arcs
+            if words[0] == "source" or "at_mean_arrival" in line:
+                faults.append(f"SDC line {number} calls a helper: {line.strip()[:60]}")
+            names = [name for braced, bare in re.findall(r"\[get_ports (?:\{([^}]*)\}|([^\s\]]+))\]", line)
+                     for name in (braced or bare).split()]
+            targets = [port for name in names for port in
+                       ([name] if "*" not in name else
+                        [port for port in ports if fnmatch.fnmatchcase(port, re.sub(r"([\[\]])", r"[\1]", name))])]
+            if words[0] in ("set_input_delay", "set_output_delay"):
+                reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|([^\s\]]+))\]", line)
+                if not reference:
+                    faults.append(f"SDC line {number} has no reference pin")
+                for port in targets:
+                    for bound in ("-min", "-max"):
+                        if bound in words:
+                            budgets.setdefault(port, {})[bound] = (reference.group(1) or reference.group(2)) if reference else None
+            elif words[0] == "set_load":
+                for port in targets:
+                    loads[port] = float(words[-3])
+            elif words[0] == "set_case_analysis":
+                held.update(targets)
+            elif words[0] == "set_timing_derate" and len(words) == 3 and words[1] in ("-early", "-late"):
+                derates[words[1][1:]] = float(words[2])
+    budgeted = [port for port in ports if port not in clocks and port not in held]
+    unbudgeted = [port for port in budgeted if set(budgets.get(port, {})) != {"-min", "-max"}]
+    if unbudgeted:
+        faults.append(f"SDC: {len(unbudgeted)} ports without both budgets, such as {unbudgeted[:5]}")
+    if set(derates) != {"early", "late"}:
+        faults.append(f"SDC: design derates {derates}, not an early and a late one")
+    references = {pin for budget in budgets.values() for pin in budget.values() if pin}
+    return budgets, references, loads, derates, held, faults
 
 
 def spef_summary(path):
@@ -161,9 +362,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--sdc", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--spefs", nargs="*", default=[])
+    parser.add_argument("--spefs", nargs="+", required=True)
+    parser.add_argument("--layout-timing", nargs="+", required=True)
+    parser.add_argument("--tolerance", type=float, required=True)
     options = parser.parse_args()
 
     faults = []
@@ -181,6 +386,9 @@ def main():
                 if not pin["shapes"] or any(abs(rect[3] - height) > EDGE_TOLERANCE for _, rect in pin["shapes"])]
     if off_edge:
         faults.append(f"{len(off_edge)} LEF pins off the north edge, such as {off_edge[:5]}")
+    layers = sorted({shape[0] for pin in signal_pins.values() for shape in pin["shapes"]})
+    if not set(layers) <= PIN_LAYERS:
+        faults.append(f"LEF signal pins on {layers}, not only {sorted(PIN_LAYERS)}")
     moved = [name for name, pin in signal_pins.items()
              if name in placed and placed[name] not in pin["shapes"]]
     if moved:
@@ -189,49 +397,139 @@ def main():
                        if name in ports and pin["direction"] != ports[name]]
     if wrong_direction:
         faults.append(f"LEF directions differ for {wrong_direction[:5]}")
-    if sorted(set(obstructions)) != sorted(ROUTING_LAYERS) or len(obstructions) != len(ROUTING_LAYERS):
-        faults.append(f"LEF obstructions on {obstructions}, not {ROUTING_LAYERS}")
-    along_edge = sorted(signal_pins, key=lambda name: min(rect[0] for _, rect in signal_pins[name]["shapes"]))
+    along_edge = sorted((name for name in signal_pins if signal_pins[name]["shapes"]),
+                        key=lambda name: min(rect[0] for _, rect in signal_pins[name]["shapes"]))
     crowded = [(first, second) for first, second in zip(along_edge, along_edge[1:])
                if max(rect[2] for _, rect in signal_pins[first]["shapes"])
                > min(rect[0] for _, rect in signal_pins[second]["shapes"])
                and signal_pins[first]["shapes"][0][0] == signal_pins[second]["shapes"][0][0]]
     if crowded:
         faults.append(f"{len(crowded)} pairs of LEF pins overlap, such as {crowded[:3]}")
-    supplies = {name: len(pin["shapes"]) for name, pin in lef_pins.items() if name not in signal_pins}
-    layers = sorted({shape[0] for pin in signal_pins.values() for shape in pin["shapes"]})
+    order = ingress_order(ports)
+    out_of_order = [(index, expected, found) for index, (expected, found) in enumerate(zip(order, along_edge))
+                    if expected != found]
+    if len(order) != len(along_edge) or out_of_order:
+        first = out_of_order[0] if out_of_order else None
+        faults.append(f"LEF pin order: {len(out_of_order)} places differ from the ingress parser's order"
+                      + (f", first at place {first[0]}: {first[2]} where {first[1]} belongs" if first else ""))
     print(f"LEF     {width} x {height} um, {len(signal_pins) - len(off_edge)} of {len(signal_pins)} signal pins "
-          f"on the north edge "
-          f"({', '.join(layers)}), west to east {along_edge[0]} ... {along_edge[-1]}")
-    print(f"LEF     supplies {', '.join(f'{name} ({count} shapes)' for name, count in supplies.items())}, "
+          f"on the north edge ({', '.join(layers)}), {len(along_edge) - len(out_of_order)} in the ingress order, "
+          f"west to east {along_edge[0]} ... {along_edge[-1]}")
+
+    # supplies and obstructions
+    supply_ends = {}
+    for name, pin in lef_pins.items():
+        if name in signal_pins:
+            continue
+        if pin["use"] not in ("POWER", "GROUND"):
+            faults.append(f"LEF supply pin {name} has use {pin['use']}")
+        north = {rect[0] for layer, rect in pin["shapes"]
+                 if layer == SUPPLY_LAYER and abs(rect[3] - height) <= EDGE_TOLERANCE}
+        south = {rect[0] for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER and abs(rect[1]) <= EDGE_TOLERANCE}
+        stray = [shape for shape in pin["shapes"]
+                 if shape[0] != SUPPLY_LAYER or (shape[1][0] not in north and shape[1][0] not in south)]
+        if stray or north != south or not north:
+            faults.append(f"LEF supply {name}: {len(stray)} shapes not M7 ends on the north or south edge, "
+                          f"{len(north ^ south)} straps with one end only")
+        supply_ends[name] = (len(north), len(south))
+    if sorted(supply_ends) != ["VDD", "VSS"]:
+        faults.append(f"LEF supply pins {sorted(supply_ends)}, not VDD and VSS")
+    if sorted(set(obstructions)) != ROUTING_LAYERS or len(obstructions) != len(ROUTING_LAYERS):
+        faults.append(f"LEF obstructions on {obstructions}, not {ROUTING_LAYERS}")
+    print(f"LEF     supplies {', '.join(f'{name} {ends[0]} north and {ends[1]} south M7 ends' for name, ends in supply_ends.items())}, "
           f"obstructions {' '.join(obstructions)}")
 
-    # timing views
-    for path in options.libs:
-        pins, clocks, arcs = liberty_pins(path)
-        missing = sorted(set(ports) - set(pins))
-        wrong_direction = [name for name in ports if name in pins and pins[name] != ports[name]]
+    # constraints
+    budgets, references, loads, derates, held, sdc_faults = sdc_summary(options.sdc, ports, options.clocks)
+    faults += sdc_faults
+    named = sum(1 for budget in budgets.values() if all(budget.values()))
+    print(f"SDC     {len(budgets)} ports with min and max budgets, {named} naming their reference pin "
+          f"({len(references)} pins), held {' '.join(sorted(held))}, "
+          f"{'calls a helper' if any('helper' in fault for fault in sdc_faults) else 'sources nothing'}")
+
+    # timing views, one a corner
+    if len(options.libs) != len(options.corners) or len(options.layout_timing) != len(options.corners):
+        raise ValueError("one Liberty file and one layout timing report are needed for each corner")
+    latest = {}
+    comparisons = []
+    for corner, path, report in zip(options.corners, options.libs, options.layout_timing):
+        model = LibertyModel(path)
+        if model.name != f"{options.design}_{corner}" or not path.endswith(f"{options.design}_{corner}.lib"):
+            faults.append(f"{path}: library {model.name} is not the {corner} model")
+        voltage, temperature = CORNER_CONDITIONS[corner]
+        if abs(model.voltage - voltage) > 1e-6 or abs(model.temperature - temperature) > 1e-6:
+            faults.append(f"{path}: {model.voltage} V, {model.temperature} C, not the {corner} corner's")
+        missing = sorted(set(ports) - set(model.pins))
+        wrong_direction = [name for name in ports if name in model.pins and model.direction(name) != ports[name]]
         if missing:
             faults.append(f"{path}: {len(missing)} ports missing, such as {missing[:5]}")
         if wrong_direction:
             faults.append(f"{path}: directions differ for {wrong_direction[:5]}")
-        if set(clocks) != set(options.clocks):
-            faults.append(f"{path}: clock pins {sorted(clocks)}, not {sorted(options.clocks)}")
-        print(f"Liberty {path.split('/')[-1]}: {len(pins)} pins with direction, clocks {' '.join(sorted(clocks))}, "
-              f"{arcs} timing groups")
+        clocks = sorted(name for name, pin in model.pins.items() if pin["attributes"].get("clock") == "true")
+        if clocks != sorted(options.clocks):
+            faults.append(f"{path}: clock pins {clocks}, not {sorted(options.clocks)}")
+        # In functional mode the held ports reach nothing, so they carry no arcs.
+        timed_held = [name for name in held if subgroups(model.pins[name], "timing")]
+        if timed_held or not held:
+            faults.append(f"{path}: not functional, arcs on {timed_held or 'no held port'}")
+        arcs = sum(len(subgroups(pin, "timing")) for pin in model.pins.values())
+        print(f"Liberty {path.split('/')[-1]}: {model.voltage:.2f} V {model.temperature:.0f} C, {len(model.pins)} pins, "
+              f"clocks {' '.join(clocks)}, {arcs} arcs, none on {' '.join(sorted(held))}")
+
+        # The model's delay arcs carry no derate and its checks carry it, so
+        # the delays are scaled by the constraints' derates to read as the
+        # layout's timing does.
+        setup, output, insertion = model_figures(model, loads)
+        layout = layout_figures(report)
+        rows = [("input setup", setup[0], layout["setup"][0], port_names(setup[1], layout["setup"][1])),
+                ("clock to output", output[0] * derates["late"], layout["output"][0],
+                 port_names(output[1], layout["output"][1]))]
+        for clock in options.clocks:
+            if clock not in insertion or None in insertion[clock] or clock not in layout["insertion"]:
+                faults.append(f"{path}: no clock insertion of {clock} in the model or the layout")
+                continue
+            earliest = (insertion[clock][0] * derates["early"], layout["insertion"][clock][0])
+            rows.append((f"{clock} insertion", insertion[clock][1] * derates["late"], layout["insertion"][clock][1],
+                         f"latest, earliest {earliest[0]:.1f} and {earliest[1]:.1f}"))
+            if abs(earliest[0] - earliest[1]) > options.tolerance:
+                faults.append(f"{corner} {clock} earliest insertion: model {earliest[0]:.1f} ps, layout {earliest[1]:.1f} ps")
+        latest[corner] = insertion.get(options.clocks[0], [0, 0])[1]
+        for figure, from_model, from_layout, note in rows:
+            difference = from_model - from_layout
+            comparisons.append((corner, figure, from_model, from_layout, difference, note))
+            if abs(difference) > options.tolerance:
+                faults.append(f"{corner} {figure}: model {from_model:.1f} ps, layout {from_layout:.1f} ps")
+
+    # The slow model must have the slowest clock tree, or a corner was taken for another.
+    ranked = sorted(latest, key=latest.get, reverse=True)
+    if ranked != [corner for corner in CORNER_CONDITIONS if corner in latest]:
+        faults.append(f"clock insertion by corner, slowest first: {ranked}")
 
     # parasitics
-    for path in options.spefs:
+    counts = set()
+    for corner, path in zip(options.corners, options.spefs):
         design, nets = spef_summary(path)
-        if design != options.design or nets == 0:
-            faults.append(f"{path}: design {design}, {nets} nets")
-        print(f"SPEF    {path.split('/')[-1]}: {nets} nets")
+        counts.add(nets)
+        if design != options.design or nets == 0 or not path.endswith(f"_{corner}.spef"):
+            faults.append(f"{path}: design {design}, {nets} nets, for corner {corner}")
+    if len(options.spefs) != len(options.corners) or len(counts) != 1:
+        faults.append(f"SPEF: {len(options.spefs)} files for {len(options.corners)} corners, net counts {sorted(counts)}")
+    print(f"SPEF    {' '.join(path.split('/')[-1] for path in options.spefs)}: {' '.join(str(count) for count in sorted(counts))} nets")
+
+    # model against layout
+    print(f"timing  corner figure                model   layout   diff ps (tolerance {options.tolerance:g})")
+    for corner, figure, from_model, from_layout, difference, note in comparisons:
+        print(f"timing  {corner:6} {figure:18} {from_model:8.1f} {from_layout:8.1f} {difference:+6.1f}  {note}")
 
     for fault in faults:
         print(f"fault   {fault}")
-    print(f"views   {len(ports)} ports, {'pass' if not faults else f'{len(faults)} faults'}")
+    print(f"views   {len(ports)} ports, {len(options.corners)} corners, {'pass' if not faults else f'{len(faults)} faults'}")
     return 1 if faults else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"views   cannot check: {error!r}")
+        sys.exit(2)
