@@ -38,14 +38,14 @@ under the check's name in signoff/pending, and the next run of
        in the platform's KLayout layer map, through the whole hierarchy
      - none
    * - ``scan_shift``
-     - tests/scan_shift_tb.sv
+     - tb/scan_shift_tb.sv
      - 64 random bits shifted through each of the eight chains of the final
        netlist with the kit's cell models, from unknown flops. The edge on
        which scan_out first turns known gives the length, and each bit must
        arrive inverted once per flop
      - lengths of build/place/scan_chains.txt, no wrong bit
    * - ``reset_x``
-     - tests/reset_x_tb.sv
+     - tb/reset_x_tb.sv
      - the seven control outputs at every core_clk falling edge, from the end
        of the first reset through core, AXI4-Lite and joint resets of
        minimum length, with an idle master driving unknown data

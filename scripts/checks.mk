@@ -124,27 +124,27 @@ $(CHECKS_DIR)/cells/asap7_%.v: $(KIT_CELL_MODELS)
 
 chain_lengths = $(shell awk '/^chain / {printf "+length%s=%s ", $$2, $$4}' $(1))
 
-check-scan_shift: $(FINAL_NETLIST) $(SCAN_REPORT) tests/scan_shift_tb.sv $(CELL_MODELS)
-	$(call own_check,scan_shift,$(call simulate_netlist,scan_shift_tb,$(SRAM_MODELS) tests/scan_shift_tb.sv \
+check-scan_shift: $(FINAL_NETLIST) $(SCAN_REPORT) tb/scan_shift_tb.sv $(CELL_MODELS)
+	$(call own_check,scan_shift,$(call simulate_netlist,scan_shift_tb,$(SRAM_MODELS) tb/scan_shift_tb.sv \
 	  $(FINAL_NETLIST),$(CELL_MODELS),$(call chain_lengths,$(SCAN_REPORT))))
 
 # The scan input of the 1000th flop of chain 3 is tied high.
-bad-scan_shift: $(FINAL_NETLIST) $(SCAN_REPORT) tests/scan_shift_tb.sv $(CELL_MODELS)
+bad-scan_shift: $(FINAL_NETLIST) $(SCAN_REPORT) tb/scan_shift_tb.sv $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR)
 	name=$$(awk '/^chain 3 / {found = 1; next} found && ++count == 1000 {gsub(/\\/, "", $$1); print $$1; exit}' $(SCAN_REPORT)); \
 	awk -v name="\\$$name " 'index($$0, name) {hit = 1} hit && sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b1)") {hit = 0} 1' \
 	  $(FINAL_NETLIST) > $(BAD_DIR)/scan_shift.v
-	$(call expect_miss,scan_shift,$(call simulate_netlist,scan_shift_tb,$(SRAM_MODELS) tests/scan_shift_tb.sv \
+	$(call expect_miss,scan_shift,$(call simulate_netlist,scan_shift_tb,$(SRAM_MODELS) tb/scan_shift_tb.sv \
 	  $(BAD_DIR)/scan_shift.v,$(CELL_MODELS),$(call chain_lengths,$(SCAN_REPORT))),chains fail)
 
 # control outputs after reset, on the RTL
-check-reset_x: $(CHECK_RTL) tests/reset_x_tb.sv
-	$(call own_check,reset_x,$(call simulate,reset_x_tb,$(CHECK_RTL) $(wildcard models/*.v) tests/reset_x_tb.sv))
+check-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
+	$(call own_check,reset_x,$(call simulate,reset_x_tb,$(CHECK_RTL) $(wildcard models/*.v) tb/reset_x_tb.sv))
 
 # The result FIFO's fill count loses its reset.
-bad-reset_x: $(CHECK_RTL) tests/reset_x_tb.sv
+bad-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
 	@mkdir -p $(BAD_DIR)
 	sed "/^      fill <= '0;$$/d" rtl/cls_result_out.sv > $(BAD_DIR)/cls_result_out.sv
 	cmp -s rtl/cls_result_out.sv $(BAD_DIR)/cls_result_out.sv && { echo "bad-reset_x: no line removed"; exit 1; } || true
 	$(call expect_miss,reset_x,$(call simulate,reset_x_tb,$(subst rtl/cls_result_out.sv,$(BAD_DIR)/cls_result_out.sv,$(CHECK_RTL)) \
-	  $(wildcard models/*.v) tests/reset_x_tb.sv),unknown control output)
+	  $(wildcard models/*.v) tb/reset_x_tb.sv),unknown control output)

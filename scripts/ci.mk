@@ -4,7 +4,7 @@ CI_DIR ?= $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # step and its time limit in minutes, in order
-CI_STEPS ?= ci-bench:25 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
+CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
 
 .PHONY: ci ci-bench ci-early ci-damaged
 
