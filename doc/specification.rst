@@ -10,19 +10,25 @@ software writes the tables over AXI4-Lite. The chip carries eight copies, one
 per 400G ingress pipeline, so we close the block once and place it eight times.
 
 The block is one flat level, ``willemite_cls``, on ASAP7 with metal layers M1 to
-M7 only. It runs at 1.1 GHz and has about 52,000 cells and eleven SRAMs. What is
-seen at the ports and registers is given in the interface description
-(*Willemite-CLS interface*), and this document does not repeat its tables. Here
-we explain how the block works and derive its sizes and margins.
+M7 only. It runs at 1.1 GHz. Its synthesized netlist has 53,126 standard cells
+and eleven SRAMs, as the whole sign-off run signoff-4 (commit 7a473a6) counted
+them. What is seen at the ports and registers is given in the interface
+description (*Willemite-CLS interface*), and this document does not repeat its
+tables. Here we explain how the block works and derive its sizes and margins.
 
 ``DIMENSIONS`` may be 4 to 7. After the first synthesis it was set to the
 value whose cell count, scan flops and clock gates included, comes nearest
-50,000. Each dimension costs about 7,000 cells and one SRAM, against the 4,500
-that the plan assumed, so five dimensions (52,420 cells) came nearest, ahead of
-six (59,361). The counts are in the run record of that synthesis. Five
-dimensions give eleven SRAMs, and the last interval SRAM stands alone at the
-east end of the south band. Nothing else scales with the value. Sizes below are
-for five, with six and seven noted where it matters.
+50,000. That synthesis ran on the first full RTL before it was committed
+(ad8d49d to d68a48f), and its counts include the SRAMs. Each dimension cost
+about 7,000 cells and one SRAM, against the 4,500 that the plan assumed, so
+five dimensions (52,420 cells) came nearest, ahead of six (59,361). A rerun on
+the frozen RTL at commit 5220ba5 gave 53,137 cells at five, and five stayed
+the nearest. Sign-off counts that same netlist without its eleven SRAMs, which
+gives the 53,126 above. Both runs are in the run record *First synthesis and
+the choice of DIMENSIONS*. Five dimensions give eleven SRAMs, and the last
+interval SRAM stands alone at the east end of the south band. Nothing else
+scales with the value. Sizes below are for five, with six and seven noted where
+it matters.
 
 
 Units and data flow
@@ -412,35 +418,57 @@ behind it.
 Floorplan
 ---------
 
-The outline follows from the first synthesis as core area = (cell area + SRAM
-area) / 0.48, with a 2:1 outline and the long edge north. The SRAM sizes come
-from the kit's LEF.
+The outline was taken once, from the synthesized netlist of the frozen RTL
+(commit db916c2). The core area is (cell area + SRAM area) / 0.48. The die is
+2:1 with the long edge north, the core sits 0.54 um inside it, and the core
+height is a whole number of 0.27 um rows. Both areas are the sum of the
+masters' LEF sizes. The floorplan stage printed, for that netlist::
+
+  outline: cells 8133.6 um2, SRAMs 15058.3 um2, die 312.660 x 156.330 um, core 311.580 x 155.250 um, utilization 0.479
+
+The netlist holds plain flops, because the scan flops are swapped in after the
+power grid, and no tap cells, which the floorplan adds after the outline is
+taken. The 23,191.9 um² of cells and SRAMs over 0.48 ask for a core of
+48,316 um². The smallest 2:1 die that holds it has a core of 575 rows
+(155.25 um) by 5,770 sites (311.58 um), which gives a starting utilization of
+47.9%. The outline is frozen at these figures, and the layout settings give
+the die as fixed figures rather than deriving it again.
 
 .. list-table::
    :header-rows: 1
 
    * - ``DIMENSIONS``
+     - Netlist
      - SRAMs
      - SRAM area
-     - Cells (first synthesis)
-     - Core area
-     - Outline
+     - Cells
+     - Core
+     - Die
    * - 5
+     - frozen RTL, commit db916c2
      - 9 x (33.25 x 46.8), 16.72 x 42, 8.36 x 42
-     - 15,058 um²
-     - 7,337 um²
-     - 46,656 um²
-     - 305 x 153 um
+     - 15,058.3 um²
+     - 8,133.6 um²
+     - 311.58 x 155.25 um, 48,373 um²
+     - 312.66 x 156.33 um, 48,878 um²
    * - 6
+     - first synthesis, not laid out
      - 10 x (33.25 x 46.8), 16.72 x 42, 8.36 x 42
      - 16,614 um²
-     - 8,307 um²
-     - 51,900 um²
-     - 322 x 161 um
+     - 8,715 um²
+     - 325.62 x 162.27 um, 52,838 um²
+     - 326.70 x 163.35 um
 
-The cell areas are those of the first synthesis at each value. The SRAMs have all
-their signal pins on their west edge on M4, so they are placed as R0 or MY in
-pairs whose pins face a shared channel of about 25 um.
+The 6 row is the plan's comparison, worked out by the same rule. Its cell area
+is the first synthesis's total at six (run record *First synthesis and the
+choice of DIMENSIONS*) less the SRAMs at their Liberty area, which is what
+synthesis counts them at. At five the SRAMs' Liberty area is 370 um² below
+their LEF area, so taking them out at their LEF area would undercount the
+cells by that much. At five the first synthesis gave 7,706 um² of cells,
+against 8,133.6 um² at the freeze.
+
+The SRAMs have all their signal pins on their west edge on M4, so they are
+placed as R0 or MY in pairs whose pins face a shared channel of about 25 um.
 
 - **North band.** The four header-buffer SRAMs stand under the byte pins, one
   facing pair for bytes 0 to 31 and one for bytes 32 to 63. The stream input
@@ -503,58 +531,50 @@ The straps form a sheet fed from two edges a height *H* apart, with a uniform
 load. Its drop at the middle is j R H² / 8, with j = I / (W H) and R = 1 / G,
 which for W = 2H is I / (16 G). G is the north-south conductance of a rail's
 straps in siemens per square. With sheet resistances of 0.40 ohm for M7 and 0.46
-ohm for M5, M7 straps on 9% of the width per rail and M5 straps on 12% per rail
-give G = 0.09 / 0.40 + 0.12 / 0.46 = 0.49. The drop is then 11 to 15 mV, or 1.6%
-to 2.2% of 0.7 V, against the 2.5% limit. The outline keeps its 2:1 ratio at
-seven dimensions, so the drop there grows only with the current, to about 2.4%.
-Each rail is judged alone. The margin at the high end is small, and the drop in
-vias and the M1 and M2 rails comes on top of this sheet estimate, so the IR run
-is the real check.
+ohm for M5, M7 straps on 8.5% of the width per rail and M5 straps on 12% per
+rail give G = 0.085 / 0.40 + 0.12 / 0.46 = 0.47. The drop is then 12 to 16 mV,
+or 1.7% to 2.3% of 0.7 V, against the 2.5% limit. The outline keeps its 2:1
+ratio at seven dimensions, so the drop there grows only with the current.
+Each rail is judged alone. The margin at the high end is small, and the drop
+in vias and the M1 and M2 rails comes on top of this sheet estimate, so the IR
+run is the real check.
 
-The M7 straps are 0.544 um wide, one per rail every 6.016 um, and the M5 straps
-0.600 um wide, one per rail every 4.992 um. A wide strap blocks more tracks than
-its width, because wide metal needs 0.072 um of space, so a 0.544 um strap
-blocks 11 M7 tracks for 8.5 tracks of metal. The two rails then
-take about 23% of the M7 tracks, under the 25% limit, which is why the M7 share
-stops at 9%. The M5 straps block about a third of the M5 tracks, for which there
-is no limit. The M6 ties stay under 25% of their tracks as well. The seven-layer
-technology LEF only removes M8, M9 and their vias, so sign-off uses the kit's
-sheet resistances.
+The M7 straps are 0.544 um wide, one per rail every 6.4 um, and the M5 straps
+0.504 um wide, one per rail every 4.224 um. A wide strap blocks more tracks
+than its width, because wide metal needs 0.072 um of space, so a 0.544 um
+strap blocks 11 M7 tracks for 8.5 tracks of metal. The two rails then take
+22% of the M7 tracks, under the 25% limit. A wider M7 strap at this pitch
+would block 13 tracks and pass the limit. The M5 straps block about 30% of the
+M5 tracks, for which there is no limit. The M6 ties, 0.288 um wide every
+10.88 um per rail, take 8% of their tracks. The seven-layer technology LEF
+only removes M8, M9 and their vias, so sign-off uses the kit's sheet
+resistances.
+
+Both rails get the same grid. VDD straps sit on a track and VSS straps half a
+pitch east or north, and the first VDD strap and the last VSS strap stand
+about equally far from the core edges, so each rail has 74 M5 straps, 14 M6
+ties and 49 M7 straps. Over an SRAM, a rail with one strap more would also
+have more vias into the SRAM and from M6 to M7 there, and its drop would be
+lower. A 33.25 um SRAM holds about 7.9 M5 pitches and 5.2 M7 pitches, and the
+pitches above were chosen so that an even number of straps, as many of each
+rail, fits over it at most places. The floorplan then moves each SRAM by the
+least amount, at most a few micrometres, to such a place where no strap lies
+partly over its edge, and the grid picks the M6 offset at which the ties
+balance over every SRAM in the same way. Rows stop 2.2 um above and below the
+SRAMs, rather than the 2 um halo, which makes the VDD and VSS rails equally
+long. The via stacks from the rails to M5 still differ by about 0.7%, because
+the rows between SRAMs end at different places against the strap pattern. The
+floorplan check holds the straps, ties and grid vias of the two rails equal
+across the core and over each SRAM.
 
 
 Chip integration
 ----------------
 
-The block needs the following from the chip:
-
-- **Clocks.** ``axil_clk`` is divided from ``core_clk`` by two, and the two
-  ports may differ in arrival by at most the figure in the interface
-  description, *Clocks and resets*. We add that difference to the inter-clock
-  uncertainty in the constraints, which makes it 47 ps for setup and 28 ps for
-  hold between the two clocks, so the transfers between them are closed with
-  the skew included.
-- **Resets.** Each reset is asserted and released just after an ``axil_clk``
-  edge and held for the minimum length, both as given in the interface
-  description. The chip's reset controller must meet this for each reset alone
-  and for both together.
-- **Pins.** All pins are on the north edge. From west to east: header bytes 0 to
-  63 (each byte's eight ``s_axis_tdata`` bits beside its ``s_axis_tkeep`` bit),
-  the stream sideband (``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid``,
-  ``s_axis_tready``), the result port, AXI4-Lite, and the clock, reset and test
-  pins at the east end. This is the ingress parser's order.
-- **Power.** The chip grid feeds the block's M7 strap ends on the north and
-  south edges. The block's 2.5% is measured from those pins, and the chip
-  grid's own drop to them adds to it and must be budgeted at the chip level.
-- **Views.** ``make views`` writes the hand-off views into build/views/: the
-  GDS and the final netlist, an abstract LEF with the pins in the order above
-  and obstructions on M1 to M7, a Liberty timing model for each of SS, TT and
-  FF (each written in a session with only that corner loaded, from the
-  constraints without the driving cell), the extracted parasitics and the
-  functional constraints. The models hold ``scan_en`` and ``test_mode`` at 0,
-  so they describe functional mode only. The handed-off constraints are
-  written by the timer from the layout, so each port budget names the
-  register clock pin that it counts from (``-reference_pin``), chosen nearest
-  the mean arrival at all three corners, and the chip's timing session needs
-  no helper to read them. The three SPEF
-  files come from the kit's single set of extraction rules and differ only in
-  rounding.
+The chip must deliver the two clocks nearly together, assert and release each
+reset in a window just after an ``axil_clk`` edge, and feed the supplies at the
+M7 strap ends on the north and south edges. The integration notes
+(*Willemite-CLS integration notes*) give these requirements with their figures,
+the pin order, the scan chains, and the hand-off views that ``make views``
+writes, with how each view was made and checked and what the views do not
+cover.

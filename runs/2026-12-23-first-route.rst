@@ -1,13 +1,16 @@
 First route of willemite_cls
 ============================
 
-The block (DIMENSIONS = 5, eleven SRAMs, 53,137 cells from synthesis) was
-taken from synthesis to GDS on the RTL of commit d6c740d, with the flow of the
-clock tree, routing, ECO and finish stages in the work tree. Later commits
-changed only CI, tools and the shift constraints, which the flow does not
-read, and the commit column of runs/runs.csv gives the head of each run. Each
-run is ``make final`` on 8 threads, and the stages restart from the one whose
-inputs changed. A whole run from synthesis takes about three minutes, of which
+The block (DIMENSIONS = 5, eleven SRAMs) was taken from synthesis to GDS on
+the RTL of commit d6c740d, with the flow of the clock tree, routing, ECO and
+finish stages in the work tree. Synthesis of that RTL gives 53,137 cells, the
+eleven SRAMs included. The rerun at commit 5220ba5 in the record *First
+synthesis and the choice of DIMENSIONS*, with the same synthesis inputs, gave
+the same count, and sign-off counts this netlist as 53,126 standard cells
+(signoff-1). Later commits changed only CI, tools and the shift constraints,
+which the flow does not read, and the commit column of runs/runs.csv gives the
+head of each run. Each run is ``make final`` on 8 threads, and the stages
+restart from the one whose inputs changed. A whole run from synthesis takes about three minutes, of which
 the KLayout merge is one. Timing repair in the tree stage (20 to 70 s) and
 detailed routing (8 to 11 s) are the longest steps. Figures are SS unless
 marked, in ps, and each row of runs/runs.csv names the run that made it.

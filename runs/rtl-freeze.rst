@@ -17,15 +17,23 @@ and is named in a run record.
    * - Core
      - 311.58 x 155.25 um, 48,373 um2
    * - Cells, synthesized
-     - 53,126
+     - 53,126 standard cells and 11 SRAMs
+   * - Cell and SRAM area at the outline
+     - 8,133.6 and 15,058.3 um2
    * - Starting utilization
      - 47.9%
 
 The outline figures come from the placement check of the whole sign-off run on
-commit 43f664a and from ``make own-checks`` on that layout. The outline joins
-the specification's limits at this point; the locked limits file is kept
-outside the project, so the figures stand here and in the README until it
-holds them.
+commit 43f664a (signoff-1) and from ``make own-checks`` on that layout. The
+cell count is that run's count of the synthesized netlist, which leaves the
+SRAMs out, and the whole runs signoff-2 and signoff-4 give the same. Synthesis
+itself reports 53,137 cells for this netlist, the SRAMs included, as in the
+rerun at commit 5220ba5 in the record *First synthesis and the choice of
+DIMENSIONS*. The areas are those that the floorplan stage summed from the
+masters' LEF sizes on this netlist, before scan flops and taps were added, and
+the outline was derived from them. The outline joins the specification's
+limits at this point; the locked limits file is kept outside the project, so
+the figures stand here and in the README until it holds them.
 
 What the reports called for
 ---------------------------

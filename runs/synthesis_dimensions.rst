@@ -94,3 +94,12 @@ copy of the core reset), so we synthesized again at commit 5220ba5 with
 
 Five stays the nearest (3,137 over 50,000, against 7,918 under for 4 and 8,600
 over for 6), so the choice stands.
+
+The RTL of commit 5220ba5 is the frozen RTL of commit db916c2, and its netlist
+at five is the one that was laid out and signed off. Synthesis counts the
+eleven SRAMs among its 53,137 cells. Sign-off leaves them out and reports the
+same netlist as 53,126 cells, in the whole runs signoff-1 (commit 43f664a),
+signoff-2 and signoff-4 (commit 7a473a6). The cell areas in both tables also
+count the SRAMs, at their Liberty area (14,689 um2 at five), which is 370 um2
+below their LEF area. The floorplan sums the LEF sizes instead and took the
+outline from 8,133.6 um2 of cells and 15,058.3 um2 of SRAMs.

@@ -1,0 +1,449 @@
+Willemite-CLS integration notes
+===============================
+
+``willemite_cls`` is a flat ASAP7 block of 312.66 x 156.33 um that uses metal
+layers M1 to M7 only. All 797 signal pins are on its north edge, and its
+supplies are fed at the ends of its M7 straps on the north and south edges.
+The chip places it eight times, once per 400G ingress pipeline. What the block
+does at its ports is given in the interface description (*Willemite-CLS
+interface*), and why it is built this way in the specification
+(*Willemite-CLS specification*).
+
+Unless a section says otherwise, the figures here come from the release
+layout and its whole sign-off run, release-1.0. The README names the commit,
+and the run is a row of the table of runs.
+
+
+Views
+-----
+
+``make views`` copies and writes the hand-off views into build/views/ from the
+finished layout, and then runs a view check on them that compares them with
+the final netlist, the finished DEF and the layout's own timing. The timing
+model and SPEF of each corner are written in a layout session with only that
+corner loaded, because with several corners loaded the fast model took the
+slow corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Made from
+     - Checked by
+   * - GDS (``willemite_cls.gds``)
+     - the GDS of ``make final``, copied unchanged. The rule refuses a GDS
+       older than the finished layout.
+     - sign-off's DRC and LVS on the same file, and the project's check for
+       shapes on M8, M9, V7 and V8 (none in release-1.0)
+   * - Netlist (``willemite_cls.v``)
+     - the final netlist of ``make final``, with the scan chains stitched,
+       copied unchanged
+     - sign-off's equivalence to the synthesized netlist (with ``scan_en``
+       and ``test_mode`` at 0) and LVS
+   * - Abstract (``willemite_cls.lef``)
+     - the finished layout. Every layer that the block uses is closed over
+       the whole die, so the top reaches the block at its pins only, and the
+       obstructions are kept on M1 to M7 only.
+     - view check: the pins are the netlist's ports with their directions,
+       on M5 and M7 on the north edge, at the DEF's positions and in the
+       ingress parser's order. The supply pins are M7 strap ends on the north
+       and south edges, and the obstructions are exactly M1 to M7.
+   * - Timing models (``willemite_cls_SS.lib``, ``_TT.lib``, ``_FF.lib``)
+     - one session per corner, with extracted wires, propagated clocks and the
+       functional constraints less their ``set_driving_cell`` lines. The model
+       would otherwise count the driver of the clock ports into every arc, and
+       the top would count it a second time.
+     - view check: each model's corner, its ports and clock pins, no arcs
+       on the ports held in functional mode, and its clock insertion, input
+       setup and clock-to-output against the layout's own timing at that
+       corner, within 2 ps
+   * - Parasitics (``willemite_cls_SS.spef``, ``_TT.spef``, ``_FF.spef``)
+     - extracted in the same session as the timing model of the corner, with
+       the kit's one set of extraction rules, so the three files differ only
+       in rounding
+     - view check: the design name and the same net count at every corner
+   * - Constraints (``willemite_cls.sdc``)
+     - the functional constraints read on the finished layout with extracted
+       wires, propagated clocks and all three corners loaded, and written out
+       by the timer. Each port budget then names the register clock pin that
+       it counts from (``-reference_pin``), so the chip's timing session needs
+       no helper to read it.
+     - view check: every port has a minimum and a maximum budget, each names
+       its reference pin, and the file calls no helper and sources no file
+   * - Technology set-up (build/views/tech/)
+     - the seven-layer technology LEF, which is the kit's less the layers V7,
+       M8, V8, M9, V9 and Pad and every via and via rule that names one of
+       them (flow/techlef.tcl), with the wire values of M1 to M7 that
+       synthesis and the layout stages read. Extraction rules and the GDS
+       layer map are the kit's for all nine layers, so they are named there
+       and not copied.
+     - a check of the LEF against the kit's, block by block: the layers up to
+       M7 unchanged and nothing left that names a removed layer
+
+The layout, the GDS merge and sign-off are all read with the same
+seven-layer technology LEF. The one that release-1.0 read keeps 24 layers and
+14 of the kit's 20 via and via-rule definitions.
+
+The timing models and the constraints describe functional operation only
+(``scan_en`` and ``test_mode`` at 0). Every ``core_clk`` budget counts from
+``u_extractor.contexts[3].key_q[8]$_DFF_P_/CLK`` and every ``axil_clk``
+budget from ``u_axil_slave.request_write_data[5]$_DFFE_PP_/CLK``, the pins
+whose clock arrival is nearest the mean of their clock at all three corners.
+The views run record gives the output of the view check on the views of this
+layout.
+
+Sign-off on the GDS has two limits that the chip team should know about. The
+DRC deck ran on 103 of the die's 512 windows (release-1.0), and the kit has no
+LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
+no devices. In both, the SRAMs are black boxes taken as their LEF pins.
+
+
+Pins
+----
+
+Every signal pin is 0.256 um deep from the north edge. The M5 pins are
+0.024 um wide and the M7 pins 0.032 um wide. The groups below run from west to
+east, and within a group every bus runs from bit 0 in the west upward. Each
+header byte *i* has its eight ``s_axis_tdata`` bits (8\ *i* to 8\ *i* + 7)
+followed by ``s_axis_tkeep[i]``, and the bytes follow each other at a mean
+pitch of 2.82 um. This is the order of the ingress parser's pins.
+
+Pins take a free track of M5 or M7 between the supply straps, so the layers
+do not alternate strictly, and the pitch in the table is the mean
+centre-to-centre pitch of the group. The x ranges run from the west edge of
+the group's first pin to the east edge of its last, rounded outward to
+0.1 um.
+
+The positions are those of the finished DEF of the release layout (see the
+README for its commit and run). Pins take the tracks between the supply
+straps, so a change of the power grid moves single pins, and the table gives
+rounded ranges. The abstract of each hand-off gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 18 12 16
+
+   * - Pins
+     - Count
+     - x range (um)
+     - Layers
+     - Mean pitch (um)
+   * - ``s_axis_tdata[255:0]``, ``s_axis_tkeep[31:0]`` (header bytes 0 to 31)
+     - 288
+     - 3.3 to 91.9
+     - M5, M7
+     - 0.31
+   * - ``s_axis_tdata[511:256]``, ``s_axis_tkeep[63:32]`` (header bytes 32
+       to 63)
+     - 288
+     - 92.3 to 183.4
+     - M5, M7
+     - 0.32
+   * - ``s_axis_tlast``, ``s_axis_tuser[15:0]``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - 19
+     - 183.7 to 194.1
+     - M5, M7
+     - 0.57
+   * - ``result_data[63:0]``, ``result_valid``, ``result_ready``
+     - 66
+     - 194.6 to 232.1
+     - M5, M7
+     - 0.58
+   * - ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - 18
+     - 232.2 to 242.0
+     - M5, M7
+     - 0.57
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+       ``s_axil_wready``
+     - 38
+     - 242.4 to 263.6
+     - M5, M7
+     - 0.57
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - 4
+     - 264.1 to 265.9
+     - M5, M7
+     - 0.58
+   * - ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - 18
+     - 266.4 to 276.2
+     - M5, M7
+     - 0.57
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
+       ``s_axil_rready``
+     - 36
+     - 276.7 to 296.7
+     - M5, M7
+     - 0.57
+   * - ``core_clk``, ``axil_clk``, ``core_rst_n``, ``axil_rst_n``
+     - 4
+     - 297.2 to 299.4
+     - ``core_clk`` on M7, the others on M5
+     - 0.69
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - 299.4 to 300.1
+     - M7, M5
+     - 0.59
+   * - ``scan_in[7:0]``
+     - 8
+     - 300.6 to 304.7
+     - M5, M7
+     - 0.57
+   * - ``scan_out[7:0]``
+     - 8
+     - 305.5 to 309.3
+     - M5, M7
+     - 0.52
+
+The ranges were read from the PINS section of the DEF by a short script
+that is not part of the project.
+
+
+Clocks
+------
+
+The chip's clock controller divides ``axil_clk`` from ``core_clk`` by two and
+delivers it on its own port. Each rising edge of ``axil_clk`` coincides with
+every second rising edge of ``core_clk``, so the two are timed as one
+synchronous pair and a path between them gets one core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Period
+     - Rising edge
+     - Falling edge
+   * - ``core_clk``
+     - 1.1 GHz
+     - 909 ps
+     - 0
+     - 454.5 ps
+   * - ``axil_clk``
+     - 550 MHz
+     - 1,818 ps
+     - 0
+     - 909 ps
+
+The chip must deliver the two clocks to the ports with at most 20 ps between
+their coinciding rising edges. This is a chip-integration requirement, and the
+block cannot see it, so the constraints add it to the uncertainty of every
+path between the two clocks. Those paths get 47 ps for setup and 28 ps for
+hold, against 27 ps and 8 ps within one clock.
+
+The block's own trees are timed as propagated clocks at sign-off, so their
+difference is measured, not assumed. For balancing the chip's tree, the mean
+clock arrival at the block's registers, counted from the port, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``axil_clk``
+   * - SS
+     - 326.1 ps
+     - 307.8 ps
+   * - TT
+     - 245.4 ps
+     - 229.4 ps
+   * - FF
+     - 199.8 ps
+     - 183.9 ps
+
+These are sign-off's figures in run release-1.0. ``axil_clk`` leads by 18.3 ps
+at SS. The difference at the ports, up to 20 ps either way, adds to that lead or
+takes from it, and the constraints cover both cases.
+
+
+Resets
+------
+
+Both resets are active low, and each drives a two-stage synchronizer in its
+own domain that asserts at once and releases two clock edges after the port.
+The chip's reset controller must assert and release each reset 100 to 200 ps
+after a rising ``axil_clk`` edge, measured at the block's port, and hold it
+low for at least four ``core_clk`` cycles (two ``axil_clk`` cycles, 3,636 ps).
+The same holds for each reset alone and for both together. The interface
+description, *Clocks and resets*, gives these rules and what each reset
+clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized on
+     - Asserted and released
+     - Low for at least
+   * - ``core_rst_n`` alone
+     - ``core_clk``, with a copy on ``axil_clk`` for the AXI4-Lite ready
+       outputs
+     - 100 to 200 ps after a rising ``axil_clk`` edge
+     - four ``core_clk`` cycles
+   * - ``axil_rst_n`` alone
+     - ``axil_clk``
+     - 100 to 200 ps after a rising ``axil_clk`` edge
+     - four ``core_clk`` cycles
+   * - both together
+     - both
+     - each 100 to 200 ps after a rising ``axil_clk`` edge
+     - four ``core_clk`` cycles each
+
+The constraints give both reset ports an input delay of 100 ps (min) to
+200 ps (max) from ``axil_clk``, so the assertion paths to the ready outputs
+and the recovery and removal checks of the synchronizers are timed. In
+release-1.0 the worst removal slack was 15.9 ps at SS, on
+``u_stream_port_reset``, and the worst assertion path, ``core_rst_n`` to
+``s_axis_tready``, passed by 48.2 ps. That path is counted from the late clock
+arrival at the budget's reference pin, as sign-off reads it. A timer that
+counts the output budget from the early arrival reads it 8.5 ps short (see
+the README). A reset released earlier than 100 ps
+after the edge is not covered by these checks.
+
+
+Power
+-----
+
+The chip grid feeds the block at the ends of its M7 straps on the north and
+south edges. There are no supply pins on the east and west edges. Each rail has
+98 pin shapes of 0.544 x 0.544 um on M7, 49 on each edge, on a pitch of
+6.4 um. The VDD strap centres run from x = 1.104 to 308.304 um and the VSS
+ones from 4.304 to 311.504 um. The abstract of each hand-off is the
+reference.
+
+Sign-off's power check in release-1.0 read 49.22 mW at the TT corner, in
+functional mode, on the bench's workload run (back-to-back two-beat packets).
+At the TT supply of 0.7 V, that is 70.3 mA on each rail. The SRAMs account for
+34.39 mW of it.
+
+The block's own static drop is limited to 2.5% of the supply on each rail,
+measured from ideal supplies at its own pins. Sign-off's IR check in release-1.0
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured drop
+     - Worst point
+   * - VDD
+     - 2.5% (17.5 mV)
+     - 2.07% (14.5 mV)
+     - parse-graph SRAM, (92.33, 72.59) um
+   * - VSS
+     - 2.5% (17.5 mV)
+     - 2.20% (15.4 mV)
+     - SRAM clock buffer west of the parse-graph SRAM, (80.95, 59.40) um
+
+Because the supplies are ideal at the pins, the chip grid's own drop to those
+pins adds to the block's and must be budgeted at the chip level. For example,
+a chip grid that drops 1% to the strap ends leaves the cells at the parse-graph
+SRAM up to 3.20% below the supply on VSS. Only static drop was judged.
+
+
+Scan
+----
+
+Every flop except the ten synchronizer stages is a scan flop (SDFH), in eight
+chains that are stitched by location after global placement. No chain
+crosses a clock domain. In shift mode, both clock ports run at 100 MHz with
+their rising edges together, ``scan_en`` and ``test_mode`` are 1, and the
+clock gates pass the clock through their test input. With ``test_mode`` at 1
+the reset synchronizers are bypassed, so the reset ports drive the resets, and
+the tester must move them at least 100 ps after a clock edge, as the reset
+controller does in functional operation. The tester drives and samples the
+ports within 2,500 ps of the clock edge, a quarter of the shift period.
+
+The kit's scan flop has only a QN output, so each flop inverts the bit it
+shifts. A bit therefore leaves a chain with an odd number of flops inverted,
+and a chain with an even number as it went in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - At ``scan_out``
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``core_clk``
+     - 1,870
+     - as shifted in
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``core_clk``
+     - 1,871
+     - inverted
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``core_clk``
+     - 1,871
+     - inverted
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``core_clk``
+     - 1,870
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``core_clk``
+     - 1,871
+     - inverted
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``core_clk``
+     - 1,871
+     - inverted
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``core_clk``
+     - 1,871
+     - inverted
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``axil_clk``
+     - 92
+     - as shifted in
+
+The lengths are those that the place stage of the release layout stitched,
+13,187 flops in all. The scan shift check of ``make own-checks`` on the same
+layout shifted 64 random bits through
+each chain of the final netlist, found the same lengths and saw every bit
+arrive with the parity above. That check runs without timing.
+
+
+What the views do not cover
+---------------------------
+
+- **Shift-mode timing.** The timing models and the handed-off constraints are
+  functional only. Sign-off timed shift mode inside the block at SS, TT and FF
+  from the shift constraints (release-1.0: setup +4.60 ns at SS, hold +13.2 ps
+  at FF), but the chip has no view of it and must time shift mode at the top
+  from the netlist and SPEF. A capture cycle with ``test_mode`` at 1 and
+  ``scan_en`` at 0 is timed in neither mode. ``scan_en`` is a constant in both
+  constraint sets, so its buffer tree (980 buffers in 19 levels, place stage of
+  the release layout) is not timed, and the tester must give it time to settle.
+- **SRAM timing and power.** The kit's SRAMs have a typical Liberty view only.
+  Their delays and checks carry a 10% derate at every corner, so paths that
+  touch an SRAM are estimates at SS and FF, in sign-off and in the timing
+  models alike. Their power is the typical view's, which makes the 49.22 mW,
+  the 70.3 mA per rail and the IR drops above estimates too. The switching
+  activity also comes from a simulation without cell delays, so glitch power
+  is left out.
