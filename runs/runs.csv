@@ -23,3 +23,9 @@ sram-trim-1,fed3d3b,eco,-14.1,-14.1,13.2,0,0,10542.2,SRAM clock leads set back o
 sram-trim-1,fed3d3b,finish,-9.2,-9.2,13.2,0,0,10542.2,extracted; the SDC read again after the ECO picks the reference pins on the trimmed tree
 sram-trim-1,fed3d3b,signoff,5.0,,12.7,0,0,10542,whole run SIGNOFF PASS; worst setup result_ready to result_data[60]; IR 1.53% VDD 1.86% VSS
 signoff-4,7a473a6,signoff,5.0,,12.7,0,0,10542,whole run SIGNOFF PASS on the layout of sram-trim-1; bench checks result_data in core reset; mutants 30 of 30 and 20 of 20
+closure-1,390dcb7,place,-12.59,-12.59,,,,9737,frozen outline and balanced grid; SRAMs moved up to 2.85 um onto the strap grid
+closure-1,390dcb7,cts,-60.7,-73.3,17.8,,,,flow reading (early arrival at the output budgets' reference pin)
+closure-1,390dcb7,route,-37.6,-37.6,17.8,0,0,,extracted after detailed routing
+closure-1,390dcb7,eco,-8.6,-8.6,13.5,0,0,,reset feed buffer at core_rst_n for the two port synchronizers; was -24.9 without it
+closure-1,390dcb7,finish,-8.5,-8.5,13.5,0,0,10602,extracted; only s_axis_tready from core_rst_n misses in the flow's reading
+closure-1,390dcb7,signoff,38.1,,13.2,0,0,10452,whole run not recorded: all pass but record (setup moved 5.0 to 38.1 ps); IR 2.07% VDD 2.20% VSS
