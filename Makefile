@@ -121,10 +121,12 @@ clean-layout:
 # The whole sign-off: the layout to GDS with its ECO stage, the project's own
 # checks, which rewrite their rows in signoff/pending, and the sign-off command
 # on every check. It runs outside CI, and its failures are the next work.
+SIGNOFF_ARGS ?= --record
+
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory own-checks || true
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 -include scripts/ci.mk
 -include tools/equiv.mk
