@@ -6,9 +6,10 @@ loose: the floorplan derived the die from the netlist on every run, the VSS
 grid had fewer straps and vias than the VDD grid and dropped more, and the
 port budget of ``s_axis_tready`` passed at sign-off but not in the flow's own
 timer. The layout figures below come from ``make final`` on commit 390dcb7 and
-from the whole sign-off run on that layout (run signoff-5t, not recorded,
-SIGNOFF FAIL on the record check alone, whose setup figure moved from 5.0 to
-38.1 ps). The clean-checkout run that recorded them is in the release record.
+from the whole sign-off run on that layout (run closure-1 in the table of
+runs, not recorded: every check passed but the record check, because the
+setup figure moved from 5.0 to 38.1 ps). The clean-checkout run that recorded
+them is in the release record.
 
 Fixed outline
 -------------
