@@ -109,7 +109,9 @@ The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
      - A 0.544 um M7 strap blocks 11 tracks for 8.5 of metal, so 10% of the
        width per rail takes about 26% of the M7 tracks.
      - minor
-     - M7 straps on 9% per rail and M5 on 12%, for about the same drop.
+     - M7 straps on 9% per rail and M5 on 12%, for about the same drop. The
+       balanced grid of the frozen outline has M7 at 8.5% per rail (22.1% of
+       the tracks).
      - Track-share check on the routed grid, signoff IR
    * - S1
      - A table write takes the single SRAM port from a key already in the

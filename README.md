@@ -17,9 +17,9 @@ end and the five interval SRAMs along the south edge.
 
 ## Targets and results
 
-Figures from the release run, release-1.0: `make signoff` and
-`signoff run signoff/willemite_cls.toml --release --record` from a clean
-checkout of the release commit, with the project's own checks on the same layout
+Figures from release 1.0, commit 8a1b68d: `make signoff` and
+`signoff run signoff/willemite_cls.toml --release` from a clean checkout of
+that commit, with the project's own checks on the same layout
 (runs/release-1.0.rst).
 
 | Target | Limit | Measured |
@@ -40,7 +40,7 @@ checkout of the release commit, with the project's own checks on the same layout
 
 ## Status
 
-Signed off and released as 1.0 at the commit that runs/release-1.0.rst names: the release run gave
+Signed off and released as 1.0 at commit 8a1b68d: the release run gave
 SIGNOFF PASS with nothing pending, and the project's own checks pass on the
 same layout. Only `SIGNOFF PASS` from the machine's `signoff` command counts as
 signed off; the project needs that command and the four tools that
