@@ -88,15 +88,47 @@ VDD had 780, so the current has fewer ways down from M7. The fewer vias are
 the likely cause, and no run has confirmed it. Both rails still pass the 2.5%
 limit, with 0.3 to 0.4 points to spare.
 
-VSS still drops 0.13 points more than VDD, down from 0.33. Taking the worst
-drop in each 40 x 40 um tile of the two maps, VSS is higher in most tiles,
-most of all along the south edge (10.5 against 8.1 mV at x 0 to 40 um), and
-both maps peak around the parse-graph SRAM. The straps, ties and grid vias
-are now equal, so the grid above M5 is not the cause. The one count that still
-differs is the via stacks from the cell rails to M5, where VDD has 95 more
-(0.7%), because the rows between SRAMs end at different places against the
-strap pattern. That is the likely cause, and no run has confirmed it. No
-strap was widened.
+VSS still drops 0.13 points more than VDD, down from 0.33. The drop maps of
+the release run, compared cell by cell (the VSS drop less the VDD drop at the
+same cell, averaged over 10 um rows), show where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - 0
+     - 20
+     - 40
+     - 60
+     - 80
+     - 100
+     - 120
+     - 140
+     - 150
+   * - VSS less VDD (mV)
+     - +1.96
+     - +0.99
+     - +0.91
+     - +0.75
+     - +0.20
+     - -0.18
+     - -0.54
+     - -1.19
+     - -2.17
+
+VSS drops more in the south half and VDD in the north half, by the same
+amount at either edge. That follows the phase of the M6 ties: the first tie
+from the south edge is a VDD one (5.5 um in) and the first VSS one stands half
+a pitch further north (10.9 um), while at the north edge the last tie is a
+VSS one. Current from the south strap ends therefore reaches M5 sooner on
+VDD, and from the north ends sooner on VSS. The parse-graph SRAM, where both
+rails peak, sits south of the core's middle (y 52 to 94 um against 78 um), so
+there VSS has the longer way down and the higher drop. The straps, ties and
+vias are equal in number, so the balance of counts could not remove this; it
+would take VDD and VSS ties side by side instead of half a pitch apart. This
+cause is read from the maps and was not confirmed by a run with the ties
+moved. No strap was widened.
+
 
 Port budgets under both readings
 --------------------------------
@@ -148,5 +180,6 @@ What was not run
 ----------------
 
 The IR run of the balanced grid with the old M7 pitch, which would separate
-the effect of the M7 pitch from that of the balance, was not made. The cause
-of the remaining VSS difference is not confirmed.
+the effect of the M7 pitch from that of the balance, was not made, and no run
+with the M6 ties side by side confirmed the cause of the remaining VSS
+difference.

@@ -107,4 +107,5 @@ What was not run, or rests on estimates
   constraint set exists.
 - ``s_axis_tready`` misses its output budget by 8.5 ps when the budget counts
   from the early clock arrival at its reference pin (closure record).
-- The remaining VSS excess over VDD in the IR drop has no confirmed cause.
+- The remaining VSS excess over VDD in the IR drop is read from the drop maps
+  as the phase of the M6 ties, and no run has confirmed it.
