@@ -125,9 +125,35 @@ VDD, and from the north ends sooner on VSS. The parse-graph SRAM, where both
 rails peak, sits south of the core's middle (y 52 to 94 um against 78 um), so
 there VSS has the longer way down and the higher drop. The straps, ties and
 vias are equal in number, so the balance of counts could not remove this; it
-would take VDD and VSS ties side by side instead of half a pitch apart. This
-cause is read from the maps and was not confirmed by a run with the ties
-moved. No strap was widened.
+would take VDD and VSS ties side by side instead of half a pitch apart. No
+strap was widened.
+
+A trial run confirmed it (run ties-paired in the table of runs). In a copy of
+release 1.0 whose only change put each VSS tie 0.3 um north of its VDD tie
+(``-spacing 0.3`` on M6 in flow/grid.tcl), ``make final`` and
+``signoff run --only ir`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 ties
+     - VDD drop
+     - VSS drop
+     - VSS less VDD at y = 0 and 150 um
+   * - half a pitch apart (release 1.0)
+     - 2.07%, parse-graph SRAM
+     - 2.20%, SRAM clock buffer
+     - +1.96 mV, -2.17 mV
+   * - side by side (trial)
+     - 2.07%, parse-graph SRAM
+     - 2.04%, parse-graph SRAM
+     - +0.16 mV, -0.27 mV
+
+With the ties side by side the two rails drop alike and VSS no longer peaks
+above VDD. The trial was not taken into release 1.0, which had been signed
+off before it, and its other checks were not run. It is the change to make
+in the next layout, together with the M6 offset search, which assumes the
+half-pitch phase.
 
 
 Port budgets under both readings
@@ -180,6 +206,5 @@ What was not run
 ----------------
 
 The IR run of the balanced grid with the old M7 pitch, which would separate
-the effect of the M7 pitch from that of the balance, was not made, and no run
-with the M6 ties side by side confirmed the cause of the remaining VSS
-difference.
+the effect of the M7 pitch from that of the balance, was not made. The trial
+with the M6 ties side by side ran only synthesis to GDS and the IR check.

@@ -107,5 +107,6 @@ What was not run, or rests on estimates
   constraint set exists.
 - ``s_axis_tready`` misses its output budget by 8.5 ps when the budget counts
   from the early clock arrival at its reference pin (closure record).
-- The remaining VSS excess over VDD in the IR drop is read from the drop maps
-  as the phase of the M6 ties, and no run has confirmed it.
+- VSS drops 0.13 points more than VDD because of the phase of the M6 ties,
+  which a later trial confirmed (closure record). The release keeps the
+  half-pitch phase.

@@ -30,3 +30,4 @@ closure-1,390dcb7,eco,-8.6,-8.6,13.5,0,0,,reset feed buffer at core_rst_n for th
 closure-1,390dcb7,finish,-8.5,-8.5,13.5,0,0,10602,extracted; only s_axis_tready from core_rst_n misses in the flow's reading
 closure-1,390dcb7,signoff,38.1,,13.2,0,0,10452,whole run not recorded: all pass but record (setup moved 5.0 to 38.1 ps); IR 2.07% VDD 2.20% VSS
 release-1.0,8a1b68d,signoff,38.1,,13.2,0,0,10452,clean checkout: make signoff then signoff run --release; SIGNOFF PASS 29 passed; IR 2.07% VDD 2.20% VSS
+ties-paired,720dd17,signoff,,,,,,,trial: VSS M6 ties 0.3 um beside VDD ties; make final and --only ir; IR 2.07% VDD 2.04% VSS; flow WNS -4.1; not adopted

@@ -57,9 +57,9 @@ Open, or resting on estimates:
   Every other port passes in both readings.
 - The grid now gives both rails the same straps, ties and grid vias, and the
   drops rose from 1.53% and 1.86% to 2.07% and 2.20%. VSS still drops 0.13
-  points more than VDD. The drop maps put it on the phase of the M6 ties
-  (VDD's come first from the south edge, where the parse-graph SRAM's side of
-  the core is), which no run has yet confirmed.
+  points more than VDD because of the phase of the M6 ties. A trial with each
+  VSS tie beside its VDD tie gave 2.07% and 2.04%, and is not in release 1.0
+  (runs/2026-12-23-closure.rst).
 - The SRAMs have a typical Liberty view only, so their timing carries a 10%
   derate and their power, and the IR drop, are estimates.
 - The DRC deck ran on 103 of the die's 512 windows.
