@@ -5,6 +5,7 @@ set timing_corners $corners
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/resets.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 read_db $::env(BUILD_DIR)/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -134,26 +135,8 @@ foreach sram [$block getInsts] {
 }
 report_corners leads
 
-# cells and net pins as routed
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $states
-}
-
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-
 set cells_before [cell_states]
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+set pins_before [signal_net_pins]
 
 # repair
 # The setup margin covers the change from the estimate of a new wire to its
@@ -350,36 +333,7 @@ puts "eco: $bare_ports input ports buffered again"
 detailed_placement
 check_placement
 
-# A net whose pins changed, or that meets a cell that is new, resized or
-# moved, loses its wires, so that the router takes it up again from the
-# incremental global route.
-set changed 0
-set rerouted {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
-foreach net [dict values $rerouted] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+lassign [unroute_changed $cells_before $pins_before] changed rerouted
 puts "eco: $changed cells new, resized or moved, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
