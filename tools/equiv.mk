@@ -1,7 +1,7 @@
-# Equivalence of the placed netlist to the RTL, in eqcheck
+# Equivalence of the placed and the final netlist to the RTL, in eqcheck
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-PLACE_EQUIV_DIR ?= $(BUILD_DIR)/place_equiv
+EQUIV_DIRS := $(BUILD_DIR)/place_equiv $(BUILD_DIR)/final_equiv
 EQUIV_WALL_S ?= 1200
 comma := ,
 
@@ -10,33 +10,38 @@ EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
   $(foreach master,$(EQUIV_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
 
-.PHONY: place-equiv
+.PHONY: place-equiv final-equiv
 
 # reference without scan_out
 # The synthesis reference keeps scan_out, which the synthesized netlist ties
-# low, so the placed netlist gets a reference of its own. Only outputs can be
-# removed, so scan_in stays there as an input that nothing reads.
-$(PLACE_EQUIV_DIR)/reference.v: $(RTL_FILES) $(SYNTH_DIR)/dimensions.txt tools/equiv.mk
-	@mkdir -p $(PLACE_EQUIV_DIR)
+# low, so the laid-out netlists get a reference of their own. Only outputs can
+# be removed, so scan_in stays there as an input that nothing reads.
+$(EQUIV_DIRS:%=%/reference.v): %/reference.v: $(RTL_FILES) $(SYNTH_DIR)/dimensions.txt tools/equiv.mk
+	@mkdir -p $*
 	$(GATESYN) ref --top $(DESIGN) -G DIMENSIONS=$(DIMENSIONS) $(addprefix -I,$(RTL_INCLUDE)) \
-	  $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --findings $(PLACE_EQUIV_DIR)/reference.findings \
-	  -o $@ $(RTL_FILES) > $(PLACE_EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(PLACE_EQUIV_DIR)/reference.log; exit 1; }
+	  $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --findings $*/reference.findings \
+	  -o $@ $(RTL_FILES) > $*/reference.log 2>&1 || { tail -5 $*/reference.log; exit 1; }
 
-# placed netlist with scan_out turned into a wire
-$(PLACE_EQUIV_DIR)/$(DESIGN).v: $(BUILD_DIR)/place/$(DESIGN).odb tools/equiv.mk
-	@mkdir -p $(PLACE_EQUIV_DIR)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  head, body = text.split(";", 1); \
-	  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out\s*,", "", head)); \
-	  body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body); \
-	  sys.exit("no scan_out port") if count != 1 else open(sys.argv[2], "w").write(head + ";" + body)' \
-	  $(BUILD_DIR)/place/$(DESIGN).v $@
+# netlists with scan_out turned into a wire
+without_scan_out = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  head, body = text.split(";", 1); \
+  head = re.sub(r",\s*scan_out\b", "", re.sub(r"\bscan_out\s*,", "", head)); \
+  body, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out;", r"wire \1scan_out;", body); \
+  sys.exit("no scan_out port") if count != 1 else open(sys.argv[2], "w").write(head + ";" + body)' $(1) $(2)
+
+$(BUILD_DIR)/place_equiv/$(DESIGN).v: $(BUILD_DIR)/place/$(DESIGN).odb tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call without_scan_out,$(BUILD_DIR)/place/$(DESIGN).v,$@)
+
+$(BUILD_DIR)/final_equiv/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).def tools/equiv.mk
+	@mkdir -p $(@D)
+	$(call without_scan_out,$(BUILD_DIR)/final/$(DESIGN).v,$@)
 
 # job, run from the real folder above the inputs
-$(PLACE_EQUIV_DIR)/eqcheck.yaml: $(PLACE_EQUIV_DIR)/reference.v tools/equiv.mk
-	@folder=$(notdir $(PLACE_EQUIV_DIR)); \
+$(EQUIV_DIRS:%=%/eqcheck.yaml): %/eqcheck.yaml: %/reference.v tools/equiv.mk
+	@folder=$(notdir $*); \
 	golden_x=free; \
-	grep -qE '^(x|undriven|full_case|parallel_case)\s' $(PLACE_EQUIV_DIR)/reference.findings && golden_x=dont_care; \
+	grep -qE '^(x|undriven|full_case|parallel_case)\s' $*/reference.findings && golden_x=dont_care; \
 	{ \
 	  echo "input_paths:"; \
 	  echo "  - ['$$folder/reference.v', '$$folder/reference.v.boxes']"; \
@@ -57,8 +62,9 @@ $(PLACE_EQUIV_DIR)/eqcheck.yaml: $(PLACE_EQUIV_DIR)/reference.v tools/equiv.mk
 	} > $@
 
 
-place-equiv: $(PLACE_EQUIV_DIR)/eqcheck.yaml $(PLACE_EQUIV_DIR)/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
-	cd $(realpath $(PLACE_EQUIV_DIR)/..) && timeout $$(( $(EQUIV_WALL_S) + 120 )) \
-	  $(EQCHECK) --config $(notdir $(PLACE_EQUIV_DIR))/eqcheck.yaml \
-	  > $(notdir $(PLACE_EQUIV_DIR))/eqcheck.log 2>&1 || { tail -5 $(notdir $(PLACE_EQUIV_DIR))/eqcheck.log; exit 1; }
-	@grep -m1 'Verdict' $(PLACE_EQUIV_DIR)/eqcheck.log
+# The final netlist carries the fillers and taps, which the checker drops.
+place-equiv final-equiv: %-equiv: $(BUILD_DIR)/%_equiv/eqcheck.yaml $(BUILD_DIR)/%_equiv/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
+	cd $(realpath $(BUILD_DIR)/$*_equiv/..) && timeout $$(( $(EQUIV_WALL_S) + 120 )) \
+	  $(EQCHECK) --config $*_equiv/eqcheck.yaml \
+	  > $*_equiv/eqcheck.log 2>&1 || { tail -5 $*_equiv/eqcheck.log; exit 1; }
+	@grep -m1 'Verdict' $(BUILD_DIR)/$*_equiv/eqcheck.log
