@@ -113,94 +113,17 @@ Pins take a free track of M5 or M7 between the supply straps, so the layers
 do not alternate strictly, and the pitch in the table is the mean
 centre-to-centre pitch of the group. The x ranges run from the west edge of
 the group's first pin to the east edge of its last, rounded outward to
-0.1 um.
+0.1 um. Where one pin of a group is alone on its layer, the table names it.
+A change of the power grid moves single pins, so the table gives rounded
+ranges, and the abstract of each hand-off gives the exact shapes.
 
-The positions are those of the finished DEF of the release layout (see the
-README for its commit and run). Pins take the tracks between the supply
-straps, so a change of the power grid moves single pins, and the table gives
-rounded ranges. The abstract of each hand-off gives the exact shapes.
+The table is generated from the abstract LEF by scripts/pin_table.py, and
+``make views`` fails when the committed table differs from what the script
+writes from the abstract that it has just made. This one was written from the
+abstract of release 1.0 (``make views-start`` on the release-1.0 layout).
+Release 1.1 keeps every pin of release 1.0, so the same table holds for both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 8 18 12 16
-
-   * - Pins
-     - Count
-     - x range (um)
-     - Layers
-     - Mean pitch (um)
-   * - ``s_axis_tdata[255:0]``, ``s_axis_tkeep[31:0]`` (header bytes 0 to 31)
-     - 288
-     - 3.3 to 91.9
-     - M5, M7
-     - 0.31
-   * - ``s_axis_tdata[511:256]``, ``s_axis_tkeep[63:32]`` (header bytes 32
-       to 63)
-     - 288
-     - 92.3 to 183.4
-     - M5, M7
-     - 0.32
-   * - ``s_axis_tlast``, ``s_axis_tuser[15:0]``, ``s_axis_tvalid``,
-       ``s_axis_tready``
-     - 19
-     - 183.7 to 194.1
-     - M5, M7
-     - 0.57
-   * - ``result_data[63:0]``, ``result_valid``, ``result_ready``
-     - 66
-     - 194.6 to 232.1
-     - M5, M7
-     - 0.58
-   * - ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``
-     - 18
-     - 232.2 to 242.0
-     - M5, M7
-     - 0.57
-   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
-       ``s_axil_wready``
-     - 38
-     - 242.4 to 263.6
-     - M5, M7
-     - 0.57
-   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
-     - 4
-     - 264.1 to 265.9
-     - M5, M7
-     - 0.58
-   * - ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``
-     - 18
-     - 266.4 to 276.2
-     - M5, M7
-     - 0.57
-   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``,
-       ``s_axil_rready``
-     - 36
-     - 276.7 to 296.7
-     - M5, M7
-     - 0.57
-   * - ``core_clk``, ``axil_clk``, ``core_rst_n``, ``axil_rst_n``
-     - 4
-     - 297.2 to 299.4
-     - ``core_clk`` on M7, the others on M5
-     - 0.69
-   * - ``scan_en``, ``test_mode``
-     - 2
-     - 299.4 to 300.1
-     - M7, M5
-     - 0.59
-   * - ``scan_in[7:0]``
-     - 8
-     - 300.6 to 304.7
-     - M5, M7
-     - 0.57
-   * - ``scan_out[7:0]``
-     - 8
-     - 305.5 to 309.3
-     - M5, M7
-     - 0.52
-
-The ranges were read from the PINS section of the DEF by a short script
-that is not part of the project.
+.. include:: pin_table.rst
 
 
 Clocks
@@ -447,3 +370,66 @@ What the views do not cover
   the 70.3 mA per rail and the IR drops above estimates too. The switching
   activity also comes from a simulation without cell delays, so glitch power
   is left out.
+
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is an ECO on the routed layout of release 1.0. It keeps the
+ports, the pin shapes and their order, the outline and the logic. It changes
+the buffering and placement on the reset-to-ready path, from ``core_rst_n`` to
+``s_axis_tready`` and ``result_valid``, and the M6 ties of the power grid.
+The netlist, GDS, SPEF and timing models are new, and the abstract must be
+the same as before.
+
+A chip that was timed with the views of release 1.0 must be timed again with
+the 1.1 models, at least for:
+
+- the assertion arcs from ``core_rst_n`` to ``s_axis_tready`` and to
+  ``result_valid``, max at SS and min at FF,
+- the min arcs of every port, which are the input hold checks and the earliest
+  clock-to-output. The models carry them beside the max arcs, and the view
+  check compares both with the layout's own timing.
+
+``make views-compare`` makes the views of both releases (``make views`` into
+build/views/ and ``make views-start`` into build/views-1.0/) and writes the
+comparison to build/views/compare.txt. It fails when any pin of the abstract
+differs in name, direction, layer or shape, supply pins included. It reports
+the obstructions layer by layer and, for each port group, the worst setup and
+hold, the clock-to-output at SS and FF and the input-to-output arcs of both
+releases. The figures below will be taken from that report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release 1.0
+     - Release 1.1
+     - Difference
+   * - ``core_rst_n`` to ``s_axis_tready``, max at SS
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+   * - ``core_rst_n`` to ``s_axis_tready``, min at FF
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+   * - ``core_rst_n`` to ``result_valid``, max at SS
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+   * - ``core_rst_n`` to ``result_valid``, min at FF
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+   * - worst input hold, all ports and corners
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+   * - earliest clock-to-output at FF, all ports
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+     - (figures: run release-1.1)
+
+The obstructions and the figures of each port group are in the same report
+(figures: run release-1.1).

@@ -1,5 +1,10 @@
-# Hand-off views for chip integration, from the finished layout
+# Hand-off views for chip integration, from one layout
 
+# Release 1.1 by default, the ECO on release 1.0's routed layout
+VIEW_DATABASE ?= $(BUILD_DIR)/eco2/$(DESIGN).odb
+VIEW_DEF ?= $(BUILD_DIR)/eco2/$(DESIGN).def
+VIEW_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+VIEW_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEW_CORNERS ?= SS TT FF
 VIEW_TIMEOUT ?= 1800
@@ -12,23 +17,23 @@ PYTHON_EXE ?= python3
 # a miss that would matter at the top.
 VIEW_TOLERANCE ?= 2
 
-# The views never remake the layout. They hang on a list of the finished
-# files with their sizes and times, which is rewritten only when one of them
+# The views never remake the layout. They hang on a list of the layout files
+# with their sizes and times, which is rewritten only when one of them
 # changes. Naming the layout files as prerequisites would not do, because
 # with an absolute BUILD_DIR they are the targets of the layout rules.
-HANDOFF_FILES := $(addprefix $(BUILD_DIR)/finish/$(DESIGN),.odb .def) $(addprefix $(BUILD_DIR)/final/$(DESIGN),.gds .v)
+HANDOFF_FILES := $(VIEW_DATABASE) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_GDS)
 LAYOUT_LIST := $(VIEWS_DIR)/logs/layout.txt
 
 .PHONY: views-layout-changed
 $(LAYOUT_LIST): views-layout-changed
 	@mkdir -p $(@D)
-	@for file in $(HANDOFF_FILES); do [ -f $$file ] || { echo "$$file is missing: run make final"; exit 1; }; done
-	@if [ $(BUILD_DIR)/final/$(DESIGN).gds -ot $(BUILD_DIR)/finish/$(DESIGN).odb ]; then \
-	  echo "the final GDS is older than the finished layout: run make final"; exit 1; fi
+	@for file in $(HANDOFF_FILES); do [ -f $$file ] || { echo "$$file is missing"; exit 1; }; done
+	@if [ -n "$(VIEW_GDS)" ] && [ $(VIEW_GDS) -ot $(VIEW_DATABASE) ]; then \
+	  echo "$(VIEW_GDS) is older than $(VIEW_DATABASE): run make final"; exit 1; fi
 	@stat -c '%n %s %Y' $(HANDOFF_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v .lef .sdc) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),$(if $(VIEW_GDS),.gds) .v .lef .sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 LAYOUT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/layout_$(corner).txt)
 
@@ -38,20 +43,27 @@ TECH_VIEWS_DIR := $(VIEWS_DIR)/tech
 TECH_VIEW_FILES := $(addprefix $(TECH_VIEWS_DIR)/,$(notdir $(TECH_LEF)) rc.tcl sources.txt)
 
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
-  --def $(BUILD_DIR)/finish/$(DESIGN).def --sdc $(VIEWS_DIR)/$(DESIGN).sdc --clocks core_clk axil_clk \
+  --def $(VIEW_DEF) --sdc $(VIEWS_DIR)/$(DESIGN).sdc --clocks core_clk axil_clk \
   --corners $(VIEW_CORNERS) --libs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-  --layout-timing $(LAYOUT_TIMING) --tolerance $(VIEW_TOLERANCE)
+  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) --tolerance $(VIEW_TOLERANCE)
+
+# pin-range table of the integration notes
+PIN_TABLE ?= doc/pin_table.rst
 
 .PHONY: views views-damaged check-techlef bad-techlef
-views: $(VIEW_FILES) $(LAYOUT_TIMING) $(TECH_VIEW_FILES) scripts/check_views.py scripts/check_techlef.py
-	@( $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN).lef; status=$$?; \
+views: $(VIEW_FILES) $(LAYOUT_TIMING) $(TECH_VIEW_FILES) scripts/check_views.py scripts/check_techlef.py \
+  scripts/pin_table.py
+	@( $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN).lef --layout-timing $(LAYOUT_TIMING); status=$$?; \
 	  $(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $(TECH_VIEWS_DIR)/$(notdir $(TECH_LEF)) || status=1; \
+	  $(PYTHON_EXE) scripts/pin_table.py --check $(PIN_TABLE) $(VIEWS_DIR)/$(DESIGN).lef || status=1; \
 	  exit $$status ) > $(VIEWS_DIR)/summary.txt; status=$$?; cat $(VIEWS_DIR)/summary.txt; exit $$status
 
-# GDS and netlist as handed off by make final
-$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v): $(VIEWS_DIR)/$(DESIGN)%: $(LAYOUT_LIST)
-	cp $(BUILD_DIR)/final/$(DESIGN)$* $@
+# GDS and netlist as handed off
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_LIST)
+	cp $(VIEW_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_LIST)
+	cp $(VIEW_NETLIST) $@
 
 # The copy of the func constraints that the timing views are written from
 # leaves out the input driver, because the model would count the driver of
@@ -67,7 +79,7 @@ VIEW_INPUTS := $(ABSTRACT_INPUTS) $(VIEW_SDC)
 # $(call view_session,LOG,SETTINGS): one session, with SETTINGS in its environment
 define view_session
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	@$(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
 	  timeout $(VIEW_TIMEOUT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(VIEWS_DIR)/logs/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -n $(VIEW_LOG_LINES) $(VIEWS_DIR)/logs/$(1).log; exit 1; }
@@ -94,17 +106,69 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(ABSTRACT_INPUTS)
 	$(call view_session,abstract,VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_ABSTRACT=1)
 
 # Damaged abstract: s_axis_tlast and s_axis_tvalid trade places. The check
-# must fail on it, and on the pin order.
+# must fail on it, and on the pin order. Damaged FF layout timing: the worst
+# hold 5 ps more and the earliest core_rst_n to s_axis_tready 5 ps less. The
+# check must fail on both.
 DAMAGED_VIEWS_DIR := $(VIEWS_DIR)/damaged
+DAMAGED_TIMING := $(patsubst $(VIEWS_DIR)/logs/layout_FF.txt,$(DAMAGED_VIEWS_DIR)/layout_FF.txt,$(LAYOUT_TIMING))
 views-damaged: $(VIEW_FILES) $(LAYOUT_TIMING) scripts/check_views.py
 	@mkdir -p $(DAMAGED_VIEWS_DIR)
 	sed -E -e 's/^(  (PIN|END) )s_axis_tlast$$/\1swapped/' -e 's/^(  (PIN|END) )s_axis_tvalid$$/\1s_axis_tlast/' \
 	  -e 's/^(  (PIN|END) )swapped$$/\1s_axis_tvalid/' $(VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef
-	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef; then echo "the copy is not damaged"; exit 1; fi
-	@$(CHECK_VIEWS) --lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/summary.txt; status=$$?; \
+	awk '$$1 == "hold" { $$2 += 5 } $$1 == "through_min" && $$3 == "core_rst_n" && $$4 == "s_axis_tready" { $$2 -= 5 } 1' \
+	  $(VIEWS_DIR)/logs/layout_FF.txt > $(DAMAGED_VIEWS_DIR)/layout_FF.txt
+	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef \
+	  || cmp -s $(VIEWS_DIR)/logs/layout_FF.txt $(DAMAGED_VIEWS_DIR)/layout_FF.txt; then echo "the copies are not damaged"; exit 1; fi
+	@$(CHECK_VIEWS) --lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef --layout-timing $(DAMAGED_TIMING) \
+	  > $(DAMAGED_VIEWS_DIR)/summary.txt; status=$$?; \
 	  grep -E '^(fault|views) ' $(DAMAGED_VIEWS_DIR)/summary.txt; \
-	  if [ $$status -ne 1 ] || ! grep -q '^fault   LEF pin order' $(DAMAGED_VIEWS_DIR)/summary.txt; then \
-	    echo "the view check did not fail on the pin order of the damaged abstract (exit $$status)"; exit 1; fi
+	  for fault in 'LEF pin order' 'FF input hold:' 'FF input to output min, core_rst_n to s_axis_tready:'; do \
+	    grep -q "^fault   $$fault" $(DAMAGED_VIEWS_DIR)/summary.txt \
+	      || { echo "the view check did not fail on $$fault (exit $$status)"; exit 1; }; done; \
+	  if [ $$status -ne 1 ]; then echo "the view check ended with $$status, not 1"; exit 1; fi
+
+# Damaged pin table: the west end of the first range 0.1 um further east.
+# The table check must fail on it.
+views-table-damaged: $(VIEWS_DIR)/$(DESIGN).lef $(PIN_TABLE) scripts/pin_table.py
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	awk '!done && $$1 == "-" && $$3 == "to" { $$2 = sprintf("%.1f", $$2 + 0.1); $$0 = "     " $$0; done = 1 } 1' \
+	  $(PIN_TABLE) > $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE))
+	@if cmp -s $(PIN_TABLE) $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE)); then echo "the copy is not damaged"; exit 1; fi
+	@$(PYTHON_EXE) scripts/pin_table.py --check $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE)) $(VIEWS_DIR)/$(DESIGN).lef \
+	  > $(DAMAGED_VIEWS_DIR)/pin_table.txt; status=$$?; cat $(DAMAGED_VIEWS_DIR)/pin_table.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^fault ' $(DAMAGED_VIEWS_DIR)/pin_table.txt; then \
+	    echo "the table check did not fail on the damaged table (exit $$status)"; exit 1; fi
+
+# Release 1.0, the layout that release 1.1 starts from, into views of its
+# own. Its GDS is not in the build folder, so these views have none.
+START_VIEWS_DIR ?= $(BUILD_DIR)/views-1.0
+START_VIEW_SETTINGS := VIEWS_DIR=$(START_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/finish/$(DESIGN).odb \
+  VIEW_DEF=$(BUILD_DIR)/start/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/start/$(DESIGN).v VIEW_GDS=
+
+.PHONY: views-start views-compare views-compare-damaged views-table-damaged
+.NOTPARALLEL: views-compare views-compare-damaged
+views-start:
+	@$(MAKE) --no-print-directory views $(START_VIEW_SETTINGS)
+
+# release 1.1 against release 1.0: the pins must be equal, and the
+# obstructions and timing are reported
+COMPARE_VIEWS = $(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
+  --names release-1.0 release-1.1 --before $(START_VIEWS_DIR) --after $(VIEWS_DIR)
+COMPARE_REPORT := $(VIEWS_DIR)/compare.txt
+views-compare: views views-start scripts/compare_views.py
+	@$(COMPARE_VIEWS) > $(COMPARE_REPORT); status=$$?; cat $(COMPARE_REPORT); exit $$status
+
+# Damaged abstract of release 1.1: the shape of s_axis_tvalid one M7 track
+# (0.064 um) east. The comparison must fail on that pin.
+views-compare-damaged: views views-start scripts/compare_views.py
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	awk '/^  PIN / { pin = $$2 } pin == "s_axis_tvalid" && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; $$0 = "        " $$0 } 1' \
+	  $(VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef; then echo "the copy is not damaged"; exit 1; fi
+	@$(COMPARE_VIEWS) --after-lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef > $(DAMAGED_VIEWS_DIR)/compare.txt; status=$$?; \
+	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^  fault  pin s_axis_tvalid:' $(DAMAGED_VIEWS_DIR)/compare.txt; then \
+	    echo "the comparison did not fail on the moved pin (exit $$status)"; exit 1; fi
 
 # The flow, the GDS merge and sign-off read the generated LEF. The RC table
 # is the one set-up restricted to M1 to M7. Extraction and the GDS layer map

@@ -1,4 +1,4 @@
-# Hand-off views of the finished block at one corner (VIEW_CORNER)
+# Hand-off views of one layout (VIEW_DATABASE) at one corner (VIEW_CORNER)
 
 source $::env(FLOW_DIR)/config.tcl
 set timing_corners [dict create]
@@ -6,7 +6,7 @@ foreach corner $::env(VIEW_CORNER) {
   dict set timing_corners $corner $corner
 }
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(BUILD_DIR)/finish/$design.odb
+read_db $::env(VIEW_DATABASE)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
@@ -65,32 +65,56 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
   read_spef $views_dir/${design}_$corner.spef
   set figures [open $::env(VIEW_FIGURES) w]
 
-  # input setup, from the port to each capturing register
-  set worst_setup {}
+  # input setup and hold, from the port to each capturing register
+  # Both are requirements at the port, so the worst is the largest.
+  set worst [dict create max {} min {}]
   foreach port [all_inputs] {
-    foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1] {
-      if {![$path_end is_check] || [$path_end is_output_delay]} continue
-      set points [$path_end points]
-      set data_delay [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
-      set capture_latency [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time]}]
-      set setup [expr {1e12 * ($data_delay + [$path_end margin] - $capture_latency)}]
-      if {$worst_setup eq "" || $setup > [lindex $worst_setup 0]} {
-        set worst_setup [list $setup [get_full_name $port] [get_full_name [$path_end target_clk]]]
+    foreach bound {max min} {
+      foreach path_end [find_timing_paths -from $port -path_delay $bound -group_path_count 20 -endpoint_path_count 1] {
+        if {![$path_end is_check] || [$path_end is_output_delay]} continue
+        set points [$path_end points]
+        set data_delay [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
+        set capture_latency [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time]}]
+        if {$bound eq "max"} {
+          set requirement [expr {1e12 * ($data_delay + [$path_end margin] - $capture_latency)}]
+        } else {
+          set requirement [expr {1e12 * ($capture_latency + [$path_end margin] - $data_delay)}]
+        }
+        if {[dict get $worst $bound] eq "" || $requirement > [lindex [dict get $worst $bound] 0]} {
+          dict set worst $bound [list $requirement [get_full_name $port] [get_full_name [$path_end target_clk]]]
+        }
       }
     }
   }
-  puts $figures [format "setup %.3f %s %s" {*}$worst_setup]
+  puts $figures [format "setup %.3f %s %s" {*}[dict get $worst max]]
+  puts $figures [format "hold %.3f %s %s" {*}[dict get $worst min]]
 
-  # clock to output, from registers only
-  set worst_output {}
-  foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay max \
-                      -group_path_count [llength [all_outputs]] -endpoint_path_count 1] {
-    set arrival [expr {1e12 * [[lindex [$path_end points] end] arrival]}]
-    if {$worst_output eq "" || $arrival > [lindex $worst_output 0]} {
-      set worst_output [list $arrival [get_full_name [$path_end pin]] [get_full_name [$path_end source_clk]]]
+  # clock to output, from registers only, latest and earliest
+  set outputs [all_outputs]
+  foreach {bound sign} {max 1 min -1} {
+    set worst_output {}
+    foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to $outputs -path_delay $bound \
+                        -group_path_count [llength $outputs] -endpoint_path_count 1] {
+      set arrival [expr {1e12 * [[lindex [$path_end points] end] arrival]}]
+      if {$worst_output eq "" || $sign * $arrival > $sign * [lindex $worst_output 0]} {
+        set worst_output [list $arrival [get_full_name [$path_end pin]] [get_full_name [$path_end source_clk]]]
+      }
+    }
+    puts $figures [format "output_$bound %.3f %s %s" {*}$worst_output]
+  }
+
+  # input to output, such as a reset through an asynchronous clear to a
+  # ready output
+  foreach port [all_inputs] {
+    foreach bound {max min} {
+      foreach path_end [find_timing_paths -from $port -to $outputs -path_delay $bound \
+                          -group_path_count [llength $outputs] -endpoint_path_count 1] {
+        set points [$path_end points]
+        set delay [expr {1e12 * ([[lindex $points end] arrival] - [[lindex $points 0] arrival])}]
+        puts $figures [format "through_$bound %.3f %s %s" $delay [get_full_name $port] [get_full_name [$path_end pin]]]
+      }
     }
   }
-  puts $figures [format "output %.3f %s %s" {*}$worst_output]
 
   # clock insertion at the register clock pins, rising edge
   foreach clock {core_clk axil_clk} {

@@ -251,48 +251,73 @@ class LibertyModel:
         return values[position]
 
 
-def model_figures(model, loads):
-    """Worst input setup, worst clock to output and clock insertion of a model, at ideal port slews"""
-    setup = None
-    output = None
-    insertion = {}
+SETUP_TYPES = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
+HOLD_TYPES = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
+
+
+def port_figures(model, loads):
+    """Setup and hold of every input, clock to output and input-to-output delay of every output, latest and
+    earliest, and clock insertion, all at ideal port slews"""
+    figures = {"setup": {}, "hold": {}, "output_max": {}, "output_min": {},
+               "through_max": {}, "through_min": {}, "insertion": {}}
     for name in model.pins:
         direction = model.direction(name)
         if direction == "input":
-            for arc in model.arcs(name, "setup_rising", "setup_falling", "recovery_rising", "recovery_falling"):
-                value = max(model.at(arc, kind, related_pin_transition=0.0, constrained_pin_transition=0.0)
-                            for kind in ("rise_constraint", "fall_constraint"))
-                if setup is None or value > setup[0]:
-                    setup = (value, name, arc["attributes"]["related_pin"])
+            for kind, types in (("setup", SETUP_TYPES), ("hold", HOLD_TYPES)):
+                for arc in model.arcs(name, *types):
+                    value = max(model.at(arc, table, related_pin_transition=0.0, constrained_pin_transition=0.0)
+                                for table in ("rise_constraint", "fall_constraint"))
+                    if name not in figures[kind] or value > figures[kind][name][0]:
+                        figures[kind][name] = (value, arc["attributes"]["related_pin"])
             for kind, edge in (("max_clock_tree_path", 1), ("min_clock_tree_path", 0)):
                 for arc in model.arcs(name, kind):
-                    insertion.setdefault(name, [None, None])[edge] = model.at(arc, "cell_rise", input_net_transition=0.0)
+                    figures["insertion"].setdefault(name, [None, None])[edge] = \
+                        model.at(arc, "cell_rise", input_net_transition=0.0)
         elif direction == "output":
             load = float(model.pins[name]["attributes"]["capacitance"]) + loads[name]
-            for arc in model.arcs(name, "rising_edge"):
+            for arc in model.arcs(name, "rising_edge", "falling_edge", "combinational"):
                 # the early arc is the one with an sdf_cond
-                if "sdf_cond" in arc["attributes"]:
-                    continue
-                value = max(model.at(arc, kind, input_net_transition=0.0, total_output_net_capacitance=load)
-                            for kind in ("cell_rise", "cell_fall"))
-                if output is None or value > output[0]:
-                    output = (value, name, arc["attributes"]["related_pin"])
-    return setup, output, insertion
+                early = "sdf_cond" in arc["attributes"]
+                values = [model.at(arc, table, input_net_transition=0.0, total_output_net_capacitance=load)
+                          for table in ("cell_rise", "cell_fall")]
+                value = min(values) if early else max(values)
+                related = arc["attributes"]["related_pin"]
+                if arc["attributes"]["timing_type"] == "combinational":
+                    table = figures["through_min" if early else "through_max"]
+                    key = (related, name)
+                    if key not in table or (value < table[key] if early else value > table[key]):
+                        table[key] = value
+                else:
+                    table = figures["output_min" if early else "output_max"]
+                    if name not in table or (value < table[name][0] if early else value > table[name][0]):
+                        table[name] = (value, related)
+    return figures
+
+
+def worst(table, largest=True):
+    """Worst entry of a table of port figures as (value, port, related pin), the largest or the smallest"""
+    if not table:
+        return None
+    name = (max if largest else min)(table, key=lambda port: table[port][0])
+    return (table[name][0], name, table[name][1])
 
 
 def layout_figures(path):
-    figures = {"insertion": {}}
+    figures = {"insertion": {}, "through_max": {}, "through_min": {}}
     with open(path) as report:
         for line in report:
             words = line.split()
-            if words and words[0] in ("setup", "output") and len(words) == 4:
+            if words and words[0] in ("setup", "hold", "output_max", "output_min") and len(words) == 4:
                 figures[words[0]] = (float(words[1]), words[2], words[3])
+            elif words and words[0] in ("through_max", "through_min") and len(words) == 4:
+                figures[words[0]][(words[2], words[3])] = float(words[1])
             elif words and words[0] == "insertion" and len(words) == 4:
                 figures["insertion"][words[3]] = [float(words[1]), float(words[2])]
             elif words:
                 raise ValueError(f"{path}: cannot read {line.strip()}")
-    if "setup" not in figures or "output" not in figures or not figures["insertion"]:
-        raise ValueError(f"{path}: figures missing")
+    missing = [kind for kind in ("setup", "hold", "output_max", "output_min", "insertion") if not figures.get(kind)]
+    if missing:
+        raise ValueError(f"{path}: no {', '.join(missing)} figures")
     return figures
 
 
@@ -478,26 +503,57 @@ def main():
 
         # The model's delay arcs carry no derate and its checks carry it, so
         # the delays are scaled by the constraints' derates to read as the
-        # layout's timing does.
-        setup, output, insertion = model_figures(model, loads)
+        # layout's timing does, late ones by the late derate and early ones
+        # by the early derate.
+        figures = port_figures(model, loads)
         layout = layout_figures(report)
-        rows = [("input setup", setup[0], layout["setup"][0], port_names(setup[1], layout["setup"][1])),
-                ("clock to output", output[0] * derates["late"], layout["output"][0],
-                 port_names(output[1], layout["output"][1]))]
+        rows = []
+        for figure, kind, largest, derate in (("input setup", "setup", True, 1.0),
+                                              ("input hold", "hold", True, 1.0),
+                                              ("clock to output", "output_max", True, derates["late"]),
+                                              ("clock to output min", "output_min", False, derates["early"])):
+            from_model = worst(figures[kind], largest)
+            if from_model is None:
+                faults.append(f"{path}: no {figure} arcs")
+                continue
+            rows.append((figure, from_model[0] * derate, layout[kind][0], port_names(from_model[1], layout[kind][1]), True))
+
+        # Every input-to-output delay is compared, and the row shows the
+        # pair that differs most.
+        for figure, kind, derate in (("input to output", "through_max", derates["late"]),
+                                     ("input to output min", "through_min", derates["early"])):
+            pairs = figures[kind]
+            if set(pairs) != set(layout[kind]):
+                faults.append(f"{corner} {figure}: input-to-output pairs {sorted(set(pairs) ^ set(layout[kind]))[:4]} "
+                              f"in the model or the layout only")
+            common = sorted(set(pairs) & set(layout[kind]))
+            if not common:
+                faults.append(f"{corner} {figure}: no input-to-output arcs")
+                continue
+            for key in common:
+                rows.append((f"{figure}, {key[0]} to {key[1]}", pairs[key] * derate, layout[kind][key], None, True))
+            pair = max(common, key=lambda key: abs(pairs[key] * derate - layout[kind][key]))
+            rows.append((figure, pairs[pair] * derate, layout[kind][pair],
+                         f"{pair[0]} to {pair[1]}, most apart of {len(common)}", False))
+
+        insertion = figures["insertion"]
         for clock in options.clocks:
             if clock not in insertion or None in insertion[clock] or clock not in layout["insertion"]:
                 faults.append(f"{path}: no clock insertion of {clock} in the model or the layout")
                 continue
             earliest = (insertion[clock][0] * derates["early"], layout["insertion"][clock][0])
             rows.append((f"{clock} insertion", insertion[clock][1] * derates["late"], layout["insertion"][clock][1],
-                         f"latest, earliest {earliest[0]:.1f} and {earliest[1]:.1f}"))
+                         f"latest, earliest {earliest[0]:.1f} and {earliest[1]:.1f}", True))
             if abs(earliest[0] - earliest[1]) > options.tolerance:
                 faults.append(f"{corner} {clock} earliest insertion: model {earliest[0]:.1f} ps, layout {earliest[1]:.1f} ps")
         latest[corner] = insertion.get(options.clocks[0], [0, 0])[1]
-        for figure, from_model, from_layout, note in rows:
+        # A row without a note is checked and not printed, and the row of
+        # the pair most apart is printed and was checked as its own row.
+        for figure, from_model, from_layout, note, checked in rows:
             difference = from_model - from_layout
-            comparisons.append((corner, figure, from_model, from_layout, difference, note))
-            if abs(difference) > options.tolerance:
+            if note is not None:
+                comparisons.append((corner, figure, from_model, from_layout, difference, note))
+            if checked and abs(difference) > options.tolerance:
                 faults.append(f"{corner} {figure}: model {from_model:.1f} ps, layout {from_layout:.1f} ps")
 
     # The slow model must have the slowest clock tree, or a corner was taken for another.
@@ -517,9 +573,9 @@ def main():
     print(f"SPEF    {' '.join(path.split('/')[-1] for path in options.spefs)}: {' '.join(str(count) for count in sorted(counts))} nets")
 
     # model against layout
-    print(f"timing  corner figure                model   layout   diff ps (tolerance {options.tolerance:g})")
+    print(f"timing  corner figure                  model   layout   diff ps (tolerance {options.tolerance:g})")
     for corner, figure, from_model, from_layout, difference, note in comparisons:
-        print(f"timing  {corner:6} {figure:18} {from_model:8.1f} {from_layout:8.1f} {difference:+6.1f}  {note}")
+        print(f"timing  {corner:6} {figure:20} {from_model:8.1f} {from_layout:8.1f} {difference:+6.1f}  {note}")
 
     for fault in faults:
         print(f"fault   {fault}")

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Hand-off views of two releases side by side: abstract pins and obstructions, timing by port group"""
+
+import argparse
+import fnmatch
+import os
+import sys
+
+from check_views import LibertyModel, lef_macro, port_figures, sdc_summary
+
+PORT_GROUPS = [
+    ("stream data/keep", ["s_axis_tdata*", "s_axis_tkeep*"]),
+    ("stream sideband", ["s_axis_tlast", "s_axis_tuser*", "s_axis_tvalid"]),
+    ("s_axis_tready", ["s_axis_tready"]),
+    ("result_data", ["result_data*"]),
+    ("result_valid", ["result_valid"]),
+    ("result_ready", ["result_ready"]),
+    ("AXI4-Lite AW", ["s_axil_aw*"]),
+    ("AXI4-Lite W", ["s_axil_w*"]),
+    ("AXI4-Lite B", ["s_axil_b*"]),
+    ("AXI4-Lite AR", ["s_axil_ar*"]),
+    ("AXI4-Lite R", ["s_axil_r*"]),
+    ("scan", ["scan_en", "test_mode", "scan_in*", "scan_out*"]),
+    ("resets", ["core_rst_n", "axil_rst_n"]),
+]
+
+# input-to-output arcs that must be in both releases
+NAMED_ARCS = [("core_rst_n", "s_axis_tready"), ("core_rst_n", "result_valid")]
+
+LATE_CORNER = "SS"
+EARLY_CORNER = "FF"
+
+# a figure that moves less than this is printed as unchanged
+SAME = 0.05
+
+
+def obstruction_shapes(path):
+    """Obstruction rectangles of the abstract by layer"""
+    shapes = {}
+    layer = None
+    inside = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "OBS":
+                inside = True
+            elif inside and words == ["END"]:
+                return shapes
+            elif inside and words[0] == "LAYER":
+                layer = words[1]
+                shapes.setdefault(layer, [])
+            elif inside and words[0] == "RECT":
+                shapes[layer].append(tuple(round(float(word), 4) for word in words[1:5]))
+    raise ValueError(f"{path}: no closed OBS section")
+
+
+def pin_text(pin):
+    shapes = " ".join(f"{layer} ({' '.join(f'{value:g}' for value in rect)})" for layer, rect in sorted(pin["shapes"]))
+    return f"{pin['direction']} {pin['use'].lower()} {shapes}"
+
+
+def compare_abstracts(before, after, names, out):
+    faults = []
+    size_before, pins_before, _ = lef_macro(before)
+    size_after, pins_after, _ = lef_macro(after)
+    if not pins_before or not pins_after:
+        raise ValueError("an abstract without pins")
+    out.append("Abstract pins")
+    if size_before != size_after:
+        faults.append(f"outline {size_before[0]} x {size_before[1]} um in {names[0]}, "
+                      f"{size_after[0]} x {size_after[1]} um in {names[1]}")
+    for name in sorted(set(pins_before) | set(pins_after)):
+        if name not in pins_after or name not in pins_before:
+            faults.append(f"pin {name} only in {names[0] if name in pins_before else names[1]}")
+        elif pin_text(pins_before[name]) != pin_text(pins_after[name]):
+            faults.append(f"pin {name}: {pin_text(pins_before[name])} in {names[0]}, "
+                          f"{pin_text(pins_after[name])} in {names[1]}")
+    for fault in faults:
+        out.append(f"  fault  {fault}")
+    counts = []
+    for pins in (pins_before, pins_after):
+        supplies = sum(1 for pin in pins.values() if pin["use"] in ("POWER", "GROUND"))
+        counts.append(f"{len(pins) - supplies} signal and {supplies} supply pins")
+    out.append(f"  {counts[0]} in {names[0]}, {counts[1]} in {names[1]}: "
+               + ("name, direction, use, layer and shapes equal" if not faults else f"{len(faults)} differences"))
+
+    out.append("")
+    out.append("Abstract obstructions")
+    obstructions_before = obstruction_shapes(before)
+    obstructions_after = obstruction_shapes(after)
+    changed = 0
+    for layer in sorted(set(obstructions_before) | set(obstructions_after), key=lambda name: (len(name), name)):
+        shapes_before = sorted(obstructions_before.get(layer, []))
+        shapes_after = sorted(obstructions_after.get(layer, []))
+        if shapes_before == shapes_after:
+            out.append(f"  {layer:4} same, {len(shapes_after)} rectangle{'s' * (len(shapes_after) != 1)}")
+            continue
+        changed += 1
+        lost = [shape for shape in shapes_before if shape not in shapes_after]
+        gained = [shape for shape in shapes_after if shape not in shapes_before]
+        out.append(f"  {layer:4} differs, {len(shapes_before)} rectangles in {names[0]}, {len(shapes_after)} in "
+                   f"{names[1]}, {len(lost)} gone and {len(gained)} new, such as {(gained or lost)[0]}")
+    return faults, changed
+
+
+def release_figures(directory, design, corners, name):
+    """Port figures of every corner's model of one set of views"""
+    figures = {}
+    sdc = os.path.join(directory, f"{design}.sdc")
+    for corner in corners:
+        model = LibertyModel(os.path.join(directory, f"{design}_{corner}.lib"))
+        if model.name != f"{design}_{corner}":
+            raise ValueError(f"{name}: library {model.name} where {design}_{corner} belongs")
+        clocks = [name for name, pin in model.pins.items() if pin["attributes"].get("clock") == "true"]
+        loads = sdc_summary(sdc, list(model.pins), clocks)[2]
+        figures[corner] = port_figures(model, loads)
+    return figures
+
+
+def worst_figure(figures, corners, kind, ports, largest):
+    """Worst value of one kind over the given ports and corners, as (value, port, corner)"""
+    found = [(figures[corner][kind][port][0], port, corner)
+             for corner in corners for port in ports if port in figures[corner][kind]]
+    if not found:
+        return None
+    return (max if largest else min)(found)
+
+
+def timing_rows(before, after, names, pins, corners):
+    """Rows of (group, figure, before, after) with a fault list for sections missing in one release"""
+    faults = []
+    rows = []
+    for group, patterns in PORT_GROUPS:
+        members = [name for name in pins if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not members:
+            faults.append(f"port group {group}: no pins")
+            continue
+        for figure, kind, figure_corners, largest in (
+                ("input setup", "setup", corners, True),
+                ("input hold", "hold", corners, True),
+                (f"clock to output max {LATE_CORNER}", "output_max", [LATE_CORNER], True),
+                (f"clock to output min {EARLY_CORNER}", "output_min", [EARLY_CORNER], False)):
+            values = [worst_figure(figures, figure_corners, kind, members, largest) for figures in (before, after)]
+            if values == [None, None]:
+                continue
+            if None in values:
+                faults.append(f"{group} {figure}: no arcs in {names[values.index(None)]}")
+            rows.append((group, figure, *values))
+
+    for figure, kind, corner in ((f"max {LATE_CORNER}", "through_max", LATE_CORNER),
+                                 (f"min {EARLY_CORNER}", "through_min", EARLY_CORNER)):
+        pairs = sorted(set(before[corner][kind]) | set(after[corner][kind]),
+                       key=lambda pair: (pair not in NAMED_ARCS, pair))
+        for pair in NAMED_ARCS:
+            if pair not in pairs:
+                pairs.append(pair)
+        for pair in pairs:
+            values = [(figures[corner][kind][pair], pair[1], corner) if pair in figures[corner][kind] else None
+                      for figures in (before, after)]
+            if None in values:
+                missing = [names[index] for index, value in enumerate(values) if value is None]
+                faults.append(f"{pair[0]} to {pair[1]} {figure}: no arc in {' and '.join(missing)}")
+            rows.append((pair[0], f"to {pair[1]} {figure}", *values))
+    return rows, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--names", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--before", required=True, help="views folder of the earlier release")
+    parser.add_argument("--after", required=True, help="views folder of the later release")
+    parser.add_argument("--after-lef", help="abstract to take in place of the later release's own")
+    options = parser.parse_args()
+    for corner in (LATE_CORNER, EARLY_CORNER):
+        if corner not in options.corners:
+            raise ValueError(f"corner {corner} is needed")
+    names = options.names
+
+    out = [f"Views of {names[1]} ({options.after}) against {names[0]} ({options.before})", ""]
+    lef_before = os.path.join(options.before, f"{options.design}.lef")
+    lef_after = options.after_lef or os.path.join(options.after, f"{options.design}.lef")
+    pin_faults, obstruction_changes = compare_abstracts(lef_before, lef_after, names, out)
+
+    before = release_figures(options.before, options.design, options.corners, names[0])
+    after = release_figures(options.after, options.design, options.corners, names[1])
+    pins = set(LibertyModel(os.path.join(options.after, f"{options.design}_{LATE_CORNER}.lib")).pins)
+    rows, timing_faults = timing_rows(before, after, names, pins, options.corners)
+
+    out.append("")
+    out.append("Timing models, in ps, read at ideal port slews and the constraints' output load, without derate.")
+    out.append("Setup and hold are the worst over all corners, and each figure names its port and corner.")
+    width = max(8, *map(len, names))
+    out.append(f"  {'group':18} {'figure':26} {names[0]:>{width}} {names[1]:>{width}} {'diff':>7}  port and corner")
+    changed = 0
+    for group, figure, value_before, value_after in rows:
+        shown = [f"{value[0]:{width}.1f}" if value else f"{'none':>{width}}" for value in (value_before, value_after)]
+        if value_before and value_after:
+            difference = value_after[0] - value_before[0]
+            changed += abs(difference) >= SAME
+            shown.append(f"{difference:+7.1f}" if abs(difference) >= SAME else f"{'0.0':>7}")
+        else:
+            shown.append(f"{'':7}")
+        where = [f"{value[1]} {value[2]}" for value in (value_before, value_after) if value]
+        note = where[0] if len(set(where)) == 1 else f"{where[0]} in {names[0]}, {where[-1]} in {names[1]}"
+        out.append(f"  {group:18} {figure:26} {' '.join(shown)}  {note}")
+    for fault in timing_faults:
+        out.append(f"  fault  {fault}")
+
+    faults = pin_faults + timing_faults
+    out.append("")
+    out.append(f"compare  pins {'equal' if not pin_faults else f'differ ({len(pin_faults)})'}, "
+               f"obstructions differ on {obstruction_changes} layers, {changed} of {len(rows)} timing figures changed, "
+               f"{'pass' if not faults else f'{len(faults)} faults'}")
+    print("\n".join(out))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"compare  cannot compare: {error}")
+        sys.exit(2)
