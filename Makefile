@@ -22,7 +22,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl
 -include tools/tools.mk
 include tools/pnr.mk
 
-.PHONY: all layout floorplan grid scan place cts route eco finish gds final picture picture-routed congestion check early clean-layout
+.PHONY: all layout floorplan grid scan place cts route eco finish start eco2 gds final picture picture-routed congestion check early clean-layout
 
 all: layout
 layout: place picture check
@@ -56,7 +56,7 @@ $(BUILD_DIR)/route/$(DESIGN).odb: $(BUILD_DIR)/cts/$(DESIGN).odb flow/route.tcl 
 	$(call pnr_stage,route)
 route: $(BUILD_DIR)/route/$(DESIGN).odb
 
-$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl $(TIMED_STAGE)
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/route/$(DESIGN).odb flow/eco.tcl flow/reroute.tcl $(TIMED_STAGE)
 	$(call pnr_stage,eco)
 eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 
@@ -64,7 +64,27 @@ $(BUILD_DIR)/finish/$(DESIGN).odb: $(BUILD_DIR)/eco/$(DESIGN).odb flow/finish.tc
 	$(call pnr_stage,finish)
 finish: $(BUILD_DIR)/finish/$(DESIGN).odb
 
-# The final DEF and netlist are those of the finish stage, and the GDS is
+# Release 1.1 is an ECO on the finished layout of release 1.0 (commit
+# 8a1b68d). The stages above rebuild that layout unchanged, and its DEF and
+# netlist must match the checksums of release 1.0's build from an empty
+# folder at 8 threads before the ECO reads its database. The checked copies
+# are the start that sign-off compares the release with.
+START_DEF_SHA256 := aa84126c8d1b955b484a042f89671993867ab3a73c3a66fc3ba342d89a9dc3a5
+START_NETLIST_SHA256 := 0f5a18c470cf96523b243aed88780d7ea623b50e560f142e31c5eab161d638ee
+
+$(BUILD_DIR)/start/$(DESIGN).def: $(BUILD_DIR)/finish/$(DESIGN).odb
+	printf '%s  %s\n' $(START_DEF_SHA256) $(BUILD_DIR)/finish/$(DESIGN).def \
+	  $(START_NETLIST_SHA256) $(BUILD_DIR)/finish/$(DESIGN).v | sha256sum --check
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/finish/$(DESIGN).v $(@D)/$(DESIGN).v
+	cp $(BUILD_DIR)/finish/$(DESIGN).def $@
+start: $(BUILD_DIR)/start/$(DESIGN).def
+
+$(BUILD_DIR)/eco2/$(DESIGN).odb: $(BUILD_DIR)/start/$(DESIGN).def flow/eco2.tcl flow/reroute.tcl $(TIMED_STAGE)
+	$(call pnr_stage,eco2)
+eco2: $(BUILD_DIR)/eco2/$(DESIGN).odb
+
+# The final DEF and netlist are those of the ECO stage, and the GDS is
 # streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
 # have no layout and stay empty.
 VTS := R L SL
@@ -73,10 +93,10 @@ LAYOUT_LEFS := $(TECH_LEF) $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_2
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/finish/$(DESIGN).odb
+$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/eco2/$(DESIGN).odb
 	@mkdir -p $(BUILD_DIR)/final
-	cp $(BUILD_DIR)/finish/$(DESIGN).def $@
-	cp $(BUILD_DIR)/finish/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
+	cp $(BUILD_DIR)/eco2/$(DESIGN).def $@
+	cp $(BUILD_DIR)/eco2/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -97,10 +117,10 @@ picture: $(PICTURE)
 
 # the same picture of the finished layout
 ROUTED_PICTURE ?= doc/layout_routed.png
-$(ROUTED_PICTURE): $(BUILD_DIR)/finish/$(DESIGN).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=finish IMAGE=$(BUILD_DIR)/finish/layout.png \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/finish/picture.log 2>&1
-	convert $(BUILD_DIR)/finish/layout.png -resize 800x -colors 32 PNG8:$@
+$(ROUTED_PICTURE): $(BUILD_DIR)/eco2/$(DESIGN).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=eco2 IMAGE=$(BUILD_DIR)/eco2/layout.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/eco2/picture.log 2>&1
+	convert $(BUILD_DIR)/eco2/layout.png -resize 800x -colors 32 PNG8:$@
 picture-routed: $(ROUTED_PICTURE)
 
 # congestion of the placed design, from a global route that is thrown away
@@ -116,16 +136,20 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish final)
+	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 final)
 
-# The whole sign-off: the layout to GDS with its ECO stage, the project's own
-# checks, which rewrite their rows in signoff/pending, and the sign-off command
-# on every check. It runs outside CI, and its failures are the next work.
+# The whole sign-off: release 1.0's layout rebuilt and checked, the ECO of
+# release 1.1 on it, GDS, the project's own checks, which rewrite their rows
+# in signoff/pending, the floorplan check's damaged copies of the released
+# layout, the final netlist against the RTL, and the sign-off command on every
+# check. It runs outside CI, and its failures are the next work.
 SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory own-checks || true
+	$(MAKE) --no-print-directory bad-floorplan
+	$(MAKE) --no-print-directory final-equiv
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 -include scripts/ci.mk

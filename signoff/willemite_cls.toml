@@ -9,6 +9,14 @@ synth = "build/synth/willemite_cls.v"
 def = "build/final/willemite_cls.def"
 gds = "build/final/willemite_cls.gds"
 
+# Release 1.1 is an ECO of release 1.0, whose finished layout the flow
+# rebuilds and checks against its checksums as the start. Chip integration
+# takes 1.1 in place of 1.0, so ports, pin shapes, pin order, outline and
+# logic stay. Sizes, buffers, placement, routing and the M6 ties may change.
+[frozen]
+start = "build/start/willemite_cls.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
