@@ -16,9 +16,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set items 0
 
 proc result {name ok detail} {
   puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  incr ::items
   if {!$ok} {
     incr ::failures
   }
@@ -54,6 +56,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getName] eq $tap_master} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getName] in $filler_masters} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -100,7 +104,8 @@ foreach inst $macros {
 result sram_orientation [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad {; }] : "[llength $macros] SRAMs, R0 or MY, pins on clear channels"}]
 
 # Header-buffer SRAMs are those whose write data comes from the stream pins,
-# not counting the scan path.
+# not counting the scan path. Buffers and inverters, which the tree and the
+# repairs add, are not counted as levels.
 proc from_stream {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match s_axis_tdata* [$bterm getName]]} {
@@ -112,9 +117,10 @@ proc from_stream {net depth} {
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
+    set level [expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? 0 : 1}]
     foreach input [[$iterm getInst] getITerms] {
       if {[$input isInputSignal] && [[$input getMTerm] getName] ni {SI SE} && [$input getNet] ne "NULL"
-          && [from_stream [$input getNet] [expr {$depth - 1}]]} {
+          && [from_stream [$input getNet] [expr {$depth - $level}]]} {
         return 1
       }
     }
@@ -241,7 +247,7 @@ result pins [expr {[llength $bad] == 0 && $west_to_east eq $order}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] {; }] : ($west_to_east eq $order ? "[llength $order] signal pins north in order, supplies on M7 at both edges" : "pin order differs from the ingress parser's")}]
 
 if {$stage eq "floorplan"} {
-  puts "check_floorplan: $failures failed"
+  puts "floorplan  $items items on the $stage DEF, $failures failed"
   exit [expr {$failures > 0}]
 }
 
@@ -603,5 +609,5 @@ foreach inst [$block getInsts] {
 }
 result scan_enable [expr {$bad == 0 && $widest <= $max_fanout}] "$bad SE pins off scan_en, widest tree net drives $widest"
 
-puts "check_floorplan: $failures failed"
+puts "floorplan  $items items on the $stage DEF, $failures failed"
 exit [expr {$failures > 0}]

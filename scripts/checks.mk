@@ -21,7 +21,7 @@ SRAM_MODELS := $(wildcard models/fakeram*.v)
 
 include tools/sim.mk
 
-OWN_CHECKS := slvt_share grid_tracks outline upper_metal scan_shift reset_x
+OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x
 space := $(subst ,, )
 OWN_KEYS := $(subst $(space),|,$(OWN_CHECKS))
 
@@ -111,6 +111,14 @@ bad-upper_metal: $(FINAL_GDS)
 	  layout.top_cell().shapes(layout.layer(80, 0)).insert(db.DBox(1, 1, 2, 2)); layout.write(sys.argv[2])' \
 	  $< $(BAD_DIR)/upper_metal.gds
 	$(call expect_miss,upper_metal,$(PYTHON_EXE) scripts/upper_metal.py $(BAD_DIR)/upper_metal.gds $(LAYER_MAP),on M8)
+
+# floorplan, grid and scan targets of the released layout
+check-floorplan: $(FINAL_DEF) scripts/check_floorplan.tcl flow/config.tcl
+	$(call own_check,floorplan,env STAGE=final openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl)
+
+# the damaged copies of CI, made from the released layout
+bad-floorplan: $(FINAL_DEF) scripts/check_floorplan.tcl
+	$(call damaged_floorplans,final,checks/bad/floorplan)
 
 # scan shift through the final netlist, chain lengths from the stitching report
 # The kit has RVT cell models only, so the LVT and SLVT ones are copies

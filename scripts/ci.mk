@@ -30,30 +30,39 @@ ci-early: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(signoff_idle)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def --out $(CI_DIR)/early
 
-# damaged copies of the placed design, which the floorplan check must fail
+# $(call damaged_floorplans,STAGE,FOLDER): damaged copies of a stage's DEF,
+# which the floorplan check must fail, in FOLDER under the build folder.
 # One turns an SRAM upside down, one moves scan_out[0] to the south edge, one
-# loses a piece of an M1 rail and one loses a VSS strap on M5.
-ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
-	@mkdir -p $(CI_DIR)/orientation $(CI_DIR)/south_pin $(CI_DIR)/rail $(CI_DIR)/strap
+# loses a piece of an M1 rail, one loses a VSS strap on M5 and one loses a
+# scan flop's scan input, which breaks its chain.
+define damaged_floorplans
+	@mkdir -p $(addprefix $(BUILD_DIR)/$(2)/,orientation south_pin rail strap chain)
 	awk '!done && /fakeram/ && / (N|FN) ;$$/ { sub(/ (N|FN) ;$$/, " S ;"); done = 1 } { print }' \
-	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/orientation/$(DESIGN).def
+	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/orientation/$(DESIGN).def
 	awk '/^ *- scan_out\[0\] / { pin = 1 } pin && /FIXED|PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " $$4 " 128 )"); pin = 0 } { print }' \
-	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/south_pin/$(DESIGN).def
+	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/south_pin/$(DESIGN).def
 	awk '!done && /^ *NEW M1 .*FOLLOWPIN/ { done = 1; next } { print }' \
-	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/rail/$(DESIGN).def
+	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/rail/$(DESIGN).def
 	awk '/^ *- VSS \( PIN VSS / { ground = 1 } ground && !done && / M5 [0-9]+ \+ SHAPE STRIPE / { done = 1; next } { print }' \
-	  $(BUILD_DIR)/place/$(DESIGN).def > $(CI_DIR)/strap/$(DESIGN).def
-	@for damage in orientation:sram_orientation south_pin:pins rail:supplies strap:grid_balance; do \
+	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/strap/$(DESIGN).def
+	awk '/^NETS / { nets = 1 } nets && !done && sub(/ \( [^ ]+ SI \)/, "") { done = 1 } { print }' \
+	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/chain/$(DESIGN).def
+	@for damage in orientation:sram_orientation south_pin:pins rail:supplies strap:grid_balance chain:scan_chains; do \
 	  folder=$${damage%:*}; item=$${damage#*:}; \
-	  cmp -s $(BUILD_DIR)/place/$(DESIGN).def $(CI_DIR)/$$folder/$(DESIGN).def \
+	  cmp -s $(BUILD_DIR)/$(1)/$(DESIGN).def $(BUILD_DIR)/$(2)/$$folder/$(DESIGN).def \
 	    && { echo "$$folder: the copy is not damaged"; exit 1; }; \
-	  STAGE=ci/$$folder openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
-	    > $(CI_DIR)/$$folder/check.log 2>&1 \
+	  STAGE=$(2)/$$folder openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/$(2)/$$folder/check.log 2>&1 \
 	    && { echo "$$folder: the check passed a damaged design"; exit 1; }; \
-	  grep -q "^FAIL $$item " $(CI_DIR)/$$folder/check.log \
-	    || { echo "$$folder: $$item did not fail"; tail -5 $(CI_DIR)/$$folder/check.log; exit 1; }; \
-	  echo "$$folder: $$(grep "^FAIL $$item " $(CI_DIR)/$$folder/check.log | cut -c1-120)"; \
+	  grep -q "^FAIL $$item " $(BUILD_DIR)/$(2)/$$folder/check.log \
+	    || { echo "$$folder: $$item did not fail"; tail -5 $(BUILD_DIR)/$(2)/$$folder/check.log; exit 1; }; \
+	  echo "$$folder: $$(grep "^FAIL $$item " $(BUILD_DIR)/$(2)/$$folder/check.log | cut -c1-120)"; \
 	done
+endef
+
+# damaged copies of the placed design
+ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
+	$(call damaged_floorplans,place,ci)
 
 # Each step runs under its limit into its own log, and the first failure ends
 # the run with the end of that log.
