@@ -35,14 +35,16 @@ set pins_before [signal_net_pins]
 # Release 1.0 put each VSS tie half a pitch north of its VDD tie, so the south
 # strap ends reached M5 sooner on VDD and the north ends sooner on VSS, and
 # VSS dropped more at the parse-graph SRAM. Each VSS tie now runs nine M6
-# tracks (0.576 um) north of its VDD tie. The offset is chosen as in the grid
-# stage, for this phase: both rails as many ties across the core and over
-# every SRAM, and none partly over an SRAM. Of the offsets that hold the tie
-# count, the one nearest release 1.0's is taken, which keeps the VDD ties
-# where they were and moves the least signal wiring. The M5 and M7 straps
-# stay where they are, since the pins take the tracks between them.
+# tracks (0.576 um) north of its VDD tie. Paired ties leave room for one pair
+# more, and an IR trial on release 1.0's layout gave 15 pairs about 0.1 point
+# less drop on each rail than 14, so the pitch goes from 10.88 to 10.368 um
+# (162 M6 tracks). The offset is chosen as in the grid stage, for this phase:
+# both rails as many ties across the core and over every SRAM, none partly
+# over an SRAM, and the pairs centred in the core. The M5 and M7 straps stay
+# where they are, since the pins take the tracks between them.
 set m6_pair_tracks 9
-set tie_pairs 14
+set tie_pairs 15
+set m6_pitch 10.368
 lassign [dict get $tracks M6] - - track_offset track_pitch
 set pair_step [expr {$m6_pair_tracks * $track_pitch}]
 set core [$block getCoreArea]
@@ -65,19 +67,17 @@ proc pair_balanced {first second low high} {
   expr {[straps_over $first $::m6_pitch $::m6_width $low $high] == [straps_over $second $::m6_pitch $::m6_width $low $high]}
 }
 
-set old_first ""
+set old_count 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
     if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      if {$old_first eq "" || $centre < $old_first} {
-        set old_first $centre
-      }
+      incr old_count
     }
   }
 }
 
 set tie_first ""
+set best_skew ""
 for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
   set first [expr {$track_offset + ceil(($core_low + $m6_width / 2 - $track_offset) / $track_pitch) * $track_pitch + $track * $track_pitch}]
   set second [expr {$first + $pair_step}]
@@ -90,8 +90,11 @@ for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
       break
     }
   }
-  if {$ok && ($tie_first eq "" || abs($first - $old_first) < abs($tie_first - $old_first))} {
+  if {!$ok} continue
+  set skew [expr {abs(($first - $core_low) - ($core_high - ($second + ($count - 1) * $m6_pitch)))}]
+  if {$best_skew eq "" || $skew < $best_skew} {
     set tie_first $first
+    set best_skew $skew
   }
 }
 if {$tie_first eq ""} {
@@ -103,7 +106,8 @@ for {set k 0} {$k < $tie_count} {incr k} {
   dict lappend tie_centres VDD [expr {round(($tie_first + $k * $m6_pitch) * $dbu)}]
   dict lappend tie_centres VSS [expr {round(($tie_first + $pair_step + $k * $m6_pitch) * $dbu)}]
 }
-puts [format "eco2: %d tie pairs, first VDD tie at %.3f um (release 1.0: %.3f um), VSS %.3f um north of it" $tie_count $tie_first $old_first $pair_step]
+puts [format "eco2: %d tie pairs (release 1.0: %d per rail), pitch %.3f um, first VDD tie at %.3f um, VSS %.3f um north of it" \
+  $tie_count $old_count $m6_pitch $tie_first $pair_step]
 
 proc via_of {box} {
   set via [$box getBlockVia]
