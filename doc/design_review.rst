@@ -153,3 +153,70 @@ The bench runs named below are ``workload``, ``random``, ``mixed``, ``tables``,
      - serious
      - The bank with fewer unfinished contexts, alternating on a tie.
      - ``mixed`` (rate against the model's cycle count)
+
+Release 1.1
+-----------
+
+The plan for release 1.1, an ECO of release 1.0 that keeps its ports, pin
+shapes, pin order, outline and logic, was reviewed once by reading, looking
+for faults between the parts of the ECO. Five cases held, E1 to E5, and each
+was fixed in the plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The paired M6 ties, taken in through the grid stage, rerun scan and
+       placement, and the chains are stitched again by location. The logic
+       then differs from release 1.0 and the chip's test patterns no longer
+       fit, while the grid and scan checks still pass on stages that the
+       released layout no longer comes from.
+     - serious
+     - Release 1.1 is one scripted ECO stage on release 1.0's finished
+       database, so the chains keep their order and lengths. The floorplan
+       check, with its grid balance and scan chain items, and its damaged
+       copies run on the released layout.
+     - Signoff ``frozen`` (logic, ports, pins, pin order, outline), own check
+       ``floorplan`` on the final DEF, ``bad-floorplan`` (five damaged copies
+       of the final DEF), ``scan_shift`` on the final netlist
+   * - E2
+     - A start database built from the old commit depends on the history and
+       can read the head's exported make variables, so the frozen check may
+       compare release 1.1 with itself.
+     - serious
+     - The head keeps release 1.0's stages unchanged and rebuilds the start
+       from them. Its DEF and netlist are compared with the checksums of
+       release 1.0's clean build before the ECO reads the database.
+     - ``make start`` (checksum comparison, seen to fail on a wrong
+       checksum), the frozen figures of the release run
+   * - E3
+     - ``make signoff`` writes the record, and a release run straight after
+       it compares with figures just written, so its record check cannot
+       fail.
+     - minor
+     - The record is committed from a first run in a clean checkout, and the
+       release run starts from that commit without writing it.
+     - Release record of 1.1 (the commits of both runs), signoff ``record``
+   * - E4
+     - The rise in IR drop of release 1.0 was put down to fewer M6 to M7
+       vias, but the via count is ties times M7 straps, so no trial can
+       separate the vias from the ties or the M7 pitch.
+     - minor
+     - The question is the tie count against the M7 pitch, settled by IR
+       trials at the old pitch and with one more tie pair per rail. Only the
+       ties may change in release 1.1.
+     - IR trials in the run record of release 1.1, signoff ``ir``
+   * - E5
+     - The comparison of the views covered input setup and clock-to-output
+       only, so it would show no change on the reset-to-ready and
+       reset-to-valid arcs that release 1.1 changes, nor on hold at FF.
+     - minor
+     - The comparison takes those input-to-output arcs and the min arcs at
+       FF, with release 1.0's views built from the start.
+     - ``make views-compare``, ``views-damaged`` (hold and reset-arc faults)

@@ -568,6 +568,65 @@ floorplan check holds the straps, ties and grid vias of the two rails equal
 across the core and over each SRAM.
 
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 that chip integration can take in place
+of it without touching its floorplan or its verification. It keeps the ports,
+the pin shapes and their order, the outline and the logic. The flow rebuilds
+release 1.0's finished layout with release 1.0's stages, which the head keeps
+as they were, compares that layout's DEF and netlist with the checksums of
+release 1.0's clean build, and then runs one ECO stage on its database. The
+sign-off configuration names that layout as the start of a frozen comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kept from release 1.0
+     - How
+   * - Ports, pin shapes and pin order, die and core
+     - Not touched by the ECO, held by sign-off's frozen check
+   * - Logic, with every register and its name
+     - The repair may only size, buffer, clone gates and swap like pins, and
+       logic cones are not rebuilt. Held by sign-off's frozen check.
+   * - Scan chains, their order and lengths
+     - Not stitched again, so the chip's test patterns stay valid
+   * - SRAM places, M5 and M7 straps, supply pins
+     - Not touched, because the signal pins take the tracks between the
+       straps
+   * - Clock trees
+     - Not rebuilt. Cells the repair sizes or adds are legalized around the
+       cells that stay.
+
+Two things change. The M6 ties are paired, and the ready port's gate drives
+its pin.
+
+In release 1.0 each VSS tie ran half a pitch (5.44 um) north of its VDD tie.
+Current entering at the south strap ends then reached M5 sooner on VDD and at
+the north ends sooner on VSS, and the parse-graph SRAM, south of the core's
+middle, saw the higher drop on VSS. Each VSS tie now runs nine M6 tracks
+(0.576 um) north of its VDD tie, so the two rails see the same path from
+either edge. Pairs leave room for one pair more, and an IR trial on release
+1.0's layout gave 15 pairs about 0.1 point less drop on each rail than 14, so
+the pitch goes from 10.88 to 10.368 um and each rail has 15 ties. They take
+8.6% of the M6 tracks. The offset is chosen by the rule of the grid stage for
+the new phase: both rails have as many ties across the core and over every
+SRAM, no tie lies partly over an SRAM, and the pairs are centred in the core.
+The VDD ties move as well, and the ECO takes up again the signal nets whose
+M6 wires lie in the way of the new ties.
+
+The assertion of ``core_rst_n`` reaches ``s_axis_tready`` through the clear of
+the port synchronizer's last stage and the port gate beside the pin. From the
+reset's 200 ps input budget to the 450 ps output budget this path has about
+181 ps at SS when the budget counts from the early clock arrival at its
+reference pin, as a chip timer may read it, and release 1.0 took 189 ps. The output
+buffer that placement put between the gate and the pin cost 19 ps, and the
+gate (a NOR2x2) is already beside the pin, so in release 1.1 it drives the
+pin itself. The clear-to-output of the synchronizer flop, ASAP7's only
+asynchronous-clear flop, and the 104 um from the reset pin at the east end to
+the ready pin stay as they were, because the pin order fixes both pins.
+
 Chip integration
 ----------------
 
