@@ -150,6 +150,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv
+	$(signoff_idle)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
 
 -include scripts/ci.mk
