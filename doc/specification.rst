@@ -607,14 +607,18 @@ Current entering at the south strap ends then reached M5 sooner on VDD and at
 the north ends sooner on VSS, and the parse-graph SRAM, south of the core's
 middle, saw the higher drop on VSS. Each VSS tie now runs nine M6 tracks
 (0.576 um) north of its VDD tie, so the two rails see the same path from
-either edge. Pairs leave room for one pair more, and an IR trial on release
-1.0's layout gave 15 pairs about 0.1 point less drop on each rail than 14, so
-the pitch goes from 10.88 to 10.368 um and each rail has 15 ties. They take
-8.6% of the M6 tracks. The offset is chosen by the rule of the grid stage for
-the new phase: both rails have as many ties across the core and over every
-SRAM, no tie lies partly over an SRAM, and the pairs are centred in the core.
-The VDD ties move as well, and the ECO takes up again the signal nets whose
-M6 wires lie in the way of the new ties.
+either edge. Pairs at the 10.88 um pitch leave room for a fifteenth pair, and
+the outermost ties then stand about 1.2 um from the north and south edges,
+where M7 is fed, so that M5 shares the current from there on. In release 1.0
+the outermost ties stood 3.5 to 10.4 um from the edges. IR trials on release
+1.0's layout, with only the grid changed, gave such a grid 0.35 point less
+drop on each rail than 14 pairs, where 15 pairs spread over the core gained
+0.1 and the old M7 pitch 0.07. The 30 ties take 8.6% of the M6 tracks. The
+offset is chosen by the rule of the grid stage for the new phase: both rails
+have as many ties across the core and over every SRAM, no tie lies partly
+over an SRAM, and the pairs are centred in the core. The VDD ties move as
+well, and the ECO takes up again the signal nets whose M6 wires lie in the
+way of the new ties.
 
 The assertion of ``core_rst_n`` reaches ``s_axis_tready`` through the clear of
 the port synchronizer's last stage and the port gate beside the pin. From the

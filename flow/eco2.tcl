@@ -35,16 +35,17 @@ set pins_before [signal_net_pins]
 # Release 1.0 put each VSS tie half a pitch north of its VDD tie, so the south
 # strap ends reached M5 sooner on VDD and the north ends sooner on VSS, and
 # VSS dropped more at the parse-graph SRAM. Each VSS tie now runs nine M6
-# tracks (0.576 um) north of its VDD tie. Paired ties leave room for one pair
-# more, and an IR trial on release 1.0's layout gave 15 pairs about 0.1 point
-# less drop on each rail than 14, so the pitch goes from 10.88 to 10.368 um
-# (162 M6 tracks). The offset is chosen as in the grid stage, for this phase:
+# tracks (0.576 um) north of its VDD tie. Paired ties at the 10.88 um pitch
+# leave room for a fifteenth pair, and its ties then stand about a micrometre
+# from the north and south edges, where M7 is fed, so that M5 shares the
+# current from there on. IR trials on release 1.0's layout gave that 0.35
+# point less drop on each rail than 14 pairs, against 0.1 for 15 pairs spread
+# over the core. The offset is chosen as in the grid stage, for this phase:
 # both rails as many ties across the core and over every SRAM, none partly
 # over an SRAM, and the pairs centred in the core. The M5 and M7 straps stay
 # where they are, since the pins take the tracks between them.
 set m6_pair_tracks 9
 set tie_pairs 15
-set m6_pitch 10.368
 lassign [dict get $tracks M6] - - track_offset track_pitch
 set pair_step [expr {$m6_pair_tracks * $track_pitch}]
 set core [$block getCoreArea]
