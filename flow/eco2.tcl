@@ -1,5 +1,5 @@
-# Release 1.1 on the finished layout of release 1.0: paired M6 ties, the ready
-# port's gate driving its pin, repair, the changed nets routed again, fill
+# Release 1.1 on the finished layout of release 1.0: paired M6 ties, repair,
+# the changed nets routed again, fill
 
 source $::env(FLOW_DIR)/config.tcl
 set timing_corners $corners
@@ -206,41 +206,6 @@ foreach net [dict values $blocked] {
   odb::dbWire_destroy [$net getWire]
 }
 puts "eco2: [dict size $blocked] signal nets on M6 in the way of the new ties"
-
-# ready port's gate at the pin
-# The assertion of core_rst_n reaches s_axis_tready through the port
-# synchronizer and the gate beside the pin, 182 ps from the reset's input
-# budget to the output budget when the budget counts from the early clock
-# arrival. The output buffer that placement put on the port cost 19 ps of it,
-# so the gate, already beside the pin, drives the pin itself.
-set unbuffered_ports {s_axis_tready}
-foreach port_name $unbuffered_ports {
-  set port_net [[$block findBTerm $port_name] getNet]
-  set buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "eco2: $port_name is not driven by a buffer"
-  }
-  set inner_net [[$buffer findITerm A] getNet]
-  set gate ""
-  foreach iterm [$inner_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate $iterm
-    }
-  }
-  if {$gate eq "" || [llength [$inner_net getITerms]] != 2} {
-    error "eco2: the buffer on $port_name is not fed by one gate alone"
-  }
-  odb::dbInst_destroy $buffer
-  $gate disconnect
-  $gate connect $port_net
-  odb::dbNet_destroy $inner_net
-  puts "eco2: [[$gate getInst] getName] ([[[$gate getInst] getMaster] getName]) drives $port_name"
-}
 
 # repair
 # Logic is frozen, so the repair only sizes, buffers, clones and swaps like
