@@ -375,29 +375,23 @@ What the views do not cover
 Changes from release 1.0
 ------------------------
 
-Release 1.1 is an ECO on the routed layout of release 1.0. It keeps the
-ports, the pin shapes and their order, the outline and the logic. It changes
-the buffering and placement on the reset-to-ready path, from ``core_rst_n`` to
-``s_axis_tready`` and ``result_valid``, and the M6 ties of the power grid.
-The netlist, GDS, SPEF and timing models are new, and the abstract must be
-the same as before.
+Release 1.1 is an ECO on the routed layout of release 1.0 and can take its
+place without a change to the chip's floorplan, connections or test patterns.
+It keeps the ports, the pin shapes and their order, the outline, the logic
+and the scan chains with their order and lengths. It changes the M6 ties of
+the power grid (15 pairs per rail, each VSS tie beside its VDD tie), the
+sizes of the four reset bypass inverters beside the ready and valid gates,
+and the routing of the nets that these changes touched. The netlist, GDS, SPEF and timing models are
+new, and the abstract is the same as before.
 
 A chip that was timed with the views of release 1.0 must be timed again with
-the 1.1 models, at least for:
-
-- the assertion arcs from ``core_rst_n`` to ``s_axis_tready`` and to
-  ``result_valid``, max at SS and min at FF,
-- the min arcs of every port, which are the input hold checks and the earliest
-  clock-to-output. The models carry them beside the max arcs, and the view
-  check compares both with the layout's own timing.
-
-``make views-compare`` makes the views of both releases (``make views`` into
-build/views/ and ``make views-start`` into build/views-1.0/) and writes the
-comparison to build/views/compare.txt. It fails when any pin of the abstract
-differs in name, direction, layer or shape, supply pins included. It reports
-the obstructions layer by layer and, for each port group, the worst setup and
-hold, the clock-to-output at SS and FF and the input-to-output arcs of both
-releases. The figures below will be taken from that report.
+the models of release 1.1. The assertion arcs from ``core_rst_n`` to
+``s_axis_tready`` and ``result_valid`` changed, the ``core_clk`` insertion rose
+by about 4.7 ps at SS, and every port moved with the rerouting, the
+clock-to-output of ``s_axis_tready`` most. The models carry min arcs beside the max ones
+(input hold and the earliest clock-to-output), and a chip that checks hold at
+FF must read those too. The figures below are from ``make views-compare`` in
+run release-1.1-record.
 
 .. list-table::
    :header-rows: 1
@@ -407,29 +401,38 @@ releases. The figures below will be taken from that report.
      - Release 1.1
      - Difference
    * - ``core_rst_n`` to ``s_axis_tready``, max at SS
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
+     - 162.6
+     - 158.5
+     - -4.1
    * - ``core_rst_n`` to ``s_axis_tready``, min at FF
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
+     - 57.8
+     - 59.8
+     - +2.0
    * - ``core_rst_n`` to ``result_valid``, max at SS
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
+     - 161.0
+     - 157.5
+     - -3.5
    * - ``core_rst_n`` to ``result_valid``, min at FF
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-   * - worst input hold, all ports and corners
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-   * - earliest clock-to-output at FF, all ports
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
-     - (figures: run release-1.1)
+     - 55.7
+     - 57.7
+     - +2.0
+   * - Worst input hold (``s_axil_rready`` at FF)
+     - 69.0
+     - 68.6
+     - -0.4
+   * - ``s_axis_tready`` clock-to-output, max at SS and min at FF
+     - 595.8, 241.5
+     - 610.5, 245.3
+     - +14.8, +3.8
+   * - ``core_clk`` insertion at SS, latest and earliest
+     - 339.8, 243.8
+     - 344.5, 246.0
+     - +4.7, +2.2
 
-The obstructions and the figures of each port group are in the same report
-(figures: run release-1.1).
+``make views-compare`` builds the views of both releases (``make views``
+into build/views/ and ``make views-start`` into build/views-1.0/, the latter
+from the checked start of the ECO) and writes the comparison to
+build/views/compare.txt. It fails when any pin of the abstract differs in
+name, direction, layer or shape, supply pins included, and it reports the
+obstructions layer by layer and each port group's worst setup and hold,
+clock-to-output at SS and FF and input-to-output arcs.

@@ -599,8 +599,8 @@ sign-off configuration names that layout as the start of a frozen comparison.
      - Not rebuilt. Cells the repair sizes or adds are legalized around the
        cells that stay.
 
-Two things change. The M6 ties are paired, and the ready port's gate drives
-its pin.
+One thing changes by design, the M6 ties, and the routing of the nets that
+they move follows.
 
 In release 1.0 each VSS tie ran half a pitch (5.44 um) north of its VDD tie.
 Current entering at the south strap ends then reached M5 sooner on VDD and at
@@ -621,15 +621,22 @@ well, and the ECO takes up again the signal nets whose M6 wires lie in the
 way of the new ties.
 
 The assertion of ``core_rst_n`` reaches ``s_axis_tready`` through the clear of
-the port synchronizer's last stage and the port gate beside the pin. From the
-reset's 200 ps input budget to the 450 ps output budget this path has about
-181 ps at SS when the budget counts from the early clock arrival at its
-reference pin, as a chip timer may read it, and release 1.0 took 189 ps. The output
-buffer that placement put between the gate and the pin cost 19 ps, and the
-gate (a NOR2x2) is already beside the pin, so in release 1.1 it drives the
-pin itself. The clear-to-output of the synchronizer flop, ASAP7's only
-asynchronous-clear flop, and the 104 um from the reset pin at the east end to
-the ready pin stay as they were, because the pin order fixes both pins.
+the port synchronizer's last stage, the port gate beside the pin and the
+port's output buffer. From the reset's 200 ps input budget to the 450 ps
+output budget this path has about 181 ps at SS when the budget counts from
+the early clock arrival at its reference pin, as a chip timer may read it.
+Release 1.0 took 189 ps and missed by 8.5 ps. In release 1.1 the ECO's
+repair sized four cells beside the path and the rerouted clock nets moved the
+reference arrival, and the path misses by 0.8 ps in that reading. As
+sign-off reads it, from the late arrival, it passes by more than 40 ps. Every cell on the path is
+already at its best size and beside its pin, and the port needs its buffer.
+What is left is fixed by the pin order. The reset pin stands at the east
+end, 104 um from the ready pin, and that wire costs about 17 ps and slows the
+flop's clear input to a 55 ps edge, which adds about 5 ps more to ASAP7's
+only asynchronous-clear flop. A reset pin beside ``s_axis_tready`` would close
+the path with more than 15 ps to spare, and it is the change named for a
+later release.
+
 
 Chip integration
 ----------------

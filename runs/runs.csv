@@ -31,3 +31,7 @@ closure-1,390dcb7,finish,-8.5,-8.5,13.5,0,0,10602,extracted; only s_axis_tready 
 closure-1,390dcb7,signoff,38.1,,13.2,0,0,10452,whole run not recorded: all pass but record (setup moved 5.0 to 38.1 ps); IR 2.07% VDD 2.20% VSS
 release-1.0,8a1b68d,signoff,38.1,,13.2,0,0,10452,clean checkout: make signoff then signoff run --release; SIGNOFF PASS 29 passed; IR 2.07% VDD 2.20% VSS
 ties-paired,720dd17,signoff,,,,,,,trial: VSS M6 ties 0.3 um beside VDD ties; make final and --only ir; IR 2.07% VDD 2.04% VSS; flow WNS -4.1; not adopted
+ir-trials-1.1,9d9acf1,signoff,,,,,,,trials T0-T6: release 1.0's layout with only the grid rebuilt and --only ir; 15 paired ties at the edges 1.73%/1.73% against 2.08%/2.11% for 14 pairs
+eco-1.1-first,252b124,signoff,43.0,,11.9,0,0,10451,clean checkout make signoff: 28 passed; electrical failed (port_buffers: s_axis_tready without output buffer); IR 1.71% VDD 1.69% VSS
+release-1.1-record,e5dd618,eco2,-0.8,-0.8,11.6,0,0,,flow reading on extracted wires; only core_rst_n to s_axis_tready misses
+release-1.1-record,e5dd618,signoff,42.6,,10.4,0,0,10452,clean checkout make signoff --record: SIGNOFF PASS 29 passed; IR 1.71% VDD 1.69% VSS; frozen 4 resized 3325 nets rerouted
