@@ -35,3 +35,4 @@ ir-trials-1.1,9d9acf1,signoff,,,,,,,trials T0-T6: release 1.0's layout with only
 eco-1.1-first,252b124,signoff,43.0,,11.9,0,0,10451,clean checkout make signoff: 28 passed; electrical failed (port_buffers: s_axis_tready without output buffer); IR 1.71% VDD 1.69% VSS
 release-1.1-record,e5dd618,eco2,-0.8,-0.8,11.6,0,0,,flow reading on extracted wires; only core_rst_n to s_axis_tready misses
 release-1.1-record,e5dd618,signoff,42.6,,10.4,0,0,10452,clean checkout make signoff --record: SIGNOFF PASS 29 passed; IR 1.71% VDD 1.69% VSS; frozen 4 resized 3325 nets rerouted
+release-1.1,7e53bd8,signoff,42.6,,10.4,0,0,10451,clean checkout: make signoff then views then signoff run --release; SIGNOFF PASS 30 passed incl. frozen against 1.0; flow reading of s_axis_tready -0.8
