@@ -9,9 +9,10 @@ does at its ports is given in the interface description (*Willemite-CLS
 interface*), and why it is built this way in the specification
 (*Willemite-CLS specification*).
 
-Unless a section says otherwise, the figures here come from the release
-layout and its whole sign-off run, release-1.0. The README names the commit,
-and the run is a row of the table of runs.
+Unless a section says otherwise, the figures here come from the layout of
+release 1.1 and its whole sign-off run from a clean checkout,
+release-1.1-record. The README names the release commit, and the run is a row
+of the table of runs.
 
 
 Views
@@ -35,7 +36,7 @@ slow corner's clock-to-output.
      - the GDS of ``make final``, copied unchanged. The rule refuses a GDS
        older than the finished layout.
      - sign-off's DRC and LVS on the same file, and the project's check for
-       shapes on M8, M9, V7 and V8 (none in release-1.0)
+       shapes on M8, M9, V7 and V8 (none in release-1.1-record)
    * - Netlist (``willemite_cls.v``)
      - the final netlist of ``make final``, with the scan chains stitched,
        copied unchanged
@@ -82,19 +83,19 @@ slow corner's clock-to-output.
        M7 unchanged and nothing left that names a removed layer
 
 The layout, the GDS merge and sign-off are all read with the same
-seven-layer technology LEF. The one that release-1.0 read keeps 24 layers and
+seven-layer technology LEF. The one that release-1.1-record read keeps 24 layers and
 14 of the kit's 20 via and via-rule definitions.
 
 The timing models and the constraints describe functional operation only
 (``scan_en`` and ``test_mode`` at 0). Every ``core_clk`` budget counts from
-``u_extractor.contexts[3].key_q[8]$_DFF_P_/CLK`` and every ``axil_clk``
-budget from ``u_axil_slave.request_write_data[5]$_DFFE_PP_/CLK``, the pins
+``u_extractor.contexts[9].key_q[37]$_DFF_P_/CLK`` and every ``axil_clk``
+budget from ``u_axil_slave.request_write$_DFFE_PP_/CLK`` in release 1.1, the pins
 whose clock arrival is nearest the mean of their clock at all three corners.
 The views run record gives the output of the view check on the views of this
 layout.
 
 Sign-off on the GDS has two limits that the chip team should know about. The
-DRC deck ran on 103 of the die's 512 windows (release-1.0), and the kit has no
+DRC deck ran on 103 of the die's 512 windows (release-1.1-record), and the kit has no
 LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 
@@ -170,17 +171,19 @@ clock arrival at the block's registers, counted from the port, was:
      - ``core_clk``
      - ``axil_clk``
    * - SS
-     - 326.1 ps
-     - 307.8 ps
+     - 328.5 ps
+     - 308.3 ps
    * - TT
-     - 245.4 ps
-     - 229.4 ps
+     - 247.3 ps
+     - 229.7 ps
    * - FF
-     - 199.8 ps
-     - 183.9 ps
+     - 201.6 ps
+     - 184.1 ps
 
-These are sign-off's figures in run release-1.0. ``axil_clk`` leads by 18.3 ps
-at SS. The difference at the ports, up to 20 ps either way, adds to that lead or
+These are sign-off's figures in run release-1.1-record. ``axil_clk`` leads by
+20.1 ps at SS (18.3 ps in release 1.0), a little over the 20 ps to which the
+plan balances the trees. Every path between the clocks is timed with these
+arrivals. The difference at the ports, up to 20 ps either way, adds to that lead or
 takes from it, and the constraints cover both cases.
 
 
@@ -220,12 +223,12 @@ clears.
 The constraints give both reset ports an input delay of 100 ps (min) to
 200 ps (max) from ``axil_clk``, so the assertion paths to the ready outputs
 and the recovery and removal checks of the synchronizers are timed. In
-release-1.0 the worst removal slack was 15.9 ps at SS, on
+release-1.1-record the worst removal slack was 10.4 ps at SS, on
 ``u_stream_port_reset``, and the worst assertion path, ``core_rst_n`` to
-``s_axis_tready``, passed by 48.2 ps. That path is counted from the late clock
+``s_axis_tready``, passed by 55.5 ps. That path is counted from the late clock
 arrival at the budget's reference pin, as sign-off reads it. A timer that
-counts the output budget from the early arrival reads it 8.5 ps short (see
-the README). A reset released earlier than 100 ps
+counts the output budget from the early arrival reads it 0.8 ps short (8.5 ps
+in release 1.0, see the README). A reset released earlier than 100 ps
 after the edge is not covered by these checks.
 
 
@@ -239,14 +242,14 @@ south edges. There are no supply pins on the east and west edges. Each rail has
 ones from 4.304 to 311.504 um. The abstract of each hand-off is the
 reference.
 
-Sign-off's power check in release-1.0 read 49.22 mW at the TT corner, in
+Sign-off's power check in release-1.1-record read 49.24 mW at the TT corner, in
 functional mode, on the bench's workload run (back-to-back two-beat packets).
 At the TT supply of 0.7 V, that is 70.3 mA on each rail. The SRAMs account for
 34.39 mW of it.
 
 The block's own static drop is limited to 2.5% of the supply on each rail,
-measured from ideal supplies at its own pins. Sign-off's IR check in release-1.0
-read:
+measured from ideal supplies at its own pins. Sign-off's IR check in
+release-1.1-record read:
 
 .. list-table::
    :header-rows: 1
@@ -257,17 +260,17 @@ read:
      - Worst point
    * - VDD
      - 2.5% (17.5 mV)
-     - 2.07% (14.5 mV)
+     - 1.71% (12.0 mV)
      - parse-graph SRAM, (92.33, 72.59) um
    * - VSS
      - 2.5% (17.5 mV)
-     - 2.20% (15.4 mV)
-     - SRAM clock buffer west of the parse-graph SRAM, (80.95, 59.40) um
+     - 1.69% (11.9 mV)
+     - parse-graph SRAM, (92.33, 72.20) um
 
 Because the supplies are ideal at the pins, the chip grid's own drop to those
 pins adds to the block's and must be budgeted at the chip level. For example,
 a chip grid that drops 1% to the strap ends leaves the cells at the parse-graph
-SRAM up to 3.20% below the supply on VSS. Only static drop was judged.
+SRAM up to 2.71% below the supply on VDD. Only static drop was judged.
 
 
 Scan
@@ -357,8 +360,8 @@ What the views do not cover
 
 - **Shift-mode timing.** The timing models and the handed-off constraints are
   functional only. Sign-off timed shift mode inside the block at SS, TT and FF
-  from the shift constraints (release-1.0: setup +4.60 ns at SS, hold +13.2 ps
-  at FF), but the chip has no view of it and must time shift mode at the top
+  from the shift constraints (release-1.1-record: setup +4.60 ns at SS, hold
+  +10.4 ps at SS), but the chip has no view of it and must time shift mode at the top
   from the netlist and SPEF. A capture cycle with ``test_mode`` at 1 and
   ``scan_en`` at 0 is timed in neither mode. ``scan_en`` is a constant in both
   constraint sets, so its buffer tree (980 buffers in 19 levels, place stage of
@@ -436,3 +439,8 @@ build/views/compare.txt. It fails when any pin of the abstract differs in
 name, direction, layer or shape, supply pins included, and it reports the
 obstructions layer by layer and each port group's worst setup and hold,
 clock-to-output at SS and FF and input-to-output arcs.
+
+The handed-off constraints name the reference pin of every port budget, and
+the pins that release 1.1 names differ from release 1.0's, because the mean
+clock arrival moved with the rerouting. A chip that reads the budgets must
+take the constraints of release 1.1 with its models.
