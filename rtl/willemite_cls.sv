@@ -2,8 +2,12 @@
 // context, walked one header step a cycle across contexts, and the finished
 // key is matched against 256 rules per dimension; results leave tagged and
 // possibly out of order. Tables are written over AXI4-Lite on axil_clk.
+`ifndef CLS_DIMENSIONS
+`define CLS_DIMENSIONS 5
+`endif
+
 module willemite_cls #(
-  parameter int DIMENSIONS = 5
+  parameter int DIMENSIONS = `CLS_DIMENSIONS
 ) (
   input  logic         core_clk,
   input  logic         axil_clk,

@@ -1,0 +1,91 @@
+include = "signoff/willemite_cls_d6.limits.toml"
+design = "designs/willemite_cls_d6.json"
+patience = 3
+
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/d6/synth/willemite_cls.v"
+def = "build/d6/final/willemite_cls.def"
+gds = "build/d6/final/willemite_cls.gds"
+
+[platform]
+lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Each SRAM counts at least 3 mW in the IR run. Where the lowest Liberty power
+# of a master's instances in the workload is already above 3 mW, as in release
+# 1.1, nothing is added and macro_mw (which takes only a power above zero) is
+# left out.
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs low"
+
+# Ports that the specification's budgets leave out. The resets are asserted and
+# released by the chip's reset controller 100 to 200 ps after a rising axil_clk
+# edge; the scan ports carry the stream's budgets in func, where they are held
+# idle; in shift the tester gives every port a quarter of the 10 ns period.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["func"]
+input_ns = [0.1, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.1, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Neighbouring blocks: an LVT BUFx2 drives every input and each output sees
+# a neighbour's pin and about 20 um of wire.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# The slave answers only OKAY and SLVERR, so bit 0 of each response is 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, as the interface description's port table says"
+
+# Registers are 32 bits wide and word aligned, so the byte address bits are ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "address bits 1:0 select a byte inside a 32-bit register and are ignored, as the interface description's port table says"
