@@ -16,9 +16,9 @@ EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 # The synthesis reference keeps scan_out, which the synthesized netlist ties
 # low, so the laid-out netlists get a reference of their own. Only outputs can
 # be removed, so scan_in stays there as an input that nothing reads.
-$(EQUIV_DIRS:%=%/reference.v): %/reference.v: $(RTL_FILES) $(SYNTH_DIR)/dimensions.txt tools/equiv.mk
+$(EQUIV_DIRS:%=%/reference.v): %/reference.v: $(RTL_FILES) $(DESIGN_JSON) tools/equiv.mk
 	@mkdir -p $*
-	$(GATESYN) ref --top $(DESIGN) -G DIMENSIONS=$(DIMENSIONS) $(addprefix -I,$(RTL_INCLUDE)) \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix -D,$(RTL_DEFINES)) $(addprefix -I,$(RTL_INCLUDE)) \
 	  $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --findings $*/reference.findings \
 	  -o $@ $(RTL_FILES) > $*/reference.log 2>&1 || { tail -5 $*/reference.log; exit 1; }
 

@@ -4,7 +4,7 @@
 set option [dict merge {
   files {}
   out build/synth
-  dimensions 6
+  defines {}
   include {}
   threads 8
   lef build/platform/asap7_tech_7m.lef
@@ -58,7 +58,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_layout_estimate -figures [list leak_price [dict get $option leak_price]]
 
 # design
-set read_options [list -top $top -parameter DIMENSIONS=[dict get $option dimensions]]
+set read_options [list -top $top]
+foreach define [dict get $option defines] {
+  lappend read_options -define $define
+}
 foreach folder [dict get $option include] {
   lappend read_options -include $folder
 }

@@ -4,7 +4,7 @@
 tools_default_goal := $(.DEFAULT_GOAL)
 
 DESIGN ?= willemite_cls
-DIMENSIONS ?= 5
+DESIGN_JSON ?= design.json
 BUILD_DIR ?= $(CURDIR)/build
 TECH_LEF ?= $(BUILD_DIR)/platform/asap7_tech_7m.lef
 
@@ -13,27 +13,13 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 8
 SYNTH_DIR ?= $(BUILD_DIR)/synth
 
-# RTL files and include folders from design.json, else every file in rtl/
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
-else
-RTL_FILES := $(wildcard rtl/*.sv)
-RTL_INCLUDE :=
-endif
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc flow/rc.tcl tools/synth.tcl $(TECH_LEF) $(DESIGN_JSON)
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc flow/rc.tcl tools/synth.tcl $(TECH_LEF) $(SYNTH_DIR)/dimensions.txt
-
-.PHONY: synth synth-check synth-sizes FORCE
-
-# The file changes only with DIMENSIONS, so that a new value synthesizes again.
-$(SYNTH_DIR)/dimensions.txt: FORCE
-	@mkdir -p $(SYNTH_DIR)
-	@echo $(DIMENSIONS) | cmp -s - $@ || echo $(DIMENSIONS) > $@
+.PHONY: synth synth-check synth-sizes
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_INPUTS)
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl out $(SYNTH_DIR) dimensions $(DIMENSIONS) threads $(SYNTH_THREADS) lef $(TECH_LEF) \
+	$(GATESYN) tools/synth.tcl out $(SYNTH_DIR) defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) lef $(TECH_LEF) \
 	  files "$(RTL_FILES)" include "$(RTL_INCLUDE)" > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 synth: $(SYNTH_DIR)/$(DESIGN).v
@@ -44,12 +30,13 @@ synth-check: $(SYNTH_DIR)/$(DESIGN).v
 	cd $(realpath $(SYNTH_DIR)/..) && $(EQCHECK) --config $(notdir $(SYNTH_DIR))/eqcheck.yaml \
 	  > $(notdir $(SYNTH_DIR))/eqcheck.log 2>&1 || { tail -5 $(notdir $(SYNTH_DIR))/eqcheck.log; exit 1; }
 
-# Cell counts of the first synthesis at several DIMENSIONS, one run after the other
+# Cell counts of the first synthesis at several dimension counts, one run
+# after the other
 SIZES ?= 5 6 7
 SIZES_DIR ?= $(BUILD_DIR)/synth_sizes
 synth-sizes:
 	@for dimensions in $(SIZES); do \
-	  $(MAKE) --no-print-directory synth SYNTH_DIR=$(SIZES_DIR)/$$dimensions DIMENSIONS=$$dimensions || exit 1; \
+	  $(MAKE) --no-print-directory synth SYNTH_DIR=$(SIZES_DIR)/$$dimensions RTL_DEFINES=CLS_DIMENSIONS=$$dimensions || exit 1; \
 	done
 	@for dimensions in $(SIZES); do \
 	  printf '%s %s %s\n' $$dimensions $$(grep -E '^(cells|registers) ' $(SIZES_DIR)/$$dimensions/results.txt | cut -d' ' -f2); \
