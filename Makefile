@@ -4,20 +4,34 @@ DESIGN := willemite_cls
 
 # A stage that fails leaves no database behind, so make runs it again.
 .DELETE_ON_ERROR:
-DIMENSIONS ?= 5
 THREADS ?= 8
 
+# Two levels share the RTL and the flow: release 1.1's willemite_cls with five
+# dimensions, and the six-dimension derivative willemite_cls_d6. LEVEL picks
+# one, and its file in flow/levels sets the design description, the build
+# folder, the last layout stage and the settings that differ.
+LEVEL ?= willemite_cls
+BUILD_ROOT ?= build
+include flow/levels/$(LEVEL).mk
+
 export FLOW_DIR := flow
-export BUILD_DIR ?= build
+export BUILD_DIR := $(BUILD_ROOT)$(LEVEL_FOLDER)
+
+# RTL files, include folders and defines from the level's design description
+# (NAME=VALUE, the configuration defines, such as CLS_DIMENSIONS)
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+  print(" ".join(f"{key}={value[key]}" for key in value) if isinstance(value, dict) else " ".join(value))' $(DESIGN_JSON) $(1))
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDE := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export TECH_LEF ?= $(BUILD_DIR)/platform/asap7_tech_7m.lef
-export NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+export TECH_LEF ?= $(BUILD_ROOT)/platform/asap7_tech_7m.lef
+export NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 export SDC ?= constraints/func.sdc
 
-PICTURE ?= doc/layout.png
-
-FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL_SETTINGS)
 
 -include tools/tools.mk
 include tools/pnr.mk
@@ -84,7 +98,8 @@ $(BUILD_DIR)/eco2/$(DESIGN).odb: $(BUILD_DIR)/start/$(DESIGN).def flow/eco2.tcl 
 	$(call pnr_stage,eco2)
 eco2: $(BUILD_DIR)/eco2/$(DESIGN).odb
 
-# The final DEF and netlist are those of the ECO stage, and the GDS is
+# The final DEF and netlist are those of the level's last stage (the ECO
+# stage of release 1.1, the finish stage of the derivative), and the GDS is
 # streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
 # have no layout and stay empty.
 VTS := R L SL
@@ -93,10 +108,10 @@ LAYOUT_LEFS := $(TECH_LEF) $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_2
   $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/eco2/$(DESIGN).odb
+$(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD_DIR)/final
-	cp $(BUILD_DIR)/eco2/$(DESIGN).def $@
-	cp $(BUILD_DIR)/eco2/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
+	cp $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).def $@
+	cp $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -105,6 +120,14 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
 final: $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).gds
+
+# A released level's build must give its release's final DEF and netlist.
+.PHONY: final-checksums
+final-checksums: final
+ifneq ($(FINAL_DEF_SHA256),)
+	printf '%s  %s\n' $(FINAL_DEF_SHA256) $(BUILD_DIR)/final/$(DESIGN).def \
+	  $(FINAL_NETLIST_SHA256) $(BUILD_DIR)/final/$(DESIGN).v | sha256sum --check
+endif
 
 # Layout picture, drawn by OpenROAD from the DEF. Cells under a pixel are not
 # drawn, so the picture is taken at 0.1 um a pixel and scaled down, to 800
@@ -116,11 +139,10 @@ $(PICTURE): $(BUILD_DIR)/place/$(DESIGN).odb flow/picture.tcl
 picture: $(PICTURE)
 
 # the same picture of the finished layout
-ROUTED_PICTURE ?= doc/layout_routed.png
-$(ROUTED_PICTURE): $(BUILD_DIR)/eco2/$(DESIGN).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen STAGE=eco2 IMAGE=$(BUILD_DIR)/eco2/layout.png \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/eco2/picture.log 2>&1
-	convert $(BUILD_DIR)/eco2/layout.png -resize 800x -colors 32 PNG8:$@
+$(ROUTED_PICTURE): $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE=$(FINAL_STAGE) IMAGE=$(BUILD_DIR)/$(FINAL_STAGE)/layout.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD_DIR)/$(FINAL_STAGE)/picture.log 2>&1
+	convert $(BUILD_DIR)/$(FINAL_STAGE)/layout.png -resize 800x -colors 32 PNG8:$@
 picture-routed: $(ROUTED_PICTURE)
 
 # congestion of the placed design, from a global route that is thrown away
@@ -133,25 +155,32 @@ check: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl flow/config.
 	STAGE=place openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place/$(DESIGN).def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 final)
 
-# The whole sign-off: release 1.0's layout rebuilt and checked, the ECO of
-# release 1.1 on it, GDS, the project's own checks, which rewrite their rows
-# in signoff/pending, the floorplan check's damaged copies of the released
-# layout, the final netlist against the RTL, and the sign-off command on every
-# check. It runs outside CI, and its failures are the next work.
+# The whole sign-off of a level: its layout built to GDS (for release 1.1,
+# release 1.0's layout rebuilt and checked, and the ECO on it), the project's
+# own checks, which rewrite their rows in signoff/pending, the floorplan
+# check's damaged copies of the final layout, the final netlist against the
+# RTL, and the sign-off command on every check. 'make signoff' takes every
+# level in turn. It runs outside CI, and its failures are the next work.
 SIGNOFF_ARGS ?= --record
+LEVELS := willemite_cls willemite_cls_d6
 
-.PHONY: signoff
-signoff: final
+.PHONY: signoff level-signoff
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory level-signoff LEVEL=$$level || status=1; \
+	done; exit $$status
+
+level-signoff: final-checksums
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv
 	$(signoff_idle)
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS)
 
 -include scripts/ci.mk
 -include tools/equiv.mk

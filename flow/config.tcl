@@ -27,6 +27,18 @@ set tap_distance 25
 set channel_width 25.0
 set pin_strip 14.04
 set pin_length 0.256
+set sram_count 11
+
+# Pins after the 64 header bytes, west to east, by port name (a bus takes its
+# bits in order). The floorplan places them so and the floorplan check holds
+# them to it.
+set pin_groups {
+  s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready result_data result_valid result_ready
+  s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid s_axil_wready
+  s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid s_axil_arready
+  s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready
+  core_clk axil_clk core_rst_n axil_rst_n scan_en test_mode scan_in scan_out
+}
 
 # Rows shorter than this beside a macro get no tap, so a gap between macros is
 # either closed or at least this wide, and shorter row pieces are dropped.
@@ -47,6 +59,8 @@ set m5_pitch 4.224
 set m5_first 1.116
 set m6_width 0.288
 set m6_pitch 10.880
+set m6_pair_tracks 0
+set m6_tie_pairs 0
 set m7_width 0.544
 set m7_pitch 6.400
 set m7_first 1.104
@@ -75,6 +89,7 @@ set place_density 0.60
 set scan_chains 8
 set scan_band_height 10.0
 set max_fanout 24
+set keep_scan_enable_tree 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set gated_port_names {s_axis_tready result_valid s_axil_awready s_axil_wready s_axil_arready}
 
@@ -105,6 +120,7 @@ set axil_clock_limit 18
 set eco_sram_clock_tolerance 3
 set port_buffer BUFx3_ASAP7_75t_SL
 set reset_feed_ports {s_axis_tready result_valid}
+set port_synchronizers {u_stream_port_reset u_result_port_reset}
 set reset_feed_buffer BUFx12f_ASAP7_75t_SL
 set reset_feed_inverter INVx3_ASAP7_75t_SL
 
@@ -114,4 +130,9 @@ set reset_feed_inverter INVx3_ASAP7_75t_SL
 set filler_masters {}
 foreach vt $cell_vts {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# A derived level's settings replace some of the values above.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
 }

@@ -219,7 +219,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corners tree
 
-set reset_nets [reset_clear_nets]
+set reset_nets [held_nets]
 set_dont_touch $reset_nets
 repair_design
 repair_timing -setup

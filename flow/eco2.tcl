@@ -59,15 +59,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc pair_balanced {first second low high} {
-  foreach start [list $first $second] {
-    if {[strap_crosses $start $::m6_pitch $::m6_width $low $high $::strap_margin]} {
-      return 0
-    }
-  }
-  expr {[straps_over $first $::m6_pitch $::m6_width $low $high] == [straps_over $second $::m6_pitch $::m6_width $low $high]}
-}
-
 set old_count 0
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -86,7 +77,7 @@ for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
   if {$count != $tie_pairs || $count != [straps_over $second $m6_pitch $m6_width $core_low $core_high]} continue
   set ok 1
   foreach span $spans {
-    if {![pair_balanced $first $second {*}$span]} {
+    if {![ties_balanced $first $second {*}$span]} {
       set ok 0
       break
     }
@@ -261,33 +252,8 @@ report_corners eco2
 # worst slack of each port group, setup at the slow corner and hold at the fast
 # one, with the budgets counted from the early clock arrival at their
 # reference pins for setup, as this timer reads them
-set port_groups {
-  stream_inputs {from {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}}
-  s_axis_tready {to s_axis_tready}
-  result_ready {from result_ready}
-  result_data {to result_data*}
-  result_valid {to result_valid}
-  axil_inputs {from {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}}
-  axil_outputs {to {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}}
-  resets {from {core_rst_n axil_rst_n}}
-  scan_in {from scan_in*}
-  scan_out {to scan_out*}
-}
-foreach {group selection} $port_groups {
-  lassign $selection side pattern
-  set slacks {}
-  foreach {delay corner} [list max [lindex [dict keys $corners] 0] min [lindex [dict keys $corners] end]] {
-    set worst ""
-    foreach path [find_timing_paths -$side [get_ports $pattern] -path_delay $delay -scene $corner] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    lappend slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-  }
-  puts [format "eco2 ports %-14s setup %s ps, hold %s ps" $group {*}$slacks]
-}
+report_port_groups eco2
+report_reset_window eco2
 report_clock_arrivals eco2
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scene [lindex [dict keys $corners] 0]

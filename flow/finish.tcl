@@ -24,6 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners extracted
+report_port_groups extracted
+report_reset_window extracted
 report_clock_arrivals extracted
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

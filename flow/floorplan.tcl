@@ -258,11 +258,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo_y -row_min_width $min_row_length
 
 # pins, west to east in the ingress parser's order
-proc port_bits {pattern} {
+proc port_bits {group} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend found [$bterm getName]
+    set name [$bterm getName]
+    if {$name eq $group || [regexp [format {^%s\[\d+\]$} $group] $name]} {
+      lappend found $name
     }
   }
   lsort -dictionary $found
@@ -280,14 +281,8 @@ for {set byte 0} {$byte < 64} {incr byte} {
 set low_bytes [concat {*}[lrange $byte_pins 0 31]]
 set high_bytes [concat {*}[lrange $byte_pins 32 63]]
 set other_pins {}
-foreach pattern {
-  s_axis_tlast s_axis_tuser* s_axis_tvalid s_axis_tready result_data* result_valid result_ready
-  s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_wready
-  s_axil_bresp* s_axil_bvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_arready
-  s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready
-  core_clk axil_clk core_rst_n axil_rst_n scan_en test_mode scan_in* scan_out*
-} {
-  lappend other_pins {*}[port_bits $pattern]
+foreach group $pin_groups {
+  lappend other_pins {*}[port_bits $group]
 }
 set ordered [concat $low_bytes $high_bytes $other_pins]
 if {[llength [lsort -unique $ordered]] != [llength [$block getBTerms]]} {

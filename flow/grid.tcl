@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/straps.tcl
 read_db $::env(BUILD_DIR)/floorplan/$design.odb
 
 # M6 ties: the offset on the M6 tracks nearest the centred one at which both
-# rails have as many ties across the core and over every SRAM
+# rails have as many ties across the core and over every SRAM, and none lies
+# partly over an SRAM. Each VSS tie follows its VDD tie by half the pitch or,
+# where the level pairs them, by a few M6 tracks, and a paired grid must hold
+# the level's number of pairs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -20,21 +23,29 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [dict get $tracks M6] x_offset x_pitch track_offset track_pitch
+if {$m6_pair_tracks > 0} {
+  set tie_step [expr {$m6_pair_tracks * $track_pitch}]
+} else {
+  set tie_step [expr {$m6_pitch / 2}]
+}
+
 set m6_first ""
 set best_skew ""
 for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
   set first [expr {$track_offset + ceil(($core_low + $m6_width / 2 - $track_offset) / $track_pitch) * $track_pitch + $track * $track_pitch}]
+  set second [expr {$first + $tie_step}]
   set count [straps_over $first $m6_pitch $m6_width $core_low $core_high]
-  if {$count != [straps_over [expr {$first + $m6_pitch / 2}] $m6_pitch $m6_width $core_low $core_high]} continue
+  if {$count != [straps_over $second $m6_pitch $m6_width $core_low $core_high]} continue
+  if {$m6_pair_tracks > 0 && $count != $m6_tie_pairs} continue
   set ok 1
   foreach span $spans {
-    if {![straps_balanced $first $m6_pitch $m6_width {*}$span $strap_margin]} {
+    if {![ties_balanced $first $second {*}$span]} {
       set ok 0
       break
     }
   }
   if {!$ok} continue
-  set last [expr {$first + $m6_pitch / 2 + ($count - 1) * $m6_pitch}]
+  set last [expr {$second + ($count - 1) * $m6_pitch}]
   set skew [expr {abs(($first - $core_low) - ($core_high - $last))}]
   if {$best_skew eq "" || $skew < $best_skew} {
     set m6_first $first
@@ -44,7 +55,7 @@ for {set track 0} {$track * $track_pitch < $m6_pitch} {incr track} {
 if {$m6_first eq ""} {
   error "grid: no M6 offset balances the ties over every SRAM"
 }
-puts [format "grid: first M6 tie at %.3f um" $m6_first]
+puts [format "grid: first M6 tie at %.3f um, VSS tie %.3f um north of each VDD tie" $m6_first $tie_step]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -59,7 +70,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset [expr {$m5_first - $core_margin}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
-  -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset [expr {$m6_first - $core_margin}]
+  -spacing [expr {$tie_step - $m6_width}] -offset [expr {$m6_first - $core_margin}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset [expr {$m7_first - $core_margin}] \
   -extend_to_boundary

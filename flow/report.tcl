@@ -66,3 +66,74 @@ proc report_clock_arrivals {stage} {
     }
   }
 }
+
+# Worst setup slack at the slow corner and hold slack at the fast one, by
+# port group, as the flow's timer reads the budgets
+set port_groups {
+  stream_inputs {from {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}}
+  s_axis_tready {to s_axis_tready}
+  result_ready {from result_ready}
+  result_data {to result_data*}
+  result_valid {to result_valid}
+  axil_inputs {from {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}}
+  axil_outputs {to {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}}
+  resets {from {core_rst_n axil_rst_n}}
+  scan_in {from scan_in*}
+  scan_out {to scan_out*}
+}
+
+proc report_port_groups {stage} {
+  foreach {group selection} $::port_groups {
+    lassign $selection side pattern
+    set slacks {}
+    foreach {delay corner} [list max [lindex [dict keys $::corners] 0] min [lindex [dict keys $::corners] end]] {
+      set worst ""
+      foreach path [find_timing_paths -$side [get_ports $pattern] -path_delay $delay -scene $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    }
+    puts [format "%s ports %-14s setup %s ps, hold %s ps" $stage $group {*}$slacks]
+  }
+}
+
+# Reset window: the assertion of core_rst_n to the ready and valid ports
+# (setup, as the flow's timer reads the budgets, from the early clock arrival
+# at the reference pin), removal and recovery at the clears of the port
+# synchronizers, and the lead of axil_clk on the core_clk mean arrival, at
+# every corner
+proc report_reset_window {stage} {
+  set core_pins [register_clock_pins core_clk]
+  set axil_pins [register_clock_pins axil_clk]
+  foreach corner [dict keys $::corners] {
+    foreach port $::reset_feed_ports {
+      set worst ""
+      foreach path [find_timing_paths -from [get_ports core_rst_n] -to [get_ports $port] -path_delay max -scene $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts [format "%s window %s setup core_rst_n to %s %s ps" $stage $corner $port \
+        [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
+    }
+    foreach synchronizer $::port_synchronizers {
+      foreach {check delay} {removal min recovery max} {
+        set worst ""
+        foreach path [find_timing_paths -to [get_pins $synchronizer.*/RESETN] -path_delay $delay -scene $corner -group_path_count 4] {
+          set slack [get_property $path slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        puts [format "%s window %s %s %s %s ps" $stage $corner $check $synchronizer \
+          [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
+      }
+    }
+    puts [format "%s window %s lead axil_clk %.1f ps" $stage $corner \
+      [expr {[mean_arrival $core_pins $corner] - [mean_arrival $axil_pins $corner]}]]
+  }
+}

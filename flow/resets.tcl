@@ -27,3 +27,40 @@ proc reset_clear_nets {} {
   }
   get_nets [dict keys $found]
 }
+
+# Nets of the scan enable tree, from scan_en through buffers and inverters
+#
+# The enable is held at 0 in functional mode, so the timing repair sees no
+# constraint on its tree and may merge its buffers past the fanout that
+# placement gave them. A level that sets keep_scan_enable_tree holds the tree
+# through the repairs as placement built it.
+proc scan_enable_nets {} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      dict set found [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $found [$output getName]]} {
+          lappend next $output
+        }
+      }
+    }
+    set nets $next
+  }
+  dict keys $found
+}
+
+# nets that the timing repairs leave as they are
+proc held_nets {} {
+  set names [lmap net [reset_clear_nets] {get_full_name $net}]
+  if {$::keep_scan_enable_tree} {
+    lappend names {*}[scan_enable_nets]
+  }
+  get_nets $names
+}

@@ -26,7 +26,7 @@ report_corners global
 
 # repair on the global routes
 global_route -start_incremental
-set reset_nets [reset_clear_nets]
+set reset_nets [held_nets]
 set_dont_touch $reset_nets
 repair_design
 repair_timing -setup

@@ -36,3 +36,14 @@ proc straps_balanced {first pitch width low high margin} {
   }
   expr {[straps_over $first $pitch $width $low $high] == [straps_over $second $pitch $width $low $high]}
 }
+
+# The M6 ties of the two rails, starting at first and second, lie over
+# [low, high] in equal numbers, and none crosses its ends.
+proc ties_balanced {first second low high} {
+  foreach start [list $first $second] {
+    if {[strap_crosses $start $::m6_pitch $::m6_width $low $high $::strap_margin]} {
+      return 0
+    }
+  }
+  expr {[straps_over $first $::m6_pitch $::m6_width $low $high] == [straps_over $second $::m6_pitch $::m6_width $low $high]}
+}

@@ -73,6 +73,7 @@ if {$stage eq "floorplan"} {
 
 # SRAMs: inside the core, pins facing a clear channel, bands
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+result sram_count [expr {[llength $macros] == $sram_count}] "[llength $macros] SRAMs, $sram_count planned"
 set bad {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -199,13 +200,7 @@ for {set byte 0} {$byte < 64} {incr byte} {
   }
   lappend order "s_axis_tkeep\[$byte\]"
 }
-set groups {
-  s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready result_data result_valid result_ready
-  s_axil_awaddr s_axil_awvalid s_axil_awready s_axil_wdata s_axil_wstrb s_axil_wvalid s_axil_wready
-  s_axil_bresp s_axil_bvalid s_axil_bready s_axil_araddr s_axil_arvalid s_axil_arready
-  s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_rready
-  core_clk axil_clk core_rst_n axil_rst_n scan_en test_mode scan_in scan_out
-}
+set groups $pin_groups
 set bad {}
 set placed {}
 foreach bterm [$block getBTerms] {

@@ -16,14 +16,18 @@ LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL := $(RTL_FILES)
 SRAM_MODELS := $(wildcard models/fakeram*.v)
 
 include tools/sim.mk
 
-OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x
+OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x $(LEVEL_OWN_CHECKS)
 space := $(subst ,, )
 OWN_KEYS := $(subst $(space),|,$(OWN_CHECKS))
+
+# A derived level's rows in signoff/pending start with its prefix, so that
+# each level's checks rewrite only their own rows.
+OWN_ROW_PREFIX ?=
 
 .PHONY: own-checks own-checks-bad $(addprefix check-,$(OWN_CHECKS)) $(addprefix bad-,$(OWN_CHECKS))
 
@@ -64,8 +68,8 @@ own-checks:
 	    [ -f $(CHECKS_DIR)/$$check.row ] || echo "$$check  did not run, its inputs could not be made" > $(CHECKS_DIR)/$$check.row; \
 	  fi; \
 	done; \
-	{ if [ -f signoff/pending ]; then grep -v -E '^($(OWN_KEYS))( |$$)' signoff/pending; fi; \
-	  for check in $(OWN_CHECKS); do cat $(CHECKS_DIR)/$$check.row 2>/dev/null; done; } > $(CHECKS_DIR)/pending; \
+	{ if [ -f signoff/pending ]; then grep -v -E '^$(OWN_ROW_PREFIX)($(OWN_KEYS))( |$$)' signoff/pending; fi; \
+	  for check in $(OWN_CHECKS); do sed 's/^/$(OWN_ROW_PREFIX)/' $(CHECKS_DIR)/$$check.row 2>/dev/null; done; } > $(CHECKS_DIR)/pending; \
 	if [ -f signoff/pending ] || [ -s $(CHECKS_DIR)/pending ]; then cp $(CHECKS_DIR)/pending signoff/pending; fi; \
 	exit $$status
 
@@ -156,3 +160,14 @@ bad-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
 	cmp -s rtl/cls_result_out.sv $(BAD_DIR)/cls_result_out.sv && { echo "bad-reset_x: no line removed"; exit 1; } || true
 	$(call expect_miss,reset_x,$(call simulate,reset_x_tb,$(subst rtl/cls_result_out.sv,$(BAD_DIR)/cls_result_out.sv,$(CHECK_RTL)) \
 	  $(wildcard models/*.v) tb/reset_x_tb.sv),unknown control output)
+
+# reset window of a level that holds one, from its last stage's log
+FINAL_LOG ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(FINAL_STAGE).log
+check-reset_window: $(FINAL_DEF) scripts/reset_window.py
+	$(call own_check,reset_window,python3 scripts/reset_window.py $(FINAL_LOG))
+
+# The axil_clk lead at the slow corner is raised to 25 ps.
+bad-reset_window: $(FINAL_DEF)
+	@mkdir -p $(BAD_DIR)
+	sed -E 's/^(\S+ window slow lead axil_clk) \S+ ps$$/\1 25.0 ps/' $(FINAL_LOG) > $(BAD_DIR)/reset_window.log
+	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(BAD_DIR)/reset_window.log,leads by 25.0)

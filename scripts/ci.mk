@@ -1,12 +1,13 @@
 # Continuous integration: make ci
 
 CI_DIR ?= $(BUILD_DIR)/ci
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # step and its time limit in minutes, in order
-CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10
+CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10 \
+  ci-derivative:30
 
-.PHONY: ci ci-bench ci-early ci-damaged
+.PHONY: ci ci-bench ci-early ci-damaged ci-derivative
 
 # seven-layer technology LEF, which synthesis and layout both read
 $(TECH_LEF): flow/techlef.tcl
@@ -63,6 +64,11 @@ endef
 # damaged copies of the placed design
 ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
 	$(call damaged_floorplans,place,ci)
+
+# the six-dimension derivative through synthesis and placement, its early
+# sign-off and its floorplan check
+ci-derivative:
+	$(MAKE) --no-print-directory LEVEL=willemite_cls_d6 place ci-early check
 
 # Each step runs under its limit into its own log, and the first failure ends
 # the run with the end of that log.

@@ -1,0 +1,15 @@
+# Six-dimension derivative: twelve SRAMs on its own outline, floorplan to
+# finish with the paired M6 ties drawn in the grid stage
+LEVEL_FOLDER := /d6
+DESIGN_JSON := designs/willemite_cls_d6.json
+export LEVEL_SETTINGS := flow/levels/willemite_cls_d6.tcl
+FINAL_STAGE := finish
+VIEW_CELL := willemite_cls_d6
+PICTURE ?= doc/layout_d6.png
+ROUTED_PICTURE ?= doc/layout_d6_routed.png
+PIN_TABLE ?= doc/pin_table_d6.rst
+
+# own checks beyond the released level's, and the prefix of their rows in
+# signoff/pending
+LEVEL_OWN_CHECKS := reset_window
+OWN_ROW_PREFIX := d6-
