@@ -33,13 +33,13 @@ slow corner's clock-to-output.
      - Made from
      - Checked by
    * - GDS (``willemite_cls.gds``)
-     - the GDS of ``make final``, copied unchanged. The rule refuses a GDS
-       older than the finished layout.
+     - the GDS of ``make final``, copied with the top cell under the cell
+       name. The rule refuses a GDS older than the finished layout.
      - sign-off's DRC and LVS on the same file, and the project's check for
        shapes on M8, M9, V7 and V8 (none in release-1.1-record)
    * - Netlist (``willemite_cls.v``)
      - the final netlist of ``make final``, with the scan chains stitched,
-       copied unchanged
+       copied with the top module under the cell name
      - sign-off's equivalence to the synthesized netlist (with ``scan_en``
        and ``test_mode`` at 0) and LVS
    * - Abstract (``willemite_cls.lef``)
@@ -48,7 +48,7 @@ slow corner's clock-to-output.
        obstructions are kept on M1 to M7 only.
      - view check: the pins are the netlist's ports with their directions,
        on M5 and M7 on the north edge, at the DEF's positions and in the
-       ingress parser's order. The supply pins are M7 strap ends on the north
+       floorplan's pin order. The supply pins are M7 strap ends on the north
        and south edges, and the obstructions are exactly M1 to M7.
    * - Timing models (``willemite_cls_SS.lib``, ``_TT.lib``, ``_FF.lib``)
      - one session per corner, with extracted wires, propagated clocks and the
@@ -63,7 +63,7 @@ slow corner's clock-to-output.
      - extracted in the same session as the timing model of the corner, with
        the kit's one set of extraction rules, so the three files differ only
        in rounding
-     - view check: the design name and the same net count at every corner
+     - view check: the cell name and the same net count at every corner
    * - Constraints (``willemite_cls.sdc``)
      - the functional constraints read on the finished layout with extracted
        wires, propagated clocks and all three corners loaded, and written out
@@ -99,6 +99,39 @@ DRC deck ran on 103 of the die's 512 windows (release-1.1-record), and the kit h
 LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 
+Every view carries the cell name of its level, and its file is named after
+it. Release 1.1 is ``willemite_cls``. The six-dimension derivative
+(``make views LEVEL=willemite_cls_d6``, into build/d6/views/) is
+``willemite_cls_d6``, although its top module is still ``willemite_cls``, so
+a library or a GDS merge that holds both levels keeps them apart. The
+derivative's views are renamed as they are written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Name
+   * - GDS
+     - top cell ``willemite_cls_d6``. Only that record is rewritten
+       (scripts/view_cell.py), and the kit's cells keep their names.
+   * - Netlist
+     - top module ``willemite_cls_d6``. Any other module would take the cell
+       name as a prefix (``willemite_cls_d6_cls_walker``). The final netlist
+       is flat today.
+   * - Abstract
+     - ``MACRO willemite_cls_d6``
+   * - Timing models
+     - library ``willemite_cls_d6_SS`` (``_TT``, ``_FF``) with cell
+       ``willemite_cls_d6``
+   * - Parasitics
+     - ``*DESIGN "willemite_cls_d6"`` at each corner
+   * - Constraints
+     - ``current_design willemite_cls_d6``
+
+The view check and the pin table check both take the cell name from the
+level and fail when a view or a file name carries another.
+
 
 Pins
 ----
@@ -123,8 +156,17 @@ The table is generated from the abstract LEF by scripts/pin_table.py, and
 writes from the abstract that it has just made. This one was written from the
 abstract of release 1.0 (``make views-start`` on the release-1.0 layout).
 Release 1.1 keeps every pin of release 1.0, so the same table holds for both.
+Each row after the header bytes is a run of pins of one interface in the
+level's pin order, which is ``pin_groups`` in flow/config.tcl as the level's
+settings file leaves it. The floorplan places the pins in that order, and the
+view check holds the abstract to it.
 
 .. include:: pin_table.rst
+
+The derivative has a pin order of its own (flow/levels/willemite_cls_d6.tcl),
+so its table is doc/pin_table_d6.rst. It is written from the derivative's
+abstract by ``make views-table LEVEL=willemite_cls_d6``, and
+``make views LEVEL=willemite_cls_d6`` checks it.
 
 
 Clocks

@@ -1,8 +1,8 @@
 # Hand-off views for chip integration, from one layout
 
-# Release 1.1 by default, the ECO on release 1.0's routed layout
-VIEW_DATABASE ?= $(BUILD_DIR)/eco2/$(DESIGN).odb
-VIEW_DEF ?= $(BUILD_DIR)/eco2/$(DESIGN).def
+# the level's last layout stage
+VIEW_DATABASE ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb
+VIEW_DEF ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).def
 VIEW_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
 VIEW_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR ?= $(BUILD_DIR)/views
@@ -33,8 +33,10 @@ $(LAYOUT_LIST): views-layout-changed
 	@stat -c '%n %s %Y' $(HANDOFF_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),$(if $(VIEW_GDS),.gds) .v .lef .sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+# Every view and its file carry the level's cell name (VIEW_CELL), which for
+# the derivative is not the name of the module.
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(VIEW_CELL),$(if $(VIEW_GDS),.gds) .v .lef .sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib $(VIEWS_DIR)/$(VIEW_CELL)_$(corner).spef)
 LAYOUT_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/layout_$(corner).txt)
 
 # seven-layer technology set-up
@@ -42,28 +44,40 @@ KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TECH_VIEWS_DIR := $(VIEWS_DIR)/tech
 TECH_VIEW_FILES := $(addprefix $(TECH_VIEWS_DIR)/,$(notdir $(TECH_LEF)) rc.tcl sources.txt)
 
-CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v \
-  --def $(VIEW_DEF) --sdc $(VIEWS_DIR)/$(DESIGN).sdc --clocks core_clk axil_clk \
-  --corners $(VIEW_CORNERS) --libs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) --tolerance $(VIEW_TOLERANCE)
+# The pin order after the header bytes is the floorplan's, from the layout
+# settings of the level.
+PIN_ORDER_SETTINGS := flow/config.tcl $(LEVEL_SETTINGS)
+
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --cell $(VIEW_CELL) --netlist $(VIEWS_DIR)/$(VIEW_CELL).v \
+  --def $(VIEW_DEF) --sdc $(VIEWS_DIR)/$(VIEW_CELL).sdc --clocks core_clk axil_clk \
+  --corners $(VIEW_CORNERS) --libs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib) \
+  --spefs $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).spef) --tolerance $(VIEW_TOLERANCE) \
+  --settings $(PIN_ORDER_SETTINGS)
 
 # pin-range table of the integration notes
 PIN_TABLE ?= doc/pin_table.rst
+PIN_TABLE_OF = $(PYTHON_EXE) scripts/pin_table.py $(1) --cell $(VIEW_CELL) --settings $(PIN_ORDER_SETTINGS)
 
-.PHONY: views views-damaged check-techlef bad-techlef
+.PHONY: views views-table views-damaged check-techlef bad-techlef
 views: $(VIEW_FILES) $(LAYOUT_TIMING) $(TECH_VIEW_FILES) scripts/check_views.py scripts/check_techlef.py \
-  scripts/pin_table.py
-	@( $(CHECK_VIEWS) --lef $(VIEWS_DIR)/$(DESIGN).lef --layout-timing $(LAYOUT_TIMING); status=$$?; \
+  scripts/pin_table.py $(PIN_ORDER_SETTINGS)
+	@( $(CHECK_VIEWS) $(if $(VIEW_GDS),--gds $(VIEWS_DIR)/$(VIEW_CELL).gds) --lef $(VIEWS_DIR)/$(VIEW_CELL).lef \
+	    --layout-timing $(LAYOUT_TIMING); status=$$?; \
 	  $(PYTHON_EXE) scripts/check_techlef.py $(KIT_TECH_LEF) $(TECH_VIEWS_DIR)/$(notdir $(TECH_LEF)) || status=1; \
-	  $(PYTHON_EXE) scripts/pin_table.py --check $(PIN_TABLE) $(VIEWS_DIR)/$(DESIGN).lef || status=1; \
+	  $(call PIN_TABLE_OF,$(VIEWS_DIR)/$(VIEW_CELL).lef) --check $(PIN_TABLE) || status=1; \
 	  exit $$status ) > $(VIEWS_DIR)/summary.txt; status=$$?; cat $(VIEWS_DIR)/summary.txt; exit $$status
 
-# GDS and netlist as handed off
-$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_LIST)
-	cp $(VIEW_GDS) $@
+# the committed table written again from the abstract, after a change of pins
+views-table: $(VIEWS_DIR)/$(VIEW_CELL).lef scripts/pin_table.py $(PIN_ORDER_SETTINGS)
+	$(call PIN_TABLE_OF,$<) > $(VIEWS_DIR)/logs/$(notdir $(PIN_TABLE))
+	mv $(VIEWS_DIR)/logs/$(notdir $(PIN_TABLE)) $(PIN_TABLE)
 
-$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_LIST)
-	cp $(VIEW_NETLIST) $@
+# GDS and netlist as handed off, under the cell name
+$(VIEWS_DIR)/$(VIEW_CELL).gds: $(LAYOUT_LIST) scripts/view_cell.py
+	$(PYTHON_EXE) scripts/view_cell.py gds $(VIEW_GDS) $@ --cell $(VIEW_CELL)
+
+$(VIEWS_DIR)/$(VIEW_CELL).v: $(LAYOUT_LIST) scripts/view_cell.py
+	$(PYTHON_EXE) scripts/view_cell.py netlist $(VIEW_NETLIST) $@ --top $(DESIGN) --cell $(VIEW_CELL)
 
 # The copy of the func constraints that the timing views are written from
 # leaves out the input driver, because the model would count the driver of
@@ -73,13 +87,13 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-ABSTRACT_INPUTS := $(LAYOUT_LIST) flow/views.tcl flow/config.tcl flow/load.tcl
+ABSTRACT_INPUTS := $(LAYOUT_LIST) flow/views.tcl flow/config.tcl flow/load.tcl $(LEVEL_SETTINGS)
 VIEW_INPUTS := $(ABSTRACT_INPUTS) $(VIEW_SDC)
 
 # $(call view_session,LOG,SETTINGS): one session, with SETTINGS in its environment
 define view_session
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	@$(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CELL=$(VIEW_CELL) \
 	  timeout $(VIEW_TIMEOUT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(VIEWS_DIR)/logs/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -n $(VIEW_LOG_LINES) $(VIEWS_DIR)/logs/$(1).log; exit 1; }
@@ -88,53 +102,57 @@ endef
 
 # Each corner is written in a session of its own: with several corners
 # loaded, the fast view takes the slow corner's clock-to-output.
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
+$(VIEWS_DIR)/$(VIEW_CELL)_%.lib $(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=$*)
 
 # the layout's own timing at one corner, on that corner's SPEF, for the
 # comparison with its model
-$(VIEWS_DIR)/logs/layout_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEW_INPUTS)
+$(VIEWS_DIR)/logs/layout_%.txt: $(VIEWS_DIR)/$(VIEW_CELL)_%.spef $(VIEW_INPUTS)
 	$(call view_session,layout_$*,VIEW_CORNER=$* VIEW_LAYOUT_TIMING=1 VIEW_FIGURES=$@)
 
 # func constraints with every port budget's reference pin written out,
 # chosen with all the view corners loaded
-$(VIEWS_DIR)/$(DESIGN).sdc: $(ABSTRACT_INPUTS) $(SDC)
+$(VIEWS_DIR)/$(VIEW_CELL).sdc: $(ABSTRACT_INPUTS) $(SDC)
 	$(call view_session,constraints,VIEW_CORNER="$(VIEW_CORNERS)" VIEW_CONSTRAINTS=1)
 	@if grep -q '^ *source' $@; then echo "$@ still sources a file"; exit 1; fi
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(ABSTRACT_INPUTS)
+$(VIEWS_DIR)/$(VIEW_CELL).lef: $(ABSTRACT_INPUTS)
 	$(call view_session,abstract,VIEW_CORNER=$(firstword $(VIEW_CORNERS)) VIEW_ABSTRACT=1)
 
 # Damaged abstract: s_axis_tlast and s_axis_tvalid trade places. The check
 # must fail on it, and on the pin order. Damaged FF layout timing: the worst
 # hold 5 ps more and the earliest core_rst_n to s_axis_tready 5 ps less. The
-# check must fail on both.
+# check must fail on both. Damaged GDS: the top cell under the other level's
+# name. The check must fail on the name.
 DAMAGED_VIEWS_DIR := $(VIEWS_DIR)/damaged
 DAMAGED_TIMING := $(patsubst $(VIEWS_DIR)/logs/layout_FF.txt,$(DAMAGED_VIEWS_DIR)/layout_FF.txt,$(LAYOUT_TIMING))
-views-damaged: $(VIEW_FILES) $(LAYOUT_TIMING) scripts/check_views.py
+DAMAGED_CELL := $(if $(filter $(DESIGN),$(VIEW_CELL)),$(DESIGN)_d6,$(DESIGN))
+views-damaged: $(VIEW_FILES) $(LAYOUT_TIMING) scripts/check_views.py scripts/view_cell.py
 	@mkdir -p $(DAMAGED_VIEWS_DIR)
 	sed -E -e 's/^(  (PIN|END) )s_axis_tlast$$/\1swapped/' -e 's/^(  (PIN|END) )s_axis_tvalid$$/\1s_axis_tlast/' \
-	  -e 's/^(  (PIN|END) )swapped$$/\1s_axis_tvalid/' $(VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef
+	  -e 's/^(  (PIN|END) )swapped$$/\1s_axis_tvalid/' $(VIEWS_DIR)/$(VIEW_CELL).lef > $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).lef
 	awk '$$1 == "hold" { $$2 += 5 } $$1 == "through_min" && $$3 == "core_rst_n" && $$4 == "s_axis_tready" { $$2 -= 5 } 1' \
 	  $(VIEWS_DIR)/logs/layout_FF.txt > $(DAMAGED_VIEWS_DIR)/layout_FF.txt
-	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef \
-	  || cmp -s $(VIEWS_DIR)/logs/layout_FF.txt $(DAMAGED_VIEWS_DIR)/layout_FF.txt; then echo "the copies are not damaged"; exit 1; fi
-	@$(CHECK_VIEWS) --lef $(DAMAGED_VIEWS_DIR)/$(DESIGN).lef --layout-timing $(DAMAGED_TIMING) \
-	  > $(DAMAGED_VIEWS_DIR)/summary.txt; status=$$?; \
+	$(PYTHON_EXE) scripts/view_cell.py gds $(VIEWS_DIR)/$(VIEW_CELL).gds $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).gds --cell $(DAMAGED_CELL)
+	@if cmp -s $(VIEWS_DIR)/$(VIEW_CELL).lef $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).lef \
+	  || cmp -s $(VIEWS_DIR)/logs/layout_FF.txt $(DAMAGED_VIEWS_DIR)/layout_FF.txt \
+	  || cmp -s $(VIEWS_DIR)/$(VIEW_CELL).gds $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).gds; then echo "the copies are not damaged"; exit 1; fi
+	@$(CHECK_VIEWS) --gds $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).gds --lef $(DAMAGED_VIEWS_DIR)/$(VIEW_CELL).lef \
+	  --layout-timing $(DAMAGED_TIMING) > $(DAMAGED_VIEWS_DIR)/summary.txt; status=$$?; \
 	  grep -E '^(fault|views) ' $(DAMAGED_VIEWS_DIR)/summary.txt; \
-	  for fault in 'LEF pin order' 'FF input hold:' 'FF input to output min, core_rst_n to s_axis_tready:'; do \
+	  for fault in 'GDS top cells' 'LEF pin order' 'FF input hold:' 'FF input to output min, core_rst_n to s_axis_tready:'; do \
 	    grep -q "^fault   $$fault" $(DAMAGED_VIEWS_DIR)/summary.txt \
 	      || { echo "the view check did not fail on $$fault (exit $$status)"; exit 1; }; done; \
 	  if [ $$status -ne 1 ]; then echo "the view check ended with $$status, not 1"; exit 1; fi
 
 # Damaged pin table: the west end of the first range 0.1 um further east.
 # The table check must fail on it.
-views-table-damaged: $(VIEWS_DIR)/$(DESIGN).lef $(PIN_TABLE) scripts/pin_table.py
+views-table-damaged: $(VIEWS_DIR)/$(VIEW_CELL).lef $(PIN_TABLE) scripts/pin_table.py
 	@mkdir -p $(DAMAGED_VIEWS_DIR)
 	awk '!done && $$1 == "-" && $$3 == "to" { $$2 = sprintf("%.1f", $$2 + 0.1); $$0 = "     " $$0; done = 1 } 1' \
 	  $(PIN_TABLE) > $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE))
 	@if cmp -s $(PIN_TABLE) $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE)); then echo "the copy is not damaged"; exit 1; fi
-	@$(PYTHON_EXE) scripts/pin_table.py --check $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE)) $(VIEWS_DIR)/$(DESIGN).lef \
+	@$(call PIN_TABLE_OF,$(VIEWS_DIR)/$(VIEW_CELL).lef) --check $(DAMAGED_VIEWS_DIR)/$(notdir $(PIN_TABLE)) \
 	  > $(DAMAGED_VIEWS_DIR)/pin_table.txt; status=$$?; cat $(DAMAGED_VIEWS_DIR)/pin_table.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q '^fault ' $(DAMAGED_VIEWS_DIR)/pin_table.txt; then \
 	    echo "the table check did not fail on the damaged table (exit $$status)"; exit 1; fi

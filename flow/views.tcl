@@ -1,4 +1,5 @@
-# Hand-off views of one layout (VIEW_DATABASE) at one corner (VIEW_CORNER)
+# Hand-off views of one layout (VIEW_DATABASE) at one corner (VIEW_CORNER),
+# named VIEW_CELL
 
 source $::env(FLOW_DIR)/config.tcl
 set timing_corners [dict create]
@@ -10,12 +11,19 @@ read_db $::env(VIEW_DATABASE)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
+# cell name
+# The writers name the design after its module, so the macro, the SDC's
+# current design and the SPEF design are renamed after writing. The
+# derivative's cell name is not its module's, which keeps the two levels apart
+# in a library or a GDS merge.
+set view_cell $::env(VIEW_CELL)
+
 # abstract
 # Every layer that the block uses is closed over the whole die, so the top
 # reaches the block at its pins alone. The writer closes the threshold
 # implants as well, and only M1 to M7 are kept.
 if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
-  set lef_file $views_dir/$design.lef
+  set lef_file $views_dir/$view_cell.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
   set routing_layers {M1 M2 M3 M4 M5 M6 M7}
   set channel [open $lef_file]
@@ -32,6 +40,9 @@ if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
       set keep 1
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line - layer]} {
       set keep [expr {$layer in $routing_layers}]
+    }
+    if {[regexp {^(MACRO|END) (\S+)$} $line - keyword name] && $name eq $design} {
+      set line "$keyword $view_cell"
     }
     if {$keep} {
       lappend kept $line
@@ -51,7 +62,17 @@ if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  write_sdc -no_timestamp $views_dir/$design.sdc
+  set sdc_file $views_dir/$view_cell.sdc
+  write_sdc -no_timestamp $sdc_file
+  set channel [open $sdc_file]
+  fconfigure $channel -translation binary
+  set constraints [read $channel]
+  close $channel
+  regsub -line {^current_design \S+$} $constraints "current_design $view_cell" constraints
+  set channel [open $sdc_file w]
+  fconfigure $channel -translation binary
+  puts -nonewline $channel $constraints
+  close $channel
   exit
 }
 
@@ -62,7 +83,10 @@ if {[info exists ::env(VIEW_CONSTRAINTS)] && $::env(VIEW_CONSTRAINTS)} {
 if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  read_spef $views_dir/${design}_$corner.spef
+  # The handed-off SPEF is read as it is. Where its design is the derivative's
+  # cell name, the reader warns that the name is not the block's and still
+  # annotates every net.
+  read_spef $views_dir/${view_cell}_$corner.spef
   set figures [open $::env(VIEW_FIGURES) w]
 
   # input setup and hold, from the port to each capturing register
@@ -132,10 +156,24 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $views_dir/${design}_$corner.spef
+set spef_file $views_dir/${view_cell}_$corner.spef
+write_spef $spef_file.written
+set written [open $spef_file.written]
+set renamed [open $spef_file w]
+fconfigure $written -translation binary
+fconfigure $renamed -translation binary
+while {[gets $written line] >= 0} {
+  set found [regsub {^(\*DESIGN\s+"?)[^"\s]+} $line "\\1$view_cell" line]
+  puts $renamed $line
+  if {$found} break
+}
+fcopy $written $renamed
+close $written
+close $renamed
+file delete $spef_file.written
 
 # timing view
-write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
-  $views_dir/${design}_$corner.lib
+write_timing_model -corner $corner -library_name ${view_cell}_$corner -cell_name $view_cell \
+  $views_dir/${view_cell}_$corner.lib
 report_worst_slack -max
 report_worst_slack -min

@@ -4,8 +4,12 @@
 import argparse
 import bisect
 import fnmatch
+import os
 import re
+import subprocess
 import sys
+
+from view_cell import gds_top_cells, netlist_modules
 
 ROUTING_LAYERS = [f"M{number}" for number in range(1, 8)]
 PIN_LAYERS = {"M5", "M7"}
@@ -15,14 +19,19 @@ EDGE_TOLERANCE = 0.0005
 # nominal voltage and temperature of the kit's libraries at each corner
 CORNER_CONDITIONS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
 
-# west to east after the 64 header bytes
-SIDE_PORTS = """
-  s_axis_tlast s_axis_tuser* s_axis_tvalid s_axis_tready result_data* result_valid result_ready
-  s_axil_awaddr* s_axil_awvalid s_axil_awready s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_wready
-  s_axil_bresp* s_axil_bvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_arready
-  s_axil_rdata* s_axil_rresp* s_axil_rvalid s_axil_rready
-  core_clk axil_clk core_rst_n axil_rst_n scan_en test_mode scan_in* scan_out*
-""".split()
+
+def level_pin_groups(settings):
+    """The pin order after the header bytes, as the floorplan reads it from
+    the layout settings (pin_groups)"""
+    # The files are sourced in the order given, so the level's own file must
+    # not also come in through the environment.
+    environment = {name: value for name, value in os.environ.items() if name != "LEVEL_SETTINGS"}
+    script = "foreach file $argv { source $file }\nputs $pin_groups\n"
+    result = subprocess.run(["tclsh", "/dev/stdin", *settings], input=script, capture_output=True, text=True,
+                            env=environment)
+    if result.returncode != 0 or not result.stdout.split():
+        raise ValueError(f"no pin_groups from {' '.join(settings)}: {result.stderr.strip()[:200]}")
+    return result.stdout.split()
 
 
 def netlist_ports(path, design):
@@ -60,14 +69,15 @@ def bit_key(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-def ingress_order(ports):
-    """Port bits west to east: each header byte's data bits, then its keep bit, then the rest"""
+def ingress_order(ports, groups):
+    """Port bits west to east: each header byte's data bits, then its keep bit, then the other ports in the
+    order of the pin groups, each bus from bit 0"""
     order = []
     for byte in range(64):
         order += [f"s_axis_tdata[{bit}]" for bit in range(8 * byte, 8 * byte + 8)]
         order.append(f"s_axis_tkeep[{byte}]")
-    for pattern in SIDE_PORTS:
-        order += sorted((name for name in ports if fnmatch.fnmatchcase(name, pattern)), key=bit_key)
+    for group in groups:
+        order += sorted((name for name in ports if bit_key(name)[0] == group), key=bit_key)
     return order
 
 
@@ -146,6 +156,11 @@ def lef_macro(path):
     return size, pins, obstructions
 
 
+def lef_macro_names(path):
+    with open(path) as lef:
+        return [line.split()[1] for line in lef if line.startswith("MACRO ")]
+
+
 def parse_liberty(path):
     """Liberty groups as dicts of kind, arguments, attributes and subgroups"""
     with open(path) as liberty:
@@ -209,6 +224,7 @@ class LibertyModel:
         cells = subgroups(library, "cell")
         if len(cells) != 1:
             raise ValueError(f"{path}: {len(cells)} cells, not one")
+        self.cell = cells[0]["args"][0]
         self.pins = {}
         for pin in subgroups(cells[0], "pin") + [bit for bus in subgroups(cells[0], "bus")
                                                   for bit in subgroups(bus, "pin")]:
@@ -383,7 +399,8 @@ def spef_summary(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--cell", required=True, help="the name that every view must carry")
+    parser.add_argument("--gds")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
@@ -394,10 +411,46 @@ def main():
     parser.add_argument("--spefs", nargs="+", required=True)
     parser.add_argument("--layout-timing", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings that give pin_groups")
     options = parser.parse_args()
+    cell = options.cell
 
+    # cell name
+    # Submodules take the cell name as a prefix, so that the netlists of two
+    # levels can be read together.
     faults = []
-    ports = netlist_ports(options.netlist, options.design)
+    carriers = ["file names"]
+    for path, suffix in ((options.gds, ".gds"), (options.netlist, ".v"), (options.lef, ".lef"), (options.sdc, ".sdc")):
+        if path and os.path.basename(path) != cell + suffix:
+            faults.append(f"{path} is not named {cell}{suffix}")
+    if options.gds:
+        tops = gds_top_cells(options.gds)
+        if tops != [cell]:
+            faults.append(f"GDS top cells {tops}, not {cell}")
+        carriers.append("GDS top cell")
+    modules = netlist_modules(options.netlist)
+    top = cell
+    if cell not in modules:
+        faults.append(f"netlist modules {modules[-3:]}, none named {cell}")
+        top = modules[-1] if modules else cell
+    strangers = [module for module in modules if module not in (cell, top) and not module.startswith(f"{cell}_")]
+    if strangers:
+        faults.append(f"netlist modules without the cell name: {strangers[:5]}")
+    carriers.append("netlist modules" if len(modules) > 1 else "netlist module")
+    macros = lef_macro_names(options.lef)
+    if macros != [cell]:
+        faults.append(f"LEF macros {macros}, not {cell}")
+    carriers.append("LEF macro")
+    with open(options.sdc) as sdc:
+        designs = [words[1] for words in map(str.split, sdc) if words[:1] == ["current_design"] and len(words) > 1]
+    if any(design != cell for design in designs):
+        faults.append(f"SDC current_design {designs}, not {cell}")
+    if designs:
+        carriers.append("SDC current_design")
+    carriers += ["Liberty libraries and cells", "SPEF designs"]
+    print(f"cell    {cell} in the {', '.join(carriers)}")
+
+    ports = netlist_ports(options.netlist, top)
 
     # abstract
     (width, height), lef_pins, obstructions = lef_macro(options.lef)
@@ -430,7 +483,7 @@ def main():
                and signal_pins[first]["shapes"][0][0] == signal_pins[second]["shapes"][0][0]]
     if crowded:
         faults.append(f"{len(crowded)} pairs of LEF pins overlap, such as {crowded[:3]}")
-    order = ingress_order(ports)
+    order = ingress_order(ports, level_pin_groups(options.settings))
     out_of_order = [(index, expected, found) for index, (expected, found) in enumerate(zip(order, along_edge))
                     if expected != found]
     if len(order) != len(along_edge) or out_of_order:
@@ -479,8 +532,10 @@ def main():
     comparisons = []
     for corner, path, report in zip(options.corners, options.libs, options.layout_timing):
         model = LibertyModel(path)
-        if model.name != f"{options.design}_{corner}" or not path.endswith(f"{options.design}_{corner}.lib"):
-            faults.append(f"{path}: library {model.name} is not the {corner} model")
+        if model.name != f"{cell}_{corner}" or os.path.basename(path) != f"{cell}_{corner}.lib":
+            faults.append(f"{path}: library {model.name} is not the {corner} model of {cell}")
+        if model.cell != cell:
+            faults.append(f"{path}: cell {model.cell}, not {cell}")
         voltage, temperature = CORNER_CONDITIONS[corner]
         if abs(model.voltage - voltage) > 1e-6 or abs(model.temperature - temperature) > 1e-6:
             faults.append(f"{path}: {model.voltage} V, {model.temperature} C, not the {corner} corner's")
@@ -566,7 +621,7 @@ def main():
     for corner, path in zip(options.corners, options.spefs):
         design, nets = spef_summary(path)
         counts.add(nets)
-        if design != options.design or nets == 0 or not path.endswith(f"_{corner}.spef"):
+        if design != cell or nets == 0 or os.path.basename(path) != f"{cell}_{corner}.spef":
             faults.append(f"{path}: design {design}, {nets} nets, for corner {corner}")
     if len(options.spefs) != len(options.corners) or len(counts) != 1:
         faults.append(f"SPEF: {len(options.spefs)} files for {len(options.corners)} corners, net counts {sorted(counts)}")

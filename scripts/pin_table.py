@@ -8,24 +8,13 @@ import re
 import sys
 import textwrap
 
-from check_views import lef_macro
+from check_views import lef_macro, lef_macro_names, level_pin_groups
 
-# west to east, each group as (note, members); a member is a port name, with
-# a bit range where the group takes part of a bus
-GROUPS = [
+# each group as (note, members); a member is a port name, with a bit range
+# where the group takes part of a bus
+HEADER_GROUPS = [
     ("header bytes 0 to 31", [("s_axis_tdata", 0, 255), ("s_axis_tkeep", 0, 31)]),
     ("header bytes 32 to 63", [("s_axis_tdata", 256, 511), ("s_axis_tkeep", 32, 63)]),
-    (None, ["s_axis_tlast", "s_axis_tuser", "s_axis_tvalid", "s_axis_tready"]),
-    (None, ["result_data", "result_valid", "result_ready"]),
-    (None, ["s_axil_awaddr", "s_axil_awvalid", "s_axil_awready"]),
-    (None, ["s_axil_wdata", "s_axil_wstrb", "s_axil_wvalid", "s_axil_wready"]),
-    (None, ["s_axil_bresp", "s_axil_bvalid", "s_axil_bready"]),
-    (None, ["s_axil_araddr", "s_axil_arvalid", "s_axil_arready"]),
-    (None, ["s_axil_rdata", "s_axil_rresp", "s_axil_rvalid", "s_axil_rready"]),
-    (None, ["core_clk", "axil_clk", "core_rst_n", "axil_rst_n"]),
-    (None, ["scan_en", "test_mode"]),
-    (None, ["scan_in"]),
-    (None, ["scan_out"]),
 ]
 
 HEADER = """\
@@ -40,6 +29,30 @@ HEADER = """\
      - x range (um)
      - Layers
      - Mean pitch (um)"""
+
+
+def interface(port):
+    """Interface of a port, such as s_axil_aw for the AXI4-Lite write address channel"""
+    match = re.match(r"s_axil_(aw|ar|w|b|r)|s_axis_|result_", port)
+    if match:
+        return match.group(0)
+    if re.search(r"_(clk|rst_n)$", port):
+        return "clocks and resets"
+    if port in ("scan_en", "test_mode"):
+        return "test"
+    return port
+
+
+def table_groups(pin_groups):
+    """The header bytes, then the other ports in the level's pin order, a
+    row for each run of ports of one interface"""
+    groups = list(HEADER_GROUPS)
+    for port in pin_groups:
+        if len(groups) > len(HEADER_GROUPS) and interface(groups[-1][1][-1]) == interface(port):
+            groups[-1][1].append(port)
+        else:
+            groups.append((None, [port]))
+    return groups
 
 
 def split_bit(name):
@@ -97,7 +110,7 @@ def cell(text, first):
                          break_long_words=False, break_on_hyphens=False)
 
 
-def pin_table(lef_path):
+def pin_table(lef_path, pin_groups):
     _, pins, _ = lef_macro(lef_path)
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     extents = {}
@@ -111,7 +124,7 @@ def pin_table(lef_path):
     lines = [HEADER]
     grouped = set()
     east_of_last = None
-    for note, members in GROUPS:
+    for note, members in table_groups(pin_groups):
         names, labels = group_members(members, signal)
         names.sort(key=lambda name: extents[name][0])
         grouped.update(names)
@@ -136,8 +149,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--check", metavar="TABLE", help="compare with a committed table instead of writing one")
+    parser.add_argument("--cell", required=True, help="the macro name that the abstract must carry")
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings that give pin_groups")
     options = parser.parse_args()
-    table = pin_table(options.lef)
+    macros = lef_macro_names(options.lef)
+    if macros != [options.cell]:
+        if not options.check:
+            raise ValueError(f"{options.lef} holds {macros}, not {options.cell}")
+        print(f"fault   {options.lef} holds macros {macros}, not {options.cell}")
+        return 1
+    table = pin_table(options.lef, level_pin_groups(options.settings))
     if not options.check:
         sys.stdout.write(table)
         return 0

@@ -80,6 +80,7 @@ Open, or resting on estimates:
     make own-checks  # the targets that sign-off does not measure
     make views       # hand-off views and their check
     make views-compare  # views of release 1.1 and 1.0 (the ECO's start), and their comparison
+    make views LEVEL=willemite_cls_d6  # the derivative's views in build/d6/views/, named willemite_cls_d6
     make signoff     # release 1.0's layout checked, the ECO, the own checks and the whole sign-off run, recorded
 
 The layout flow is in flow/ (one script a stage, OpenROAD commands), the
