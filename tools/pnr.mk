@@ -2,6 +2,7 @@
 
 PNR ?= laypnr
 export PNR_SETTINGS ?= tools/pnr_settings.tcl
+export VIEW_SEPARATE_INPUTS ?= tools/separate_inputs.tcl
 
 # $(call pnr_stage,STAGE): run flow/STAGE.tcl into build/STAGE/
 define pnr_stage
