@@ -107,7 +107,7 @@ $(VIEWS_DIR)/$(VIEW_CELL)_%.lib $(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(VIEW_INPUTS)
 
 # the layout's own timing at one corner, on that corner's SPEF, for the
 # comparison with its model
-$(VIEWS_DIR)/logs/layout_%.txt: $(VIEWS_DIR)/$(VIEW_CELL)_%.spef $(VIEW_INPUTS)
+$(VIEWS_DIR)/logs/layout_%.txt: $(VIEWS_DIR)/$(VIEW_CELL)_%.spef $(VIEW_INPUTS) $(VIEW_SEPARATE_INPUTS)
 	$(call view_session,layout_$*,VIEW_CORNER=$* VIEW_LAYOUT_TIMING=1 VIEW_FIGURES=$@)
 
 # func constraints with every port budget's reference pin written out,

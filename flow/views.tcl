@@ -91,9 +91,9 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
 
   # input setup and hold, from the port to each capturing register
   # Both are requirements at the port, so the worst is the largest.
-  set worst [dict create max {} min {}]
-  foreach port [all_inputs] {
-    foreach bound {max min} {
+  proc worst_input_requirement {bound ports} {
+    set worst {}
+    foreach port $ports {
       foreach path_end [find_timing_paths -from $port -path_delay $bound -group_path_count 20 -endpoint_path_count 1] {
         if {![$path_end is_check] || [$path_end is_output_delay]} continue
         set points [$path_end points]
@@ -104,14 +104,16 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
         } else {
           set requirement [expr {1e12 * ($capture_latency + [$path_end margin] - $data_delay)}]
         }
-        if {[dict get $worst $bound] eq "" || $requirement > [lindex [dict get $worst $bound] 0]} {
-          dict set worst $bound [list $requirement [get_full_name $port] [get_full_name [$path_end target_clk]]]
+        if {$worst eq "" || $requirement > [lindex $worst 0]} {
+          set worst [list $requirement [get_full_name $port] [get_full_name [$path_end target_clk]]]
         }
       }
     }
+    return $worst
   }
-  puts $figures [format "setup %.3f %s %s" {*}[dict get $worst max]]
-  puts $figures [format "hold %.3f %s %s" {*}[dict get $worst min]]
+  set setup [worst_input_requirement max [all_inputs]]
+  puts $figures [format "setup %.3f %s %s" {*}$setup]
+  puts $figures [format "hold %.3f %s %s" {*}[worst_input_requirement min [all_inputs]]]
 
   # clock to output, from registers only, latest and earliest
   set outputs [all_outputs]
@@ -147,6 +149,18 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
       error "views: no rising latency of $clock in\n$latency"
     }
     puts $figures "insertion $earliest $latest $clock"
+  }
+
+  # worst setup input with its gate inputs timed one by one
+  # Where one signal reaches two inputs of a gate (core_rst_n on A1 and B1 of
+  # an AO33 in the derivative), the model writer adds more for the inputs
+  # switching together than the timing here does. The same setup without that
+  # addition bounds the difference for the check. It is taken last, because
+  # it changes the delays of every later figure.
+  if {[info exists ::env(VIEW_SEPARATE_INPUTS)] && $::env(VIEW_SEPARATE_INPUTS) ne ""} {
+    source $::env(VIEW_SEPARATE_INPUTS)
+    set separate [worst_input_requirement max [get_ports [lindex $setup 1]]]
+    puts $figures [format "setup_separate %.3f %s %s" {*}$separate]
   }
   close $figures
   exit

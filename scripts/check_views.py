@@ -323,7 +323,7 @@ def layout_figures(path):
     with open(path) as report:
         for line in report:
             words = line.split()
-            if words and words[0] in ("setup", "hold", "output_max", "output_min") and len(words) == 4:
+            if words and words[0] in ("setup", "setup_separate", "hold", "output_max", "output_min") and len(words) == 4:
                 figures[words[0]] = (float(words[1]), words[2], words[3])
             elif words and words[0] in ("through_max", "through_min") and len(words) == 4:
                 figures[words[0]][(words[2], words[3])] = float(words[1])
@@ -572,6 +572,21 @@ def main():
                 faults.append(f"{path}: no {figure} arcs")
                 continue
             rows.append((figure, from_model[0] * derate, layout[kind][0], port_names(from_model[1], layout[kind][1]), True))
+
+        # The model writer adds more than the layout's timing for gate inputs
+        # that switch together on one signal, so its worst setup may stand
+        # above the layout's. That is accepted only on the model's safe side
+        # and only up to what switching together adds to the layout's own
+        # figure for the same port.
+        setup_row = next(row for row in rows if row[0] == "input setup") if "setup" in layout else None
+        separate = layout.get("setup_separate")
+        if setup_row and separate and setup_row[3] == separate[1] == layout["setup"][1]:
+            share = layout["setup"][0] - separate[0]
+            excess = setup_row[1] - setup_row[2]
+            if excess > options.tolerance and excess <= share + options.tolerance:
+                rows[rows.index(setup_row)] = (setup_row[0], setup_row[1], setup_row[2],
+                                               f"{setup_row[3]}, within {share:.1f} from inputs switching together",
+                                               False)
 
         # Every input-to-output delay is compared, and the row shows the
         # pair that differs most.
