@@ -220,3 +220,76 @@ was fixed in the plan before work began.
      - The comparison takes those input-to-output arcs and the min arcs at
        FF, with release 1.0's views built from the start.
      - ``make views-compare``, ``views-damaged`` (hold and reset-arc faults)
+
+Release 2.0
+-----------
+
+The plan for release 2.0, which adds the six-dimension derivative
+``willemite_cls_d6`` beside release 1.1's level, was reviewed once by reading,
+looking for faults in ordinary operation, at limits and mode changes, and
+against the budgets. Four cases held, D1 to D4, and each was fixed in the plan
+before work began. The outline arithmetic, the IR and track estimates, the
+three pair vectors to the centre and the chain lengths were worked again and
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top declared ``DIMENSIONS = 5`` and read no define, and a design
+       description cannot override a parameter. Sign-off would run the
+       bench, coverage, mutants and equivalence of the derivative at five
+       dimensions and pass, while a layout built at six fails equivalence, or
+       a layout left at five puts eleven SRAMs on the larger die.
+     - serious
+     - The top's default comes from the configuration define
+       ``CLS_DIMENSIONS``, which defaults to 5. The derivative's design
+       description sets it to 6, and synthesis, the equivalence reference,
+       the simulator and sign-off all take it from there. The floorplan check
+       fails on any SRAM count but the level's (twelve for the derivative).
+     - Sign-off ``bench`` (the testbench reads the count from the ID
+       register), ``equiv`` and ``rtl`` of the derivative; own checks
+       ``floorplan`` (item ``sram_count``), ``reset_x`` and ``scan_shift`` at
+       six; release 1.1's synthesized netlist unchanged byte for byte
+   * - D2
+     - Release 1.1's level is built as release 1.0's stages, a start checked
+       by checksum and the second ECO stage, with its outline and paired ties
+       in shared scripts. The derivative built through them stops at the
+       start check or lands on the released die, and moving the figures into
+       the shared scripts breaks release 1.1's rebuild.
+     - serious
+     - Each level has a settings file (flow/levels). The derivative runs
+       floorplan to finish with the paired ties drawn in its grid stage, with
+       no start, second ECO stage or frozen table. The shared scripts keep
+       release 1.1's values as defaults.
+     - ``make final-checksums`` on release 1.1's level (its final DEF and
+       netlist against the checksums of release 1.1), the start checksums and
+       sign-off ``frozen`` in every release run of release 1.1
+   * - D3
+     - The assertion of ``core_rst_n`` to ``s_axis_tready`` and the removal
+       check at the same synchronizer clear share one feed. A reset pin beside
+       the ready pin gains setup and loses about as much removal, which stood
+       at +10.4 ps. The floorplan check also held release 1.1's pin order.
+     - serious
+     - One window holds reset-to-output setup in both readings of the
+       reference clock, removal and recovery at both port synchronizers at SS
+       and FF, and the ``axil_clk`` lead within 20 ps. The derivative has its
+       own pin order, shared by its floorplan script, floorplan check and
+       abstract.
+     - Own check ``reset_window`` on the derivative's finished layout, sign-off
+       ``slack`` and ``clocks``, the view check's pin order
+   * - D4
+     - Both levels handed off a LEF macro, a Liberty cell and a GDS top cell
+       named ``willemite_cls``, with different outlines and pins, so a merge
+       that holds both could take the wrong one without a warning.
+     - serious
+     - Every view of the derivative carries the cell name
+       ``willemite_cls_d6``, and the view check reads that name.
+     - ``make views LEVEL=willemite_cls_d6``, ``views-damaged`` (a GDS under
+       the other level's name fails)
