@@ -169,5 +169,5 @@ check-reset_window: $(FINAL_DEF) scripts/reset_window.py
 # The axil_clk lead at the slow corner is raised to 25 ps.
 bad-reset_window: $(FINAL_DEF)
 	@mkdir -p $(BAD_DIR)
-	sed -E 's/^(\S+ window slow lead axil_clk) \S+ ps$$/\1 25.0 ps/' $(FINAL_LOG) > $(BAD_DIR)/reset_window.log
-	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(BAD_DIR)/reset_window.log,leads by 25.0)
+	sed -E 's/^(\S+ window slow lead axil_clk) \S+ ps$$/\1 25.0 ps/' $(FINAL_LOG) > $(BAD_DIR)/reset_window_stage.log
+	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(BAD_DIR)/reset_window_stage.log,leads by 25.0)
