@@ -14,6 +14,11 @@ release 1.1 and its whole sign-off run from a clean checkout,
 release-1.1-record. The README names the release commit, and the run is a row
 of the table of runs.
 
+Release 2.0 adds a second level, the six-dimension derivative
+``willemite_cls_d6`` of 328.86 x 164.43 um with the same ports. The chip takes
+one level or the other. The last section, *Six-dimension derivative*, gives
+what differs.
+
 
 Views
 -----
@@ -486,3 +491,107 @@ The handed-off constraints name the reference pin of every port budget, and
 the pins that release 1.1 names differ from release 1.0's, because the mean
 clock arrival moved with the rerouting. A chip that reads the budgets must
 take the constraints of release 1.1 with its models.
+
+
+Six-dimension derivative
+------------------------
+
+Release 2.0 hands off a second level, the six-dimension derivative, under the
+cell name ``willemite_cls_d6`` in every view (``make views
+LEVEL=willemite_cls_d6``, into build/d6/views/). It has the same ports,
+clocks, resets, constraints and scan scheme as release 1.1, and a larger
+outline, its own pin order and its own grid. The figures below are sign-off's
+in the derivative's whole run d6-signoff-1 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (``willemite_cls``)
+     - Derivative (``willemite_cls_d6``)
+   * - Dimensions, SRAMs
+     - 5, eleven
+     - 6, twelve
+   * - Die
+     - 312.66 x 156.33 um
+     - 328.86 x 164.43 um
+   * - Core, 0.54 um inside the die
+     - 575 rows by 5,770 sites
+     - 605 rows by 6,070 sites
+   * - Signal pins, north edge, M5 and M7
+     - 797, reset and clocks at the east end
+     - 797, ``core_rst_n`` and ``core_clk`` beside ``s_axis_tready``,
+       ``axil_rst_n`` and ``axil_clk`` at the east end
+   * - Supply pins, M7 strap ends on the north and south edges
+     - 49 a rail on each edge, 6.4 um pitch
+     - 51 a rail on each edge, 6.4 um pitch, VDD centres from 2.832 to
+       322.832 um, VSS from 6.032 to 326.032 um
+   * - Scan chains
+     - seven of 1,870 or 1,871 core flops, one of 92 ``axil_clk`` flops
+     - seven of 2,105 core flops, one of 92 ``axil_clk`` flops
+
+**Pins.** The interface groups keep the ingress parser's order. Only the
+clock and reset pins move: ``core_rst_n`` at x = 196.0 um, 0.6 um east of
+``s_axis_tready``, then ``core_clk``, then the result port. ``axil_rst_n``
+and ``axil_clk`` follow AXI4-Lite, then the test pins. doc/pin_table_d6.rst
+gives the ranges, and the derivative's abstract is the reference.
+
+**Clocks.** The two clocks and the 20 ps between their ports are as for
+release 1.1. The mean clock arrival at the derivative's registers, counted
+from the port, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``axil_clk``
+     - ``axil_clk`` lead
+   * - SS
+     - 269.8 ps
+     - 254.0 ps
+     - 15.7 ps
+   * - TT
+     - 200.3 ps
+     - 188.7 ps
+     - 11.6 ps
+   * - FF
+     - 161.7 ps
+     - 150.7 ps
+     - 11.0 ps
+
+**Resets.** The reset rules of release 1.1 hold unchanged. With the reset pin
+beside the ready pin, the assertion of ``core_rst_n`` reaches
+``s_axis_tready`` with 53.7 ps to spare as sign-off reads the budget, and with
+0.8 ps when the budget counts from the early clock arrival at its reference
+pin (the finish stage's reading), where release 1.1 misses by 0.8 ps. Removal
+at the port synchronizers is +28.7 ps at SS, and the block's worst removal is
++10.3 ps at SS, on ``u_core_reset``. The specification's section on the
+derivative gives the whole window.
+
+**Power.** Sign-off's power check read 53.39 mW at TT on the workload run,
+76.3 mA on each rail at 0.7 V, of which the SRAMs take 37.62 mW. The static
+drop from ideal supplies at the block's pins was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured drop
+     - Worst point
+   * - VDD
+     - 2.5% (17.5 mV)
+     - 1.86% (13.0 mV)
+     - ``core_clk`` tree buffer, (102.06, 88.29) um
+   * - VSS
+     - 2.5% (17.5 mV)
+     - 1.81% (12.7 mV)
+     - parse-graph SRAM, (90.87, 80.84) um
+
+The chip grid's own drop to the strap ends adds to these, as for release 1.1.
+
+**Scan.** The chains are stitched by location as in release 1.1, chain 7
+holding the ``axil_clk`` flops. The lengths are those of the derivative's
+place stage (build/d6/place/scan_chains.txt), and the project's scan shift
+check flushes all eight through the final netlist.

@@ -30,6 +30,10 @@ interval SRAM stands alone at the east end of the south band. Nothing else
 scales with the value. Sizes below are for five, with six and seven noted where
 it matters.
 
+Release 2.0 adds the derivative ``willemite_cls_d6`` at six dimensions, laid
+out on its own outline beside release 1.1's level. Its section at the end,
+*Six-dimension derivative (release 2.0)*, gives what differs.
+
 
 Units and data flow
 -------------------
@@ -465,7 +469,9 @@ choice of DIMENSIONS*) less the SRAMs at their Liberty area, which is what
 synthesis counts them at. At five the SRAMs' Liberty area is 370 um² below
 their LEF area, so taking them out at their LEF area would undercount the
 cells by that much. At five the first synthesis gave 7,706 um² of cells,
-against 8,133.6 um² at the freeze.
+against 8,133.6 um² at the freeze. The derivative of release 2.0 takes its
+outline from the frozen RTL synthesized at six (9,020.4 um² of cells), as its
+own section derives.
 
 The SRAMs have all their signal pins on their west edge on M4, so they are
 placed as R0 or MY in pairs whose pins face a shared channel of about 25 um.
@@ -636,6 +642,162 @@ flop's clear input to a 55 ps edge, which adds about 5 ps more to ASAP7's
 only asynchronous-clear flop. A reset pin beside ``s_axis_tready`` would close
 the path with more than 15 ps to spare, and it is the change named for a
 later release.
+
+
+Six-dimension derivative (release 2.0)
+--------------------------------------
+
+Release 2.0 adds a second level, ``willemite_cls_d6``: the same RTL at six
+dimensions, with twelve SRAMs (four header-buffer, one parse-graph, six
+interval and one action SRAM) and 1,536 rule-vector bits out of the interval
+SRAMs, laid out on its own outline. Release 1.1's level stays as it is and
+keeps building the same layout, which its build checks against the final DEF
+and netlist checksums of release 1.1.
+
+Both levels compile the same files. The top's ``DIMENSIONS`` default is the
+configuration define ``CLS_DIMENSIONS``, which is 5 unless the design
+description sets it, and the derivative's description sets it to 6. Synthesis,
+the equivalence reference, the simulator and sign-off all take the define from
+the level's description, so nothing can build one level at the other's count.
+The testbench reads the count from the ID register. At five the synthesized
+netlist is the same, byte for byte, as before the define.
+
+``make LEVEL=willemite_cls_d6`` builds the derivative in build/d6 with its own
+settings (flow/levels), from floorplan to finish with the paired M6 ties drawn
+in the grid stage. It has no start, no second ECO stage and no frozen
+comparison. The shared scripts keep release 1.1's values as their defaults.
+
+**Outline.** Synthesis at six dimensions gives 58,588 cells without the SRAMs,
+and the floorplan stage printed, for that netlist::
+
+  outline: cells 9020.4 um2, SRAMs 16614.4 um2, die 328.860 x 164.430 um, core 327.780 x 163.350 um, utilization 0.479
+
+The 25,634.8 um² of cells and SRAMs over 0.48 ask for a core of 53,406 um².
+A 2:1 core of that area is 163.4 um tall. The smallest one with a whole number
+of rows has 605 rows (163.35 um) by 6,070 sites (327.78 um), 53,543 um², which
+gives a starting utilization of 47.9%. With 604 rows it would be 48.03%, over
+the area. The die is 328.86 x 164.43 um (54,074 um²), 8.1 um taller and 16.2 um
+wider than release 1.1's. This outline is frozen now, and the floorplan check
+of the derivative fails on any SRAM count but twelve.
+
+**Floorplan.** The bands of release 1.1 stay. The six interval SRAMs stand in
+three facing pairs along the south edge, and each channel holds its pair's
+read registers and pair AND, so three 256-bit vectors (768 wires) reach the
+final AND at the centre, as at five dimensions. The sixth SRAM takes 33.25 um
+of the south band, so the gaps between pairs are about 27 um while the
+channels stay at about 24 um after the SRAMs move onto the strap grid. The
+header-buffer pairs stay under the byte pins with the parse-graph SRAM under
+their seam, and the action SRAM at the east end. The floorplan stage placed
+them at these lower-left corners (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - x
+     - y
+   * - interval, dimensions 0 to 5
+     - MY, R0, MY, R0, MY, R0
+     - 0.54, 57.93, 118.68, 176.21, 236.82, 294.48
+     - 0.54
+   * - header buffer 0, 2 (bytes 0 to 31)
+     - MY, R0
+     - 0.54, 57.93
+     - 102.06
+   * - header buffer 1, 3 (bytes 32 to 63)
+     - MY, R0
+     - 92.88, 150.36
+     - 102.06
+   * - parse graph
+     - R0
+     - 82.51
+     - 60.06
+   * - action
+     - R0
+     - 317.35
+     - 106.38
+
+**Pins.** The interface groups keep the ingress parser's order from west to
+east, with the 64 header bytes under the header-buffer pairs. The derivative
+places its clock and reset pins by the data flow. ``core_rst_n`` stands beside
+``s_axis_tready``, at 196.0 um, 0.6 um from the ready pin, because its
+assertion reaches ``s_axis_tready`` and ``result_valid`` through the port
+synchronizers under those pins. ``core_clk`` follows it, so the core tree's
+root stands near the middle of the die. ``axil_rst_n`` and ``axil_clk`` stand
+at the east end after AXI4-Lite, beside their logic, and the test pins follow
+them. The floorplan script, the floorplan check and the view check read the
+same order (``pin_groups`` in the level's settings).
+
+**Reset window.** The assertion of ``core_rst_n`` reaches ``s_axis_tready``
+and ``result_valid`` through the port synchronizers' clears, and its release
+reaches the same clears, where removal is checked. A short feed gains setup on
+the first and loses margin on the second, so the derivative holds one window,
+all of it at SS and FF: setup of the two reset-to-output paths with the budget
+counted from the early and from the late clock arrival at the reference pin,
+removal and recovery at both port synchronizers, and the ``axil_clk`` lead of
+at most 20 ps on the ``core_clk`` mean insertion delay. The finish stage
+reports the window in the flow's reading and the own check ``reset_window``
+holds it. Sign-off reads the same paths from the late arrival. Removal at the
+port synchronizers came out at +28.7 ps or more, so their clock needed no tap
+of its own. The block's smallest removal margin, +10.3 ps at SS, is at the
+core reset synchronizer, which is not part of the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Flow, SS
+     - Flow, FF
+     - Sign-off, SS
+     - Sign-off, FF
+   * - ``core_rst_n`` to ``s_axis_tready``, setup
+     - +0.8
+     - +89.1
+     - +53.7
+     - +120.2
+   * - ``core_rst_n`` to ``result_valid``, setup
+     - +33.9
+     - +132.0
+     - +87.1
+     - +163.0
+   * - removal, stream and result port synchronizers
+     - +28.2, +30.1
+     - +41.9, +43.8
+     - +28.7, +30.4
+     - +42.0, +43.8
+   * - recovery, stream and result port synchronizers
+     - +568.6, +575.9
+     - +615.0, +617.0
+     - +570.2, +577.3
+     - +615.9, +617.9
+   * - ``axil_clk`` lead on the ``core_clk`` mean arrival
+     - 16.9
+     - 11.6
+     - 15.7
+     - 11.0
+
+The flow's figures are from the finish stage of the build at commit 29cbd89,
+sign-off's from the whole run d6-signoff-1 on the same layout. In release 1.1,
+with the reset pin at the east end, the early reading of ``s_axis_tready``
+misses by 0.8 ps (see *Release 1.1*), so the window is the derivative's own.
+
+**Grid.** The straps, the paired M6 ties and the feed at the north and south
+edges follow release 1.1. On the wider core the first VDD strap moves so that
+both rails still have as many straps: 77 M5 straps per rail from 3.324 um and
+51 M7 straps per rail from 2.832 um, at the same widths and pitches. The ties
+pair as in release 1.1, each VSS tie nine M6 tracks (0.576 um) north of its VDD
+tie. Sixteen pairs at a pitch of 167 tracks (10.688 um) bring the outermost
+ties to about 1.1 um from the north and south edges, where M7 is fed. The
+grid takes 8.7% of the M6 tracks and 21.8% of the M7 tracks. One more SRAM
+and about a tenth more logic current raise the drop. Sign-off's static IR run
+gave 1.86% on VDD (13.0 mV, at a ``core_clk`` tree buffer in the middle band)
+and 1.81% on VSS (12.7 mV, at the parse-graph SRAM), against 2.5%, with
+53.4 mW at TT in the workload (estimates, since the SRAMs have typical views
+only).
+
+**Scan.** Eight chains as in release 1.1. The 92 ``axil_clk`` flops form one,
+and the core flops are shared over seven of 2,105 each.
 
 
 Chip integration

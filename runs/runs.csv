@@ -36,3 +36,6 @@ eco-1.1-first,252b124,signoff,43.0,,11.9,0,0,10451,clean checkout make signoff: 
 release-1.1-record,e5dd618,eco2,-0.8,-0.8,11.6,0,0,,flow reading on extracted wires; only core_rst_n to s_axis_tready misses
 release-1.1-record,e5dd618,signoff,42.6,,10.4,0,0,10452,clean checkout make signoff --record: SIGNOFF PASS 29 passed; IR 1.71% VDD 1.69% VSS; frozen 4 resized 3325 nets rerouted
 release-1.1,7e53bd8,signoff,42.6,,10.4,0,0,10451,clean checkout: make signoff then views then signoff run --release; SIGNOFF PASS 30 passed incl. frozen against 1.0; flow reading of s_axis_tready -0.8
+d6-first,uncommitted,finish,14.4,0.0,12.4,0,0,11800,derivative with release 1.1's strap offsets (settings before 1f73c21); floorplan check failed grid_balance (M5 78/77) and scan_enable (50 loads)
+d6-signoff-1,1f73c21,finish,0.8,0.0,9.4,0,0,11745,flow reading on extracted wires; the worst is core_rst_n to s_axis_tready with the budget from the early reference arrival
+d6-signoff-1,1f73c21,signoff,29.9,,10.3,0,0,11745,whole sign-off: 27 passed and record failed (no row yet); IR 1.86% VDD 1.81% VSS; lock not compared (second checkout)
