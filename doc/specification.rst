@@ -683,7 +683,13 @@ of the derivative fails on any SRAM count but twelve.
 **Floorplan.** The bands of release 1.1 stay. The six interval SRAMs stand in
 three facing pairs along the south edge, and each channel holds its pair's
 read registers and pair AND, so three 256-bit vectors (768 wires) reach the
-final AND at the centre, as at five dimensions. The sixth SRAM takes 33.25 um
+final AND, as at five dimensions. The placer put the final AND (256 OR3 cells,
+since the vectors are kept inverted) and the priority encoder's first
+registers in the middle channel, between interval SRAMs 2 and 3, rather than
+at the centre. The outer pairs' vectors then run east and west along the south
+band on M6 over the SRAMs, which block M1 to M4 there, and none of the 768
+wires crosses the middle band. The run record of the derivative's first
+layouts gives the congestion. The sixth SRAM takes 33.25 um
 of the south band, so the gaps between pairs are about 27 um while the
 channels stay at about 24 um after the SRAMs move onto the strap grid. The
 header-buffer pairs stay under the byte pins with the parse-graph SRAM under

@@ -143,6 +143,77 @@ layout's, on the safe side for the chip, by no more than what switching
 together adds in the layout itself (10.7 ps here at SS). Release 1.1's
 figures agree to 0.1 ps, as before.
 
+Congestion of the rule vectors
+------------------------------
+
+The plan named the 768 pair-vector wires on M6 and M7 as a risk, with the
+final AND at the centre. On the placed database of d6-signoff-1 we read a
+global route at the flow's settings (signals on M2 to M7, clocks on M4 to M7,
+0.25 adjustment), in the flow's router, and took each gcell's wire demand as
+its usage less that of a second route with no net routed, since the gcell
+grid counts the straps and the adjustment as usage (run d6-congestion; the
+scripts that read the gcells are not part of the project). The routed DEF
+gave the wires by layer. OpenROAD's own global router, run on the same
+placement as a cross-check, put more on M2 and M3 and less on M6. The flow
+router's M6 demand matched the routed M6 length (181.6 against 181.9 mm), so
+its figures stand here.
+
+The placer did not put the final AND at the centre. Its 256 OR3 cells stand in
+the middle channel of the south band, between interval SRAMs 2 and 3 (x 154 to
+174 um, median y 4 um), and the priority encoder's first registers just above
+them. The pair vectors of dimensions 0/1 and 4/5 run east and west along the
+south band, over SRAMs 1 to 4, where the SRAMs block M1 to M4, so they are
+mostly on M6. Of their 52,064 um of wire, all but 7 um lies in the south band,
+and none crosses the middle band. The 1,510 nets (the registers' outputs, the
+repair buffers and the OR3 inputs) have 46.5% of their length on M6 and 8.6% on
+M7, against 21.4% and 8.2% for all signal nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (um)
+     - M6 usage
+     - M6 over
+     - M7 usage
+     - M7 over
+   * - whole die
+     - 35.2%
+     - 192
+     - 20.2%
+     - 18
+   * - south band, y below 49.5
+     - 40.3%
+     - 48
+     - 14.3%
+     - 1
+   * - middle channel of the south band, x 151.9 to 176.2
+     - 47.1%
+     - 9
+     - 67.3%
+     - 1
+   * - band north of the channels, y 49.5 to 70
+     - 30.0%
+     - 0
+     - 21.0%
+     - 0
+   * - centre, x 140 to 200, y 70 to 100
+     - 31.9%
+     - 0
+     - 22.7%
+     - 0
+
+Usage is wire demand over the capacity left after the straps, the SRAMs and
+the adjustment, and "over" counts tracks above that capacity, all within the
+adjustment's reserve (the router's GRT-9010: all have free tracks). The
+tightest place is the bottom 10 um at both mouths of the middle channel, where
+44 of the south band's 48 M6 overflows lie, nearly all one track over. A cut
+across SRAM 2 at x = 150 um has 275 routed M6 wires, 227 of them pair
+vectors, on 704 M6 tracks not under straps. The worst M6 gcell, 8 wires on 6
+tracks, is at the edge of the parse-graph SRAM and carries no vector. The
+detailed router finished with no violations. M7 in the middle band, where
+the plan expected the vectors, is about 79% free, so a placement that pulled
+the AND to the centre would have room there. That was not tried.
+
 What was not run
 ----------------
 
