@@ -40,3 +40,5 @@ d6-first,uncommitted,finish,14.4,0.0,12.4,0,0,11800,derivative with release 1.1'
 d6-signoff-1,1f73c21,finish,0.8,0.0,9.4,0,0,11745,flow reading on extracted wires; the worst is core_rst_n to s_axis_tready with the budget from the early reference arrival
 d6-signoff-1,1f73c21,signoff,29.9,,10.3,0,0,11745,whole sign-off: 27 passed and record failed (no row yet); IR 1.86% VDD 1.81% VSS; lock not compared (second checkout)
 d6-congestion,1f73c21,place,,,,0,,11745,global route of the d6-signoff-1 placement at the flow's settings: M6 35.2% and M7 20.2% of capacity; 192 M6 tracks over within the reserve; pair vectors 46.5% on M6
+release-2.0-record,5dd565e,signoff,42.6,,10.4,0,0,10452,willemite_cls from a clean checkout: make signoff --record: SIGNOFF PASS 29 passed; start and final checksums OK; frozen against 1.0 passes
+release-2.0-record,5dd565e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same clean checkout: SIGNOFF PASS 28 passed; record rows written; same DEF as d6-signoff-1

@@ -12,3 +12,16 @@ willemite_cls,setup_slack_ns,0.042551
 willemite_cls,synth_cells,53126
 willemite_cls,timed_endpoints,58074
 willemite_cls,wire_length_um,759974
+willemite_cls_d6,bench_mpps,550.1
+willemite_cls_d6,cell_area_um2,11745.2
+willemite_cls_d6,core_area_um2,53542.9
+willemite_cls_d6,die_area_um2,54074.4
+willemite_cls_d6,excepted_endpoints,0
+willemite_cls_d6,exceptions,4
+willemite_cls_d6,hold_slack_ns,0.01031
+willemite_cls_d6,period_ns,0.909
+willemite_cls_d6,power_mw,53.3946
+willemite_cls_d6,setup_slack_ns,0.029857
+willemite_cls_d6,synth_cells,58588
+willemite_cls_d6,timed_endpoints,65164
+willemite_cls_d6,wire_length_um,852847

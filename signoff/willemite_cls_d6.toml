@@ -32,10 +32,12 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
-# Each SRAM counts at least 3 mW in the IR run. Where the lowest Liberty power
-# of a master's instances in the workload is already above 3 mW, as in release
-# 1.1, nothing is added and macro_mw (which takes only a power above zero) is
-# left out.
+# Each SRAM counts at least 3 mW in the IR run: macro_mw adds to a master the
+# difference between 3 mW and the lowest Liberty power of its instances in the
+# workload. The derivative's whole run d6-signoff-1 (power/instances.tsv) gave
+# 3.091 mW for the lowest fakeram7_64x256, 3.100 mW for fakeram7_256x32 and
+# 3.094 mW for fakeram_256x64, all above 3 mW already, so nothing is added,
+# and macro_mw (which takes only a power above zero) is left out.
 [power]
 workload = "test=workload"
 
