@@ -42,3 +42,5 @@ d6-signoff-1,1f73c21,signoff,29.9,,10.3,0,0,11745,whole sign-off: 27 passed and 
 d6-congestion,1f73c21,place,,,,0,,11745,global route of the d6-signoff-1 placement at the flow's settings: M6 35.2% and M7 20.2% of capacity; 192 M6 tracks over within the reserve; pair vectors 46.5% on M6
 release-2.0-record,5dd565e,signoff,42.6,,10.4,0,0,10452,willemite_cls from a clean checkout: make signoff --record: SIGNOFF PASS 29 passed; start and final checksums OK; frozen against 1.0 passes
 release-2.0-record,5dd565e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same clean checkout: SIGNOFF PASS 28 passed; record rows written; same DEF as d6-signoff-1
+release-2.0,5ab8cc3,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock, frozen and record; checksums OK; views and views-compare pass
+release-2.0,5ab8cc3,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; own checks pass; views and views-damaged pass
