@@ -5,6 +5,9 @@
 `ifndef CLS_DIMENSIONS
 `define CLS_DIMENSIONS 5
 `endif
+`ifndef CLS_PIN_RESET_GATES
+`define CLS_PIN_RESET_GATES 0
+`endif
 
 module willemite_cls #(
   parameter int DIMENSIONS = `CLS_DIMENSIONS
@@ -99,6 +102,21 @@ module willemite_cls #(
     .reset_out_n(axil_port_core_reset_n)
   );
 
+  // At 1.2 GHz the synchronizer's clear is too slow for the stream and
+  // result port budgets, so those gates also take the reset pin's level. An
+  // assertion then closes the port through one gate, and the release stays
+  // with the synchronizer.
+  logic stream_gate_n;
+  logic result_gate_n;
+
+  if (`CLS_PIN_RESET_GATES) begin : g_pin_reset_gates
+    assign stream_gate_n = stream_port_reset_n & core_rst_n;
+    assign result_gate_n = result_port_reset_n & core_rst_n;
+  end else begin : g_sync_reset_gates
+    assign stream_gate_n = stream_port_reset_n;
+    assign result_gate_n = result_port_reset_n;
+  end
+
   // The chains are stitched into the layout after placement
   assign scan_out = '0;
 
@@ -187,7 +205,7 @@ module willemite_cls #(
   cls_stream_in u_stream_in (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .port_reset_n   (stream_port_reset_n),
+    .port_reset_n   (stream_gate_n),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
     .s_axis_tlast   (s_axis_tlast),
@@ -389,7 +407,7 @@ module willemite_cls #(
   cls_result_out u_result_out (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .port_reset_n (result_port_reset_n),
+    .port_reset_n (result_gate_n),
     .result_push  (result_push),
     .result_word  (result_word),
     .credit_return(credit_return),
