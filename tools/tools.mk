@@ -17,9 +17,11 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc flow/rc.tcl tools/synth.tcl $(
 
 .PHONY: synth synth-check synth-sizes
 
+# A speed grade's CORE_PERIOD is for the layout: every level synthesizes at
+# its base clock, so that a grade starts from its base level's netlist.
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_INPUTS)
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl out $(SYNTH_DIR) defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) lef $(TECH_LEF) \
+	env -u CORE_PERIOD $(GATESYN) tools/synth.tcl out $(SYNTH_DIR) defines "$(RTL_DEFINES)" threads $(SYNTH_THREADS) lef $(TECH_LEF) \
 	  files "$(RTL_FILES)" include "$(RTL_INCLUDE)" > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 synth: $(SYNTH_DIR)/$(DESIGN).v
