@@ -6,10 +6,11 @@ DESIGN := willemite_cls
 .DELETE_ON_ERROR:
 THREADS ?= 8
 
-# Two levels share the RTL and the flow: release 1.1's willemite_cls with five
-# dimensions, and the six-dimension derivative willemite_cls_d6. LEVEL picks
-# one, and its file in flow/levels sets the design description, the build
-# folder, the last layout stage and the settings that differ.
+# Three levels share the RTL and the flow: release 1.1's willemite_cls with
+# five dimensions, the six-dimension derivative willemite_cls_d6, and its
+# 1.2 GHz grade willemite_cls_d6_1200. LEVEL picks one, and its file in
+# flow/levels sets the design description, the build folder, the last layout
+# stage and the settings that differ.
 LEVEL ?= willemite_cls
 BUILD_ROOT ?= build
 include flow/levels/$(LEVEL).mk
@@ -31,7 +32,7 @@ export TECH_LEF ?= $(BUILD_ROOT)/platform/asap7_tech_7m.lef
 export NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 export SDC ?= constraints/func.sdc
 
-FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL_SETTINGS)
+FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL_SETTINGS) $(LEVEL_BASE_SETTINGS)
 
 -include tools/tools.mk
 include tools/pnr.mk
@@ -167,7 +168,7 @@ clean-layout:
 # RTL, and the sign-off command on every check. 'make signoff' takes every
 # level in turn. It runs outside CI, and its failures are the next work.
 SIGNOFF_ARGS ?= --record
-LEVELS := willemite_cls willemite_cls_d6
+LEVELS := willemite_cls willemite_cls_d6 willemite_cls_d6_1200
 
 .PHONY: signoff level-signoff
 signoff:
@@ -176,6 +177,9 @@ signoff:
 	done; exit $$status
 
 level-signoff: final-checksums
+ifneq ($(FROZEN_START_LEVEL),)
+	$(MAKE) --no-print-directory final LEVEL=$(FROZEN_START_LEVEL)
+endif
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv

@@ -1,13 +1,19 @@
 # willemite_cls, functional mode (ps, fF)
 
 # core_clk
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# 1.1 GHz, or the 1.2 GHz grade's period where its flow and sign-off set
+# CORE_PERIOD (833 ps)
+set core_period 909
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # axil_clk
 # The chip divides axil_clk from core_clk and delivers it on its own port. Its
 # rising edges coincide with every second core_clk rising edge, so the two are
 # timed together and a path between them gets one core period.
-create_clock -name axil_clk -period 1818 -waveform {0 909} [get_ports axil_clk]
+create_clock -name axil_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports axil_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -89,6 +95,21 @@ set_output_delay {*}$axil_reference -min 0 $axil_outputs
 set ::sta_preset_clear_arcs_enabled 1
 set_input_delay {*}$axil_reference -max 200 [get_ports {core_rst_n axil_rst_n}]
 set_input_delay {*}$axil_reference -min 100 [get_ports {core_rst_n axil_rst_n}]
+
+# Where the stream and result port gates also take core_rst_n's level
+# (PIN_RESET_GATES, the 1.2 GHz grade), the pin closes those ports itself when
+# the reset asserts, and the synchronizer's clear that follows meets a gate
+# that is already closed. Only that assertion through the last stage's clear
+# is left out of setup. The assertion through the gate, the release, removal,
+# recovery and hold stay timed, and the window check proves on the layout's
+# netlist that core_rst_n at 0 holds both ports at 0.
+if {[info exists ::env(PIN_RESET_GATES)] && $::env(PIN_RESET_GATES)} {
+  foreach {synchronizer port} {u_stream_port_reset s_axis_tready u_result_port_reset result_valid} {
+    set_false_path -setup -fall_from [get_ports core_rst_n] \
+      -through [get_pins -of_objects [get_cells $synchronizer.stage2_n*] -filter "direction == output"] \
+      -to [get_ports $port]
+  }
+}
 
 # scan ports
 # They carry nothing in functional operation, and take the stream's figures so

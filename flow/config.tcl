@@ -123,6 +123,14 @@ set reset_feed_ports {s_axis_tready result_valid}
 set port_synchronizers {u_stream_port_reset u_result_port_reset}
 set reset_feed_buffer BUFx12f_ASAP7_75t_SL
 set reset_feed_inverter INVx3_ASAP7_75t_SL
+# A level whose RTL closes the stream and result ports on core_rst_n itself
+# gives each of them a last gate on the reset pin.
+set pin_reset_gates 0
+set pin_reset_gate AND2x2_ASAP7_75t_SL
+set tie_high_master TIEHIx1_ASAP7_75t_R
+set removal_delay_buffer BUFx2_ASAP7_75t_R
+set removal_delay_limit 4
+set clock_tree_options {}
 
 # finish
 # The filler placer matches the implant of the cells beside each gap, so every

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 # Copies of the clock gates sit nearer their registers and later in the
 # tree, which leaves their enables more of the cycle.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -clone_clock_gates
+  -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -clone_clock_gates {*}$clock_tree_options
 estimate_parasitics -placement
 report_clock_arrivals tree
 

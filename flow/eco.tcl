@@ -352,3 +352,62 @@ write_def $stage_dir/$design.def
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corners eco
 report_clock_arrivals eco
+
+# removal at the port synchronizers
+# Where the pin's own gates close the ports, the synchronizers' clears carry
+# no assertion to a port, so their feed may be slow. Delay buffers go in front
+# of both stages' clears, one at a time, until removal keeps the hold margin
+# at every corner. This is read on the routed and extracted layout, since the
+# repairs and the rerouting above move the clock at these flops by 20 ps and
+# more, and the new buffers and their nets are then routed on their own.
+proc removal_slack {synchronizer} {
+  set worst ""
+  foreach corner [dict keys $::corners] {
+    foreach path [find_timing_paths -to [get_pins $synchronizer.*/RESETN] -path_delay min -scene $corner -group_path_count 4] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+if {$pin_reset_gates} {
+  read_sdc $::env(SDC)
+  set cells_before [cell_states]
+  set pins_before [signal_net_pins]
+  global_route -start_incremental
+  foreach synchronizer $port_synchronizers {
+    set start [removal_slack $synchronizer]
+    set added 0
+    while {[removal_slack $synchronizer] < $hold_margin && $added < $removal_delay_limit} {
+      set clears {}
+      foreach pin [get_pins $synchronizer.*/RESETN] {
+        dict lappend clears [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+      }
+      foreach pins [dict values $clears] {
+        insert_buffer -load_pins $pins -buffer_cell $removal_delay_buffer \
+          -buffer_name removal_delay -net_name removal_delay
+      }
+      incr added
+    }
+    puts [format "eco: %s clears behind %d delay buffers, removal %.1f to %.1f ps" \
+      $synchronizer $added $start [removal_slack $synchronizer]]
+  }
+  detailed_placement
+  lassign [unroute_changed $cells_before $pins_before] changed rerouted
+  global_route -end_incremental
+  if {[dict size $rerouted]} {
+    detailed_route -output_drc $stage_dir/removal_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+      -droute_time_limit $route_time_limit
+    set report [open $stage_dir/removal_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $report]]
+    close $report
+    puts "eco: $changed cells for removal, [dict size $rerouted] nets routed again, $violations violations"
+    write_db $stage_dir/$design.odb
+    write_def $stage_dir/$design.def
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    report_corners removal
+  }
+}

@@ -149,6 +149,87 @@ dict for {name ports} $synchronizers {
     [expr {[llength $moved] - 1}] [join [lmap bterm $pins {$bterm getName}] {, }] [expr {double($x) / $dbu}]]
 }
 
+# port gates on the reset pin
+# Synthesis merges the pin's own gate with the synchronizer's test bypass,
+# which leaves core_rst_n three gates from the port, too slow for the port
+# budgets at 833 ps. Each of these ports gets an AND with the reset pin as
+# its last gate. In the cone that only the port reads, every other input that
+# the reset pin drives through buffers and inverters is tied to its value with
+# the reset high. That keeps the function, since the port ANDed with the
+# reset only takes the cone's value while the reset is high.
+proc reset_level {net reset_net} {
+  set inversions 0
+  for {set hops 0} {$hops < 8} {incr hops} {
+    if {$net eq $reset_net} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$pin_reset_gates} {
+  set reset_net [[$block findBTerm core_rst_n] getNet]
+  foreach port_name $reset_feed_ports {
+    set port_net [[$block findBTerm $port_name] getNet]
+    set last_gate [driver_of $port_net]
+    set gate_net [odb::dbNet_create $block reset_gate_net_$port_name]
+    foreach iterm [$last_gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq $port_net} {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $pin_reset_gate] reset_gate_$port_name]
+    [$gate findITerm A] connect $gate_net
+    [$gate findITerm B] connect $reset_net
+    [$gate findITerm Y] connect $port_net
+    $gate setLocation {*}[$last_gate getLocation]
+    $gate setPlacementStatus PLACED
+
+    set tied 0
+    set nets [list $gate_net]
+    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+      set next {}
+      foreach net $nets {
+        set driver [driver_of $net]
+        set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$driver eq "NULL" || [is_register $driver] || $sinks != 1 || [llength [$net getBTerms]]} continue
+        foreach input [$driver getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set level_high [reset_level [$input getNet] $reset_net]
+          if {$level_high eq ""} {
+            lappend next [$input getNet]
+            continue
+          }
+          set master [expr {$level_high ? $tie_high_master : $tie_low_master}]
+          set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_tie_${port_name}_$tied]
+          set tie_net [odb::dbNet_create $block reset_tie_net_${port_name}_$tied]
+          [$tie findITerm [expr {$level_high ? "H" : "L"}]] connect $tie_net
+          $input disconnect
+          $input connect $tie_net
+          $tie setLocation {*}[$driver getLocation]
+          $tie setPlacementStatus PLACED
+          incr tied
+        }
+      }
+      set nets $next
+    }
+    puts "reset gate: $port_name closed by [$gate getName] on core_rst_n, $tied reset inputs of its cone tied"
+  }
+  global_connect
+}
+
 # A buffer of its own at every port that switches, which the repairs keep
 buffer_ports -inputs -outputs
 

@@ -136,4 +136,15 @@ proc report_reset_window {stage} {
     puts [format "%s window %s lead axil_clk %.1f ps" $stage $corner \
       [expr {[mean_arrival $core_pins $corner] - [mean_arrival $axil_pins $corner]}]]
   }
+
+  # With pin reset gates, the value that the timer's constant propagation
+  # gives each port with core_rst_n held at 0 (0, 1 or X)
+  if {$::pin_reset_gates} {
+    set_case_analysis 0 [get_ports core_rst_n]
+    foreach port $::reset_feed_ports {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == output"]
+      puts "$stage window closed $port at core_rst_n 0: [sta::pin_sim_logic_value $driver]"
+    }
+    unset_case_analysis [get_ports core_rst_n]
+  }
 }

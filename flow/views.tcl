@@ -187,6 +187,15 @@ close $renamed
 file delete $spef_file.written
 
 # timing view
+# The model writer does not take the setup exception of the pin reset gates,
+# so it would give core_rst_n to the two ports the delay through the
+# synchronizers' clears. Those clear arcs are cut for the model alone, which
+# leaves it the assertion through the port gates that the layout times.
+if {$pin_reset_gates} {
+  foreach synchronizer $port_synchronizers {
+    set_disable_timing -from RESETN -to QN [get_cells $synchronizer.stage2_n*]
+  }
+}
 write_timing_model -corner $corner -library_name ${view_cell}_$corner -cell_name $view_cell \
   $views_dir/${view_cell}_$corner.lib
 report_worst_slack -max

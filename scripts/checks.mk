@@ -163,11 +163,16 @@ bad-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
 
 # reset window of a level that holds one, from its last stage's log
 FINAL_LOG ?= $(BUILD_DIR)/$(FINAL_STAGE)/$(FINAL_STAGE).log
+RESET_WINDOW_ARGS ?=
 check-reset_window: $(FINAL_DEF) scripts/reset_window.py
-	$(call own_check,reset_window,python3 scripts/reset_window.py $(FINAL_LOG))
+	$(call own_check,reset_window,python3 scripts/reset_window.py $(RESET_WINDOW_ARGS) $(FINAL_LOG))
 
 # The axil_clk lead at the slow corner is raised to 25 ps.
 bad-reset_window: $(FINAL_DEF)
 	@mkdir -p $(BAD_DIR)
 	sed -E 's/^(\S+ window slow lead axil_clk) \S+ ps$$/\1 25.0 ps/' $(FINAL_LOG) > $(BAD_DIR)/reset_window_stage.log
-	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(BAD_DIR)/reset_window_stage.log,leads by 25.0)
+	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(RESET_WINDOW_ARGS) $(BAD_DIR)/reset_window_stage.log,leads by 25.0)
+ifneq ($(filter --pin-gates,$(RESET_WINDOW_ARGS)),)
+	sed -E 's/^(\S+ window closed s_axis_tready at core_rst_n 0:) \S+$$/\1 X/' $(FINAL_LOG) > $(BAD_DIR)/reset_window_open.log
+	$(call expect_miss,reset_window,python3 scripts/reset_window.py $(RESET_WINDOW_ARGS) $(BAD_DIR)/reset_window_open.log,s_axis_tready is X)
+endif

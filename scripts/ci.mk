@@ -5,9 +5,9 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 # step and its time limit in minutes, in order
 CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10 \
-  ci-derivative:30
+  ci-derivative:30 ci-grade:30
 
-.PHONY: ci ci-bench ci-early ci-damaged ci-derivative
+.PHONY: ci ci-bench ci-early ci-damaged ci-derivative ci-grade
 
 # seven-layer technology LEF, which synthesis and layout both read
 $(TECH_LEF): flow/techlef.tcl
@@ -69,6 +69,10 @@ ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
 # sign-off and its floorplan check
 ci-derivative:
 	$(MAKE) --no-print-directory LEVEL=willemite_cls_d6 place ci-early check
+
+# and the derivative's 1.2 GHz grade, the same way
+ci-grade:
+	$(MAKE) --no-print-directory LEVEL=willemite_cls_d6_1200 place ci-early check
 
 # Each step runs under its limit into its own log, and the first failure ends
 # the run with the end of that log.

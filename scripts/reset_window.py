@@ -9,18 +9,26 @@ SYNCHRONIZERS = ("u_stream_port_reset", "u_result_port_reset")
 LEAD_LIMIT = 20.0
 
 LINE = re.compile(r"^\S+ window (\S+) (setup core_rst_n to \S+|removal \S+|recovery \S+|lead axil_clk) (\S+) ps$")
+CLOSED = re.compile(r"^\S+ window closed (\S+) at core_rst_n 0: (\S+)$")
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: reset_window.py STAGE_LOG")
+    arguments = sys.argv[1:]
+    pin_gates = "--pin-gates" in arguments
+    arguments = [argument for argument in arguments if argument != "--pin-gates"]
+    if len(arguments) != 1:
+        sys.exit("usage: reset_window.py [--pin-gates] STAGE_LOG")
     figures = {}
-    with open(sys.argv[1]) as log:
+    closed = {}
+    with open(arguments[0]) as log:
         for line in log:
             match = LINE.match(line.strip())
             if match:
                 corner, item, value = match.groups()
                 figures[(corner, item)] = value
+            match = CLOSED.match(line.strip())
+            if match:
+                closed[match.group(1)] = match.group(2)
 
     expected = []
     for corner in CORNERS:
@@ -52,6 +60,17 @@ def main():
                 faults.append(f"{corner} {item} misses by {-value:.1f} ps")
             kind = item.split()[0]
             worst[kind] = min(worst.get(kind, value), value)
+
+    # With pin reset gates, core_rst_n at 0 must hold each port at 0 by
+    # itself, which is the reason for the setup exception through the
+    # synchronizer's clear.
+    if pin_gates:
+        for port in PORTS:
+            expected.append(("any", f"closed {port}"))
+            value = closed.get(port)
+            print(f"any   {'closed ' + port + ' at core_rst_n 0':42} {value or 'none':>8}")
+            if value != "0":
+                faults.append(f"{port} is {value or 'not reported'} with core_rst_n at 0, not 0")
 
     for fault in faults:
         print(f"fault  {fault}")

@@ -13,3 +13,8 @@ PIN_TABLE ?= doc/pin_table_d6.rst
 # signoff/pending
 LEVEL_OWN_CHECKS := reset_window
 OWN_ROW_PREFIX := d6-
+
+# release 2.0's final DEF and netlist, which every build of this level must
+# give again
+FINAL_DEF_SHA256 := 00ad87f048d485a6c25e890ad8c26760ee9c2f225b59d39bf3596a02e57f85b3
+FINAL_NETLIST_SHA256 := c234a10104691d481402e063da8e0fe5ba2aec05fcaad7825182119eed9f918a

@@ -1,0 +1,32 @@
+# The derivative's 1.2 GHz grade: the derivative's outline, pins and grid,
+# laid out afresh at 833 ps, floorplan to finish
+LEVEL_FOLDER := /d6_1200
+DESIGN_JSON := designs/willemite_cls_d6_1200.json
+export LEVEL_SETTINGS := flow/levels/willemite_cls_d6_1200.tcl
+LEVEL_BASE_SETTINGS := flow/levels/willemite_cls_d6.tcl
+FINAL_STAGE := finish
+VIEW_CELL := willemite_cls_d6_1200
+PICTURE ?= doc/layout_d6_1200.png
+ROUTED_PICTURE ?= doc/layout_d6_1200_routed.png
+PIN_TABLE ?= doc/pin_table_d6_1200.rst
+
+# Layout and sign-off time the core clock at 833 ps. Synthesis keeps the
+# derivative's 909 ps, so that the starting netlist is the derivative's.
+export CORE_PERIOD := 833
+export PIN_RESET_GATES := 1
+
+LEVEL_OWN_CHECKS := reset_window
+OWN_ROW_PREFIX := d6_1200-
+
+# sign-off's frozen check starts from the derivative's final layout
+FROZEN_START_LEVEL := willemite_cls_d6
+
+# the window check also holds the proof behind the setup exception of the
+# pin reset gates
+RESET_WINDOW_ARGS := --pin-gates
+
+# views compared with the derivative's
+COMPARE_BEFORE_DIR := $(BUILD_ROOT)/d6/views
+COMPARE_BEFORE_CELL := willemite_cls_d6
+COMPARE_BEFORE_NAME := d6
+COMPARE_AFTER_NAME := d6_1200
