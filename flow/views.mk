@@ -164,14 +164,24 @@ START_VIEW_SETTINGS := VIEWS_DIR=$(START_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/f
   VIEW_DEF=$(BUILD_DIR)/start/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/start/$(DESIGN).v VIEW_GDS=
 
 .PHONY: views-start views-compare views-compare-damaged views-table-damaged
-.NOTPARALLEL: views-compare views-compare-damaged
+.PHONY: views-compare-grade views-compare-grade-damaged
+.NOTPARALLEL: views-compare views-compare-damaged views-compare-grade views-compare-grade-damaged
 views-start:
 	@$(MAKE) --no-print-directory views $(START_VIEW_SETTINGS)
 
-# release 1.1 against release 1.0: the pins must be equal, and the
-# obstructions and timing are reported
-COMPARE_VIEWS = $(PYTHON_EXE) scripts/compare_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
-  --names release-1.0 release-1.1 --before $(START_VIEWS_DIR) --after $(VIEWS_DIR)
+# the two sides of a comparison, release 1.0 and release 1.1 unless the level
+# names others
+COMPARE_BEFORE_DIR ?= $(START_VIEWS_DIR)
+COMPARE_BEFORE_CELL ?= $(VIEW_CELL)
+COMPARE_BEFORE_NAME ?= release-1.0
+COMPARE_AFTER_DIR ?= $(VIEWS_DIR)
+COMPARE_AFTER_CELL ?= $(VIEW_CELL)
+COMPARE_AFTER_NAME ?= release-1.1
+
+# The pins must be equal, and the obstructions and timing are reported.
+COMPARE_VIEWS = $(PYTHON_EXE) scripts/compare_views.py --cells $(COMPARE_BEFORE_CELL) $(COMPARE_AFTER_CELL) \
+  --corners $(VIEW_CORNERS) --names $(COMPARE_BEFORE_NAME) $(COMPARE_AFTER_NAME) \
+  --before $(COMPARE_BEFORE_DIR) --after $(COMPARE_AFTER_DIR)
 COMPARE_REPORT := $(VIEWS_DIR)/compare.txt
 views-compare: views views-start scripts/compare_views.py
 	@$(COMPARE_VIEWS) > $(COMPARE_REPORT); status=$$?; cat $(COMPARE_REPORT); exit $$status
@@ -181,12 +191,101 @@ views-compare: views views-start scripts/compare_views.py
 views-compare-damaged: views views-start scripts/compare_views.py
 	@mkdir -p $(DAMAGED_VIEWS_DIR)
 	awk '/^  PIN / { pin = $$2 } pin == "s_axis_tvalid" && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; $$0 = "        " $$0 } 1' \
-	  $(VIEWS_DIR)/$(DESIGN).lef > $(DAMAGED_VIEWS_DIR)/moved_pin.lef
-	@if cmp -s $(VIEWS_DIR)/$(DESIGN).lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef; then echo "the copy is not damaged"; exit 1; fi
+	  $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef > $(DAMAGED_VIEWS_DIR)/moved_pin.lef
+	@if cmp -s $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef; then echo "the copy is not damaged"; exit 1; fi
 	@$(COMPARE_VIEWS) --after-lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef > $(DAMAGED_VIEWS_DIR)/compare.txt; status=$$?; \
 	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q '^  fault  pin s_axis_tvalid:' $(DAMAGED_VIEWS_DIR)/compare.txt; then \
 	    echo "the comparison did not fail on the moved pin (exit $$status)"; exit 1; fi
+
+# A speed grade against its base level, such as the derivative's 1.2 GHz
+# grade against the derivative. The pins must be equal as above, and the mean
+# clock arrivals of both sides are shown as well. The base level's views are
+# not built here (make views LEVEL=willemite_cls_d6).
+ARRIVAL_CLOCKS ?= core_clk axil_clk
+ARRIVAL_LIMIT ?= 10
+COMPARE_ARRIVALS := $(COMPARE_BEFORE_DIR)/logs/arrivals.txt $(COMPARE_AFTER_DIR)/logs/arrivals.txt
+COMPARE_GRADE_VIEWS = $(COMPARE_VIEWS) --arrivals $(COMPARE_ARRIVALS) --arrival-clocks $(ARRIVAL_CLOCKS) \
+  --arrival-limit $(ARRIVAL_LIMIT)
+views-compare-grade: views $(COMPARE_ARRIVALS) scripts/compare_views.py
+	@$(COMPARE_GRADE_VIEWS) > $(VIEWS_DIR)/compare_grade.txt; status=$$?; cat $(VIEWS_DIR)/compare_grade.txt; exit $$status
+
+# Damaged abstract of the grade: the shape of core_clk one M5 track
+# (0.048 um) east. The comparison must fail on that pin.
+views-compare-grade-damaged: views $(COMPARE_ARRIVALS) scripts/compare_views.py
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	awk '/^  PIN / { pin = $$2 } pin == "core_clk" && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; $$0 = "        " $$0 } 1' \
+	  $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef > $(DAMAGED_VIEWS_DIR)/moved_clock_pin.lef
+	@if cmp -s $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef $(DAMAGED_VIEWS_DIR)/moved_clock_pin.lef; then \
+	  echo "the copy is not damaged"; exit 1; fi
+	@$(COMPARE_GRADE_VIEWS) --after-lef $(DAMAGED_VIEWS_DIR)/moved_clock_pin.lef > $(DAMAGED_VIEWS_DIR)/compare_grade.txt; \
+	  status=$$?; grep -E '^(  fault|  flag|compare) ' $(DAMAGED_VIEWS_DIR)/compare_grade.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^  fault  pin core_clk:' $(DAMAGED_VIEWS_DIR)/compare_grade.txt; then \
+	    echo "the comparison did not fail on the moved pin (exit $$status)"; exit 1; fi
+
+# Mean clock arrival at the registers of one set of views at every view
+# corner, timed on the views' own netlist, SPEF and constraints with the
+# flow's register set. The layout timing carries only the earliest and latest
+# insertion, and the SRAM clocks and the spread of the tree keep both well
+# away from the mean.
+define ARRIVAL_SCRIPT
+source $::env(FLOW_DIR)/config.tcl
+set timing_corners [dict create]
+foreach corner $::env(ARRIVAL_CORNERS) {
+  dict set timing_corners $corner $corner
+}
+source $::env(FLOW_DIR)/load.tcl
+
+set views_dir $::env(ARRIVAL_VIEWS_DIR)
+set cell $::env(ARRIVAL_CELL)
+read_verilog $views_dir/$cell.v
+link_design $cell
+foreach corner $::env(ARRIVAL_CORNERS) {
+  read_spef -corner $corner $views_dir/${cell}_$corner.spef
+}
+read_sdc $views_dir/$cell.sdc
+source $::env(FLOW_DIR)/report.tcl
+
+set figures [open $::env(ARRIVAL_FIGURES) w]
+foreach corner $::env(ARRIVAL_CORNERS) {
+  foreach clock $::env(ARRIVAL_CLOCKS) {
+    set times [lmap pin [register_clock_pins $clock] {rise_arrival $pin $corner}]
+    set times [lsearch -all -inline -not $times {}]
+    if {![llength $times]} {
+      error "arrivals: no rising $clock edge at a register at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $figures [format "mean %s %s %.3f %d" $corner $clock $mean [llength $times]]
+  }
+}
+close $figures
+endef
+
+# The script is written by make, so its folder is made first by make too.
+ARRIVAL_SCRIPT_FILE := $(VIEWS_DIR)/logs/arrivals.tcl
+$(ARRIVAL_SCRIPT_FILE): flow/views.mk
+	$(shell mkdir -p $(@D))$(file >$@,$(value ARRIVAL_SCRIPT))
+
+arrival_inputs = $(ARRIVAL_SCRIPT_FILE) flow/config.tcl flow/load.tcl flow/report.tcl $(LEVEL_SETTINGS) \
+  $(addprefix $(1)/$(2),.v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
+
+# $(call arrival_session,DIR,CELL)
+define arrival_session
+	@ARRIVAL_VIEWS_DIR=$(1) ARRIVAL_CELL=$(2) ARRIVAL_CORNERS="$(VIEW_CORNERS)" ARRIVAL_CLOCKS="$(ARRIVAL_CLOCKS)" \
+	  ARRIVAL_FIGURES=$@ timeout $(VIEW_TIMEOUT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit \
+	  -log $(1)/logs/arrivals.log $(ARRIVAL_SCRIPT_FILE) > /dev/null 2>&1 \
+	  || { rm -f $@; tail -n $(VIEW_LOG_LINES) $(1)/logs/arrivals.log; exit 1; }
+	@sed 's/^mean/$(2) mean arrival/' $@
+endef
+
+$(COMPARE_BEFORE_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_BEFORE_DIR),$(COMPARE_BEFORE_CELL))
+	$(call arrival_session,$(COMPARE_BEFORE_DIR),$(COMPARE_BEFORE_CELL))
+
+# One rule serves both sides where they share a folder, as views-start does.
+ifneq ($(COMPARE_AFTER_DIR),$(COMPARE_BEFORE_DIR))
+$(COMPARE_AFTER_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL))
+	$(call arrival_session,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL))
+endif
 
 # The flow, the GDS merge and sign-off read the generated LEF. The RC table
 # is the one set-up restricted to M1 to M7. Extraction and the GDS layer map

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of two releases side by side: abstract pins and obstructions, timing by port group"""
+"""Hand-off views of two releases or levels side by side: pins, obstructions, timing and clock arrivals"""
 
 import argparse
 import fnmatch
@@ -61,6 +61,12 @@ def pin_text(pin):
     return f"{pin['direction']} {pin['use'].lower()} {shapes}"
 
 
+def edge_order(pins):
+    """Signal pins west to east"""
+    signals = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["shapes"]]
+    return sorted(signals, key=lambda name: (min(rect[0] for _, rect in pins[name]["shapes"]), name))
+
+
 def compare_abstracts(before, after, names, out):
     faults = []
     size_before, pins_before, _ = lef_macro(before)
@@ -77,6 +83,14 @@ def compare_abstracts(before, after, names, out):
         elif pin_text(pins_before[name]) != pin_text(pins_after[name]):
             faults.append(f"pin {name}: {pin_text(pins_before[name])} in {names[0]}, "
                           f"{pin_text(pins_after[name])} in {names[1]}")
+    order_before = edge_order(pins_before)
+    order_after = edge_order(pins_after)
+    if order_before != order_after:
+        place = next((index for index, pair in enumerate(zip(order_before, order_after)) if pair[0] != pair[1]),
+                     min(len(order_before), len(order_after)))
+        found = [order[place] if place < len(order) else "no pin" for order in (order_before, order_after)]
+        faults.append(f"pin order west to east differs first at place {place}: {found[0]} in {names[0]}, "
+                      f"{found[1]} in {names[1]}")
     for fault in faults:
         out.append(f"  fault  {fault}")
     counts = []
@@ -105,14 +119,14 @@ def compare_abstracts(before, after, names, out):
     return faults, changed
 
 
-def release_figures(directory, design, corners, name):
+def release_figures(directory, cell, corners, name):
     """Port figures of every corner's model of one set of views"""
     figures = {}
-    sdc = os.path.join(directory, f"{design}.sdc")
+    sdc = os.path.join(directory, f"{cell}.sdc")
     for corner in corners:
-        model = LibertyModel(os.path.join(directory, f"{design}_{corner}.lib"))
-        if model.name != f"{design}_{corner}":
-            raise ValueError(f"{name}: library {model.name} where {design}_{corner} belongs")
+        model = LibertyModel(os.path.join(directory, f"{cell}_{corner}.lib"))
+        if model.name != f"{cell}_{corner}":
+            raise ValueError(f"{name}: library {model.name} where {cell}_{corner} belongs")
         clocks = [name for name, pin in model.pins.items() if pin["attributes"].get("clock") == "true"]
         loads = sdc_summary(sdc, list(model.pins), clocks)[2]
         figures[corner] = port_figures(model, loads)
@@ -166,14 +180,75 @@ def timing_rows(before, after, names, pins, corners):
     return rows, faults
 
 
+def mean_arrivals(path):
+    """Mean clock arrival at the registers, in ps, and the register count, by corner and clock"""
+    arrivals = {}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if len(words) == 5 and words[0] == "mean":
+                if int(words[4]) < 1:
+                    raise ValueError(f"{path}: no registers for {words[2]} at {words[1]}")
+                arrivals[(words[1], words[2])] = (float(words[3]), int(words[4]))
+            elif words:
+                raise ValueError(f"{path}: cannot read {line.strip()}")
+    return arrivals
+
+
+def arrival_rows(paths, names, corners, clocks, limit, out):
+    """Mean arrivals of both sides, with those that moved more than the limit flagged and those missing as
+    faults"""
+    arrivals = [mean_arrivals(path) for path in paths]
+    faults = []
+    flags = []
+    width = max(8, *map(len, names))
+    out.append("")
+    out.append(f"Mean clock arrival at the registers, in ps, from each side's netlist and SPEF, flagged where the "
+               f"two differ by more than {limit:g} ps.")
+    out.append(f"  {'clock':10} {'corner':6} {names[0]:>{width}} {names[1]:>{width}} {'diff':>7}  registers")
+    for clock in clocks:
+        for corner in corners:
+            values = [side.get((corner, clock)) for side in arrivals]
+            missing = [names[index] for index, value in enumerate(values) if value is None]
+            if missing:
+                faults.append(f"{clock} {corner} mean arrival: none in {' and '.join(missing)}")
+            shown = [f"{value[0]:{width}.1f}" if value else f"{'none':>{width}}" for value in values]
+            note = ""
+            if not missing:
+                difference = values[1][0] - values[0][0]
+                shown.append(f"{difference:+7.1f}")
+                counts = [value[1] for value in values]
+                note = (f"{counts[0]}" if counts[0] == counts[1]
+                        else f"{counts[0]} in {names[0]}, {counts[1]} in {names[1]}")
+                if abs(difference) > limit:
+                    flags.append(f"{clock} {corner} mean arrival {abs(difference):.1f} ps "
+                                 f"{'later' if difference > 0 else 'earlier'} in {names[1]} than in {names[0]}")
+                    note += f", beyond {limit:g} ps"
+            else:
+                shown.append(f"{'':7}")
+            out.append(f"  {clock:10} {corner:6} {' '.join(shown)}  {note}".rstrip())
+    for flag in flags:
+        out.append(f"  flag   {flag}")
+    for fault in faults:
+        out.append(f"  fault  {fault}")
+    compared = len(clocks) * len(corners) - len(faults)
+    return flags, faults, compared
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True)
+    parser.add_argument("--cells", nargs=2, required=True, metavar=("BEFORE", "AFTER"),
+                        help="cell name of each side's views")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--names", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
     parser.add_argument("--before", required=True, help="views folder of the earlier release")
     parser.add_argument("--after", required=True, help="views folder of the later release")
     parser.add_argument("--after-lef", help="abstract to take in place of the later release's own")
+    parser.add_argument("--arrivals", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="mean clock arrivals of each side, as the arrival session writes them")
+    parser.add_argument("--arrival-clocks", nargs="+", default=["core_clk", "axil_clk"])
+    parser.add_argument("--arrival-limit", type=float, default=10.0,
+                        help="difference in ps beyond which a mean arrival is flagged")
     options = parser.parse_args()
     for corner in (LATE_CORNER, EARLY_CORNER):
         if corner not in options.corners:
@@ -181,13 +256,14 @@ def main():
     names = options.names
 
     out = [f"Views of {names[1]} ({options.after}) against {names[0]} ({options.before})", ""]
-    lef_before = os.path.join(options.before, f"{options.design}.lef")
-    lef_after = options.after_lef or os.path.join(options.after, f"{options.design}.lef")
+    cells = options.cells
+    lef_before = os.path.join(options.before, f"{cells[0]}.lef")
+    lef_after = options.after_lef or os.path.join(options.after, f"{cells[1]}.lef")
     pin_faults, obstruction_changes = compare_abstracts(lef_before, lef_after, names, out)
 
-    before = release_figures(options.before, options.design, options.corners, names[0])
-    after = release_figures(options.after, options.design, options.corners, names[1])
-    pins = set(LibertyModel(os.path.join(options.after, f"{options.design}_{LATE_CORNER}.lib")).pins)
+    before = release_figures(options.before, cells[0], options.corners, names[0])
+    after = release_figures(options.after, cells[1], options.corners, names[1])
+    pins = set(LibertyModel(os.path.join(options.after, f"{cells[1]}_{LATE_CORNER}.lib")).pins)
     rows, timing_faults = timing_rows(before, after, names, pins, options.corners)
 
     out.append("")
@@ -210,11 +286,21 @@ def main():
     for fault in timing_faults:
         out.append(f"  fault  {fault}")
 
-    faults = pin_faults + timing_faults
+    # Arrivals beyond the limit are flagged for the integration notes and do
+    # not fail the comparison.
+    arrival_note = ""
+    arrival_faults = []
+    if options.arrivals:
+        flags, arrival_faults, compared = arrival_rows(options.arrivals, names, options.corners,
+                                                       options.arrival_clocks, options.arrival_limit, out)
+        arrival_note = f"{len(flags)} of {compared} mean clock arrivals beyond {options.arrival_limit:g} ps" \
+            + (" (flagged), " if flags else ", ")
+
+    faults = pin_faults + timing_faults + arrival_faults
     out.append("")
     out.append(f"compare  pins {'equal' if not pin_faults else f'differ ({len(pin_faults)})'}, "
                f"obstructions differ on {obstruction_changes} layers, {changed} of {len(rows)} timing figures changed, "
-               f"{'pass' if not faults else f'{len(faults)} faults'}")
+               f"{arrival_note}{'pass' if not faults else f'{len(faults)} faults'}")
     print("\n".join(out))
     return 1 if faults else 0
 
