@@ -191,3 +191,5 @@ endif
 
 -include scripts/checks.mk
 -include flow/views.mk
+-include scripts/cell_kinds.mk
+-include scripts/congestion.mk
