@@ -90,6 +90,7 @@ set scan_chains 8
 set scan_band_height 10.0
 set max_fanout 24
 set keep_scan_enable_tree 0
+set repair_scan_enable_slew 0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set gated_port_names {s_axis_tready result_valid s_axil_awready s_axil_wready s_axil_arready}
 

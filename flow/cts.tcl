@@ -219,6 +219,7 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corners tree
 
+repair_scan_enable_slews
 set reset_nets [held_nets]
 set_dont_touch $reset_nets
 repair_design

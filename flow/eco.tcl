@@ -303,6 +303,7 @@ foreach port_name $reset_feed_ports {
 
 # The buffers on the reset nets are held as well: the repair shrank the first
 # one to BUFx2 once the feeds loaded the reset pin.
+repair_scan_enable_slews
 set reset_nets [held_nets]
 set reset_buffers [get_cells -of_objects [get_pins -of_objects $reset_nets -filter "direction == output"]]
 set_dont_touch $reset_nets

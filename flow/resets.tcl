@@ -64,3 +64,20 @@ proc held_nets {} {
   }
   get_nets $names
 }
+
+# Slew repair of the scan enable tree with the enable free
+#
+# The functional constraints hold scan_en at 0, and the timer then gives its
+# tree no real slews, so a clock gate that the tree builder moved away from
+# its enable buffer is left with a slow edge that sign-off fails. A level
+# that sets repair_scan_enable_slew repairs slews once with the enable free,
+# before the tree is held, and with the reset nets held.
+proc repair_scan_enable_slews {} {
+  if {!$::repair_scan_enable_slew} return
+  set clears [reset_clear_nets]
+  set_dont_touch $clears
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  unset_dont_touch $clears
+}

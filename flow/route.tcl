@@ -26,6 +26,7 @@ report_corners global
 
 # repair on the global routes
 global_route -start_incremental
+repair_scan_enable_slews
 set reset_nets [held_nets]
 set_dont_touch $reset_nets
 repair_design

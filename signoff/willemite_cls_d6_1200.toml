@@ -47,7 +47,7 @@ model = ["models/fakeram7_256x32.v"]
 # 3.094 mW for fakeram_256x64, all above 3 mW already, so nothing is added,
 # and macro_mw (which takes only a power above zero) is left out.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -16,3 +16,9 @@ set pin_reset_gates 1
 # Built without looking at the data paths, it keeps the derivative's depth and
 # the repair after it ends as well (cts probe: +2.6 against +2.0 ps at SS).
 set untimed_clock_tree 1
+
+# The tree builder moved the extractor's clock gates about 90 um from their
+# scan enable buffer, which sign-off read as a 357 ps edge on SE against the
+# gate's 320 ps (trial g3). The enable tree's slews are repaired with the
+# enable free before the tree is held.
+set repair_scan_enable_slew 1
