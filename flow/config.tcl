@@ -15,6 +15,7 @@ set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 set die_width 312.660
 set die_height 156.330
 set utilization 0.48
+set start_utilization_range {0.47 0.49}
 set aspect_ratio 2.0
 set core_margin 0.54
 set row_height 0.27

@@ -66,7 +66,8 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used [expr {($cell_area + $macro_area) / $core_area}]
 set detail [format "cells %.0f, SRAMs %.0f, taps %.0f um2 in %.0f um2: %.1f%%" $cell_area $macro_area $tap_area $core_area [expr {100 * $used}]]
 if {$stage eq "floorplan"} {
-  result utilization [expr {abs($used - $utilization) < 0.01}] "start $detail"
+  lassign $start_utilization_range lowest highest
+  result utilization [expr {$used > $lowest && $used < $highest}] "start $detail"
 } else {
   result utilization [expr {$used < 0.70}] "placed $detail"
 }

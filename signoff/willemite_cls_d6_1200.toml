@@ -42,9 +42,9 @@ model = ["models/fakeram7_256x32.v"]
 
 # Each SRAM counts at least 3 mW in the IR run: macro_mw adds to a master the
 # difference between 3 mW and the lowest Liberty power of its instances in the
-# workload. The derivative's whole run d6-signoff-1 (power/instances.tsv) gave
-# 3.091 mW for the lowest fakeram7_64x256, 3.100 mW for fakeram7_256x32 and
-# 3.094 mW for fakeram_256x64, all above 3 mW already, so nothing is added,
+# workload. The grade's power run g4 (power/instances.tsv) gave 3.361 mW for
+# the lowest fakeram7_64x256, 3.368 mW for fakeram7_256x32 and 3.365 mW for
+# fakeram_256x64 at 0.833 ns, all above 3 mW already, so nothing is added,
 # and macro_mw (which takes only a power above zero) is left out.
 [power]
 workload = "test=workload,period_ns=0.833"

@@ -22,3 +22,7 @@ set untimed_clock_tree 1
 # gate's 320 ps (trial g3). The enable tree's slews are repaired with the
 # enable free before the tree is held.
 set repair_scan_enable_slew 1
+
+# floorplan check
+# On the derivative's fixed core the starting netlist must fill 47.5% to 48.0%.
+set start_utilization_range {0.475 0.480}
