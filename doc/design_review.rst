@@ -293,3 +293,77 @@ held.
        ``willemite_cls_d6``, and the view check reads that name.
      - ``make views LEVEL=willemite_cls_d6``, ``views-damaged`` (a GDS under
        the other level's name fails)
+
+Release 2.1
+-----------
+
+The plan for release 2.1, which lays out the derivative again at 1.2 GHz as
+the third level ``willemite_cls_d6_1200`` on the same outline and pins, was
+reviewed once by reading, looking for faults in ordinary operation, at limits
+and mode changes, and against the budgets. Five cases held, S1 to S5, and each
+was fixed in the plan and in the grade's limits before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Port budgets scaled with the period (330, 413, 367 and 734 ps) gave
+       every port path 30 to 66 ps that the requirements do not give. The
+       worst path, ``s_axis_tvalid`` to the header buffer's address, would
+       have had to gain 16 ps instead of 46.
+     - serious
+     - The grade keeps the requirements' budgets in picoseconds (360, 450,
+       400 and 800 ps), in its limits too.
+     - Sign-off ``sdc`` and ``slack`` of the grade against its limits; the
+       port groups of the finish stage's log
+   * - S2
+     - ``core_rst_n`` to ``s_axis_tready`` passed by 0.8 ps at 0.909 ns
+       through 186 ps of SLVT cells, the synchronizer's clear among them. At
+       0.833 ns that path misses by about 75 ps and ``result_valid``'s by
+       about 42 ps, and neither thresholds nor a shorter feed close it.
+     - serious
+     - The specification derives the window at 0.833 ns. The stream and
+       result port gates also take the reset pin's level behind the
+       configuration define ``CLS_PIN_RESET_GATES``, whose default keeps
+       release 2.0's netlists. Only the assertion through the clears is left
+       out of setup, with a proof on the layout's netlist.
+     - Own check ``reset_window`` with the proof (and its damaged copy);
+       sign-off ``bench``, ``equiv``, ``rtl`` and ``gatesim`` of the grade;
+       ``reset_x`` and ``scan_shift`` on the grade; the final checksums of
+       releases 1.1 and 2.0 in every run
+   * - S3
+     - Scaling the reset contract (100 to 200 ps after an ``axil_clk`` edge)
+       would have let the chip's unchanged controller deliver a reset 17 ps
+       later than the grade is timed for, and a scaled floor took 8.4 ps from
+       every removal check.
+     - serious
+     - The reset contract stays 100 to 200 ps.
+     - The reset ports' delays in the functional constraints; own check
+       ``reset_window`` (removal and recovery at SS and FF)
+   * - S4
+     - Port budgets count from each clock's mean arrival, to which the
+       chip's tree is balanced, yet the plan used the insertion delay as a
+       lever and compared only pins between the grades, with one cell name
+       for both sides.
+     - serious
+     - The grade holds the mean arrivals of both clocks within 10 ps of the
+       derivative's at SS, TT and FF, or the integration notes give the
+       difference and its reason. The comparison takes a cell name for each
+       side.
+     - ``make views-compare-grade`` (pins equal, arrivals side by side and
+       flagged beyond 10 ps) and its damaged copy; the integration notes'
+       section on the grade
+   * - S5
+     - On the fixed core the cells could grow only 0.7% before the starting
+       utilization passed 48.0%, while the plan left it unchecked.
+     - serious
+     - The grade keeps the derivative's synthesis settings; any netlist must
+       start between 47.5% and 48.0%.
+     - The floorplan check's ``utilization`` item on the grade's floorplan,
+       held to 47.5% to 48.0% (47.8%); sign-off ``goals`` (die area)

@@ -595,3 +595,70 @@ The chip grid's own drop to the strap ends adds to these, as for release 1.1.
 holding the ``axil_clk`` flops. The lengths are those of the derivative's
 place stage (build/d6/place/scan_chains.txt), and the project's scan shift
 check flushes all eight through the final netlist.
+
+1.2 GHz grade of the derivative
+-------------------------------
+
+Release 2.1 hands off the derivative laid out again for ``core_clk`` at
+0.833 ns, under the cell name ``willemite_cls_d6_1200`` in every view (``make
+views LEVEL=willemite_cls_d6_1200``, into build/d6_1200/views/). Its outline,
+ports, pin shapes, pin order, supply pins and scan chains are the
+derivative's, so the chip can place either grade in the same slot with the
+same grid and routing. ``make views-compare-grade
+LEVEL=willemite_cls_d6_1200`` shows the abstracts' signal and supply pins and
+obstructions equal. The figures below are from the grade's build g4 (run
+record *Closure of the 1.2 GHz grade*) unless another run is named.
+
+**Clocks.** ``core_clk`` runs at 0.833 ns and ``axil_clk`` at 1.666 ns, with
+rising edges together as before, and the two ports may still arrive up to
+20 ps apart. The port budgets are the same picoseconds as at 1.1 GHz. The mean
+arrival at the grade's registers, from each side's netlist, SPEF and
+constraints, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, derivative
+     - ``core_clk``, grade
+     - ``axil_clk``, derivative
+     - ``axil_clk``, grade
+   * - SS
+     - 273.3 ps
+     - 292.8 ps (+19.4)
+     - 256.5 ps
+     - 277.0 ps (+20.5)
+   * - TT
+     - 202.5 ps
+     - 218.1 ps (+15.5)
+     - 190.0 ps
+     - 205.6 ps (+15.6)
+   * - FF
+     - 162.9 ps
+     - 176.1 ps (+13.2)
+     - 151.4 ps
+     - 164.8 ps (+13.5)
+
+Both clocks come 13 to 21 ps later than in the derivative, more than the
+10 ps that lets a chip swap grades without touching its tree. The grade's
+placement at 0.833 ns spreads the registers otherwise, and the same tree
+settings on it give a later tree (about 14 ps at the tree stage). A chip that
+takes the grade balances its ``core_clk`` and ``axil_clk`` branches to these
+arrivals, as its timing views state them, and keeps the two ports within
+20 ps of each other. The lead of ``axil_clk`` stays within the derivative's
+range (15.8 ps at SS, 11.3 ps at FF).
+
+**Resets.** The reset contract is unchanged: both resets are asserted and
+released 100 to 200 ps after a rising ``axil_clk`` edge. In the grade the pin
+``core_rst_n`` closes ``s_axis_tready`` and ``result_valid`` itself, through
+an AND beside each port, so an assertion reaches those ports in about 80 ps of
+cells; the release still waits for the port synchronizers. The timing views
+carry that path: their ``core_rst_n`` arcs to the two ports leave out the
+synchronizers' clears, which can no longer move a port.
+
+**Power.** Sign-off's power check read 57.51 mW at TT on the workload run at
+0.833 ns (the derivative: 53.39 mW at 0.909 ns), of which the SRAMs take
+40.78 mW. Every SRAM is above 3 mW in the workload (the lowest 3.361 mW). The
+static drop from ideal supplies at the block's pins was 1.82% on VDD
+(12.7 mV) and 1.85% on VSS (13.0 mV), both at the parse-graph SRAM, against
+2.5%.

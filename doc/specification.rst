@@ -806,6 +806,109 @@ only).
 and the core flops are shared over seven of 2,105 each.
 
 
+1.2 GHz speed grade of the derivative (release 2.1)
+---------------------------------------------------
+
+400GbE at its smallest frames carries 595.2 Mpps, and at two cycles a packet
+with one extension header that takes 1.19 GHz. Release 2.1 adds a third level,
+``willemite_cls_d6_1200``: the derivative laid out again for ``core_clk`` at
+0.833 ns and ``axil_clk`` at 1.666 ns, on the derivative's outline, ports, pin
+shapes, pin order and grid, so that the chip can take either grade without a
+change to its floorplan. Its build folder is build/d6_1200 and its hand-off
+views carry the cell name ``willemite_cls_d6_1200``.
+
+The port budgets stay in picoseconds (360 ps on the stream inputs, 450 ps on
+``s_axis_tready``, 400 ps on the result port and 800 ps each way on
+AXI4-Lite), since a neighbour's clock-to-output and wires do not shrink with
+the period. The uncertainty stays 27 ps for setup and 8 ps for hold, and the
+reset contract stays 100 to 200 ps after an ``axil_clk`` edge. The functional
+constraints take the period from ``CORE_PERIOD`` (833 in the grade's flow and
+sign-off, 909 otherwise).
+
+**Starting netlist.** Synthesis keeps the derivative's settings and its
+909 ps target, so that the grade starts from the derivative's netlist apart
+from the port gates below. That netlist has 58,012 cells without the SRAMs,
+and the floorplan stage printed::
+
+  outline: cells 8964.8 um2, SRAMs 16614.4 um2, die 328.860 x 164.430 um, core 327.780 x 163.350 um, utilization 0.478
+
+The cells are 55.6 um² fewer than the derivative's, because synthesis
+restructures some logic around the changed gates, and the starting
+utilization of 47.8% lies in the band of 47.5% to 48.0% that the fixed core
+allows.
+
+**Reset window at 0.833 ns.** In the derivative the assertion of
+``core_rst_n`` reaches ``s_axis_tready`` through the synchronizer's clear.
+The finish stage of the derivative's release build reads that path at SS in
+the flow's (early) reading as follows, with the port budget counted from the
+early arrival at the reference pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on the path
+     - Delay (ps)
+   * - ``core_rst_n`` input and its port buffer (BUFx3, SLVT)
+     - 25.1
+   * - reset feed buffer at the pin (BUFx12f, SLVT)
+     - 21.0
+   * - clear of ``u_stream_port_reset`` stage 2 (DFFASRHQNx1, SLVT)
+     - 64.5
+   * - merged test bypass and port gate (OA222x2 and NOR2x1, SLVT)
+     - 53.3
+   * - output buffer (BUFx6f, SLVT)
+     - 22.2
+   * - total
+     - 186.1
+
+The path has 0.8 ps of slack at 0.909 ns. The clock arrivals at the two
+reference pins do not depend on the period, so at 0.833 ns the same layout
+would miss by 75.2 ps, and ``result_valid`` (201.0 ps of cells, +33.9 ps at
+0.909 ns) by 42.1 ps. All five cells are SLVT already, and a shorter feed
+costs removal as much as it gains. The late reading is about 53 ps better on
+both ports and does not close the first.
+
+The grade therefore sets the configuration define ``CLS_PIN_RESET_GATES``,
+which ANDs both port gates with the level of ``core_rst_n`` beside the
+synchronized reset. An assertion then closes the port through one gate, and
+the release stays synchronous. Synthesis merges that AND into the gate cone,
+so the placement stage gives each of the two ports an AND of its own on the
+reset pin as its last gate (AND2x2, SLVT) and ties the reset's other inputs in
+the cone that only the port reads to their value with the reset high, which
+keeps the function. The assertion path is then the port buffer, the feed
+buffer, the AND and the output buffer, about 80 ps, which leaves about 25 ps
+at 0.833 ns in the early reading (the finish stage of the grade's build read
++36.6 ps). The path through the synchronizer's clear
+still exists in the netlist but cannot change the port, since the gate is
+closed by then. It is the one timing exception of the grade: setup from a
+falling ``core_rst_n`` through stage 2 of each port synchronizer to its port
+is not timed. The finish stage proves the reason on the layout's netlist by
+constant propagation (``core_rst_n`` at 0 gives 0 on both ports), and the own
+check ``reset_window`` fails without that proof. The derivative's netlist
+gives X there.
+
+The clears no longer carry an assertion to a port, so they may be slow. Removal
+at the two port synchronizers depends on where the tree taps their clock, and
+the ECO stage puts delay buffers in front of both stages' clears, on the
+routed and extracted layout, until removal keeps the 10 ps hold margin at SS
+and FF. One buffer (BUFx2, RVT) each took removal from -4.3 and +7.4 ps to
++19.5 and +32.9 ps at SS. Recovery keeps more than 380 ps.
+
+**Clock tree.** Built for 833 ps, the tree builder delayed the whole
+``core_clk`` tree by about 46 ps (mean arrival 334 ps at SS against the
+derivative's 273 ps). The grade's tree is built without looking at the data
+paths, which keeps the derivative's nine levels, and the repair after the tree
+ends as well as with the timed tree. The mean arrivals still come out 13 to
+20 ps later than the derivative's, mostly because the placement at 833 ps
+spreads the registers otherwise (the integration notes give the figures).
+
+**Scan enable.** The tree builder moves clock gates towards their registers,
+and the scan enable tree is held through the repairs from the tree on, as in
+the derivative. At 833 ps two of the extractor's gates ended about 90 um from
+their enable buffer. The functional constraints hold ``scan_en`` at 0, so the
+flow's timer saw no slow edge there, and the grade repairs the enable tree's
+slews once with the enable free before the tree is held.
+
 Chip integration
 ----------------
 

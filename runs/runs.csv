@@ -44,3 +44,9 @@ release-2.0-record,5dd565e,signoff,42.6,,10.4,0,0,10452,willemite_cls from a cle
 release-2.0-record,5dd565e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same clean checkout: SIGNOFF PASS 28 passed; record rows written; same DEF as d6-signoff-1
 release-2.0,5ab8cc3,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock, frozen and record; checksums OK; views and views-compare pass
 release-2.0,5ab8cc3,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; own checks pass; views and views-damaged pass
+d6_1200-g0,59f236b+,finish,-76.0,-227.9,11.8,,0,28954,grade at 833 ps with the derivative's settings and the pin gates in the RTL: reset paths through the synchronizers' clears and 13 comparator and adder ends fail at SS (working tree on 59f236b)
+d6_1200-g1,59f236b+,finish,14.0,0.0,-7.4,,0,,last gate on the reset pin with the cone's reset inputs tied; clear path left out of setup; every reachable end repaired; removal -7.4 ps; core_clk mean 334.4 ps at SS (working tree)
+d6_1200-g2,59f236b+,finish,15.4,0.0,-3.9,,0,,tree built untimed (mean 291.6 ps at SS); clear delays set before the ECO's repairs read +17.6 ps there and -3.9 ps at finish (working tree)
+d6_1200-g3,e0ac04e,signoff,17.9,,11.1,,0,11762,clear delays on the routed layout; whole sign-off: 26 passed; failed power and ir (workload name) and electrical (scan enable SE 357 ps against 320); record missing
+d6_1200-g4,ac204de,finish,23.4,0.0,10.7,,0,,scan enable slews repaired with the enable free; sign-off --only electrical,power,ir,slack all pass: setup +29.2 ps; hold +11.8 ps; 57.51 mW; IR 1.82%/1.85%
+d6_1200-congestion,86483e9,place,,,,0,,,make congestion-report on the g3 build: M6 37.3% and M7 17.9% of capacity on the die; vectors 45.2% on M6; final AND in the middle south channel; no vector across the middle band
