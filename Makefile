@@ -165,24 +165,40 @@ clean-layout:
 # release 1.0's layout rebuilt and checked, and the ECO on it), the project's
 # own checks, which rewrite their rows in signoff/pending, the floorplan
 # check's damaged copies of the final layout, the final netlist against the
-# RTL, and the sign-off command on every check. 'make signoff' takes every
-# level in turn. It runs outside CI, and its failures are the next work.
+# RTL, and the sign-off command on every check. 'make signoff' prepares every
+# level side by side, each into its own log, and then runs the sign-off
+# command on one level after the other, since it runs one at a time. It runs
+# outside CI, and its failures are the next work.
 SIGNOFF_ARGS ?= --record
 LEVELS := willemite_cls willemite_cls_d6 willemite_cls_d6_1200
+PREPARED := $(BUILD_DIR)/checks/prepared
 
-.PHONY: signoff level-signoff
-signoff:
+.PHONY: signoff level-prepare level-signoff $(addprefix prepare-,$(LEVELS))
+signoff: $(TECH_LEF)
+	@$(MAKE) --no-print-directory -k -j $(words $(LEVELS)) $(addprefix prepare-,$(LEVELS)) || true
 	@status=0; for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory level-signoff LEVEL=$$level || status=1; \
 	done; exit $$status
 
-level-signoff: final-checksums
-ifneq ($(FROZEN_START_LEVEL),)
-	$(MAKE) --no-print-directory final LEVEL=$(FROZEN_START_LEVEL)
-endif
+$(addprefix prepare-,$(LEVELS)): prepare-%:
+	@echo "preparing $*, log $(BUILD_ROOT)/prepare-$*.log"
+	@$(MAKE) --no-print-directory level-prepare LEVEL=$* > $(BUILD_ROOT)/prepare-$*.log 2>&1 \
+	  || { tail -20 $(BUILD_ROOT)/prepare-$*.log; exit 1; }
+	@grep -E '^[a-z_]+  ' $(BUILD_ROOT)/prepare-$*.log || true
+
+level-prepare:
+	@rm -f $(PREPARED)
+	$(MAKE) --no-print-directory final-checksums
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv
+	@mkdir -p $(dir $(PREPARED)) && touch $(PREPARED)
+
+level-signoff:
+	@[ -f $(PREPARED) ] || { echo "$(LEVEL) was not prepared, see $(BUILD_ROOT)/prepare-$(LEVEL).log"; exit 1; }
+ifneq ($(FROZEN_START_LEVEL),)
+	$(MAKE) --no-print-directory final LEVEL=$(FROZEN_START_LEVEL)
+endif
 	$(signoff_idle)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS)
 

@@ -58,7 +58,8 @@ define expect_miss
 	  echo "$(1) passed a bad input, see $(BAD_DIR)/$(1).log"; exit 1; fi
 endef
 
-# all checks, then their rows in signoff/pending; other rows are kept
+# all checks, then their rows in signoff/pending; other rows are kept, and
+# levels checked side by side take turns at the file
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -68,6 +69,7 @@ own-checks:
 	    [ -f $(CHECKS_DIR)/$$check.row ] || echo "$$check  did not run, its inputs could not be made" > $(CHECKS_DIR)/$$check.row; \
 	  fi; \
 	done; \
+	mkdir -p $(BUILD_ROOT); exec 9> $(BUILD_ROOT)/pending.lock; flock 9; \
 	{ if [ -f signoff/pending ]; then grep -v -E '^$(OWN_ROW_PREFIX)($(OWN_KEYS))( |$$)' signoff/pending; fi; \
 	  for check in $(OWN_CHECKS); do sed 's/^/$(OWN_ROW_PREFIX)/' $(CHECKS_DIR)/$$check.row 2>/dev/null; done; } > $(CHECKS_DIR)/pending; \
 	if [ -f signoff/pending ] || [ -s $(CHECKS_DIR)/pending ]; then cp $(CHECKS_DIR)/pending signoff/pending; fi; \
