@@ -187,6 +187,120 @@ at the tree stage, so most of the difference comes from the placement at
 registers, as the derivative's tree has on average) made it 8 ps later still.
 The integration notes give the difference and what the chip does with it.
 
+Congestion of the rule vectors
+------------------------------
+
+``make congestion-report`` rebuilds the figures of run d6-congestion from the
+placed database (a global route at the flow's settings, by region, less a
+route with no net) and the final DEF (the pair vectors' wires). On the
+derivative it gives the recorded figures again, apart from the centre box,
+which the script now finds from the floorplan (x 134.4 to 194.4 um, 5.6 um
+west of the record's hand-drawn box, which gives 31.9% and 22.7% with the same
+script). Both levels, on the builds of the record run's commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``willemite_cls_d6``
+     - ``willemite_cls_d6_1200``
+   * - M6 / M7 usage and tracks over, whole die
+     - 35.2% (192) / 20.2% (18)
+     - 37.3% (119) / 17.9% (6)
+   * - M6 / M7, south band
+     - 40.3% (48) / 14.3% (1)
+     - 39.7% (55) / 13.7% (4)
+   * - M6 / M7, middle channel of the south band
+     - 47.1% (9) / 67.3% (1)
+     - 49.6% (11) / 64.6% (4)
+   * - M6 / M7, centre
+     - 32.4% (0) / 20.3% (0)
+     - 72.5% (0) / 39.2% (0)
+   * - pair-vector wire, share on M6 / M7
+     - 52,064 um, 46.5% / 8.6%
+     - 51,595 um, 45.0% / 7.1%
+   * - all signal wire, share on M6 / M7
+     - 808,831 um, 21.4% / 8.2%
+     - 813,330 um, 22.1% / 6.5%
+   * - vector wire outside the south band, nets across the middle band
+     - 7.4 um, 0
+     - 9.8 um, 0
+   * - final AND (256 cells), x range and median y
+     - 154.1 to 173.6 um, 4.05 um
+     - 154.1 to 173.8 um, 3.64 um
+   * - M6 wires across interval SRAM 2 (vectors), on free tracks
+     - 275 (227) on 704
+     - 280 (238) on 704
+
+The grade routes its vectors as the derivative does, with the final AND in
+the middle channel of the south band and no vector across the middle band.
+Its centre is fuller (72.5% of M6 at global route, no track over), which the
+detailed router took with no violation.
+
+Placed cells by kind
+--------------------
+
+``make cell-kinds`` counts each level's final DEF against its synthesized
+netlist, and fails when a cell fits no kind or the kinds do not add up to the
+DEF's count. On the builds of the record run's commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``willemite_cls``
+     - ``willemite_cls_d6``
+     - ``willemite_cls_d6_1200``
+   * - synthesized logic (kept, resized or re-thresholded)
+     - 39,499
+     - 43,097
+     - 42,260
+   * - scan flops and the scan chains' and enable tree's buffers
+     - 17,749
+     - 21,054
+     - 21,398
+   * - timing repair
+     - 5,550
+     - 6,087
+     - 7,028
+   * - hold repair (the grade's removal delays among them)
+     - 3,945
+     - 5,785
+     - 6,346
+   * - clock trees, SRAM clock and delay buffers
+     - 1,069
+     - 1,463
+     - 1,149
+   * - port buffers, reset feed and bypass cells
+     - 773
+     - 771
+     - 788
+   * - tie cells
+     - 21
+     - 17
+     - 26
+   * - the grade's pin reset gates
+     - 0
+     - 0
+     - 2
+   * - placed standard cells (without taps and SRAMs)
+     - 68,606
+     - 78,274
+     - 78,997
+   * - taps and row ends, SRAMs
+     - 5,139, 11
+     - 5,683, 12
+     - 5,683, 12
+   * - synthesized standard cells
+     - 53,126
+     - 58,588
+     - 58,000
+
+Scan takes the largest share of the added cells: 14,827 flops are swapped for
+scan flops under their own names, and the chains carry 5,088 (derivative) and
+5,504 (grade) hold buffers, since a scan input is a short path from the flop
+before it.
+
 What was not run
 ----------------
 

@@ -25,3 +25,16 @@ willemite_cls_d6,setup_slack_ns,0.029857
 willemite_cls_d6,synth_cells,58588
 willemite_cls_d6,timed_endpoints,65164
 willemite_cls_d6,wire_length_um,852847
+willemite_cls_d6_1200,bench_mpps,600.2
+willemite_cls_d6_1200,cell_area_um2,11807.2
+willemite_cls_d6_1200,core_area_um2,53542.9
+willemite_cls_d6_1200,die_area_um2,54074.4
+willemite_cls_d6_1200,excepted_endpoints,2
+willemite_cls_d6_1200,exceptions,5
+willemite_cls_d6_1200,hold_slack_ns,0.011837
+willemite_cls_d6_1200,period_ns,0.833
+willemite_cls_d6_1200,power_mw,57.5052
+willemite_cls_d6_1200,setup_slack_ns,0.029193
+willemite_cls_d6_1200,synth_cells,58000
+willemite_cls_d6_1200,timed_endpoints,65164
+willemite_cls_d6_1200,wire_length_um,853227
