@@ -50,6 +50,6 @@ d6_1200-g2,59f236b+,finish,15.4,0.0,-3.9,,0,,tree built untimed (mean 291.6 ps a
 d6_1200-g3,e0ac04e,signoff,17.9,,11.1,,0,11762,clear delays on the routed layout; whole sign-off: 26 passed; failed power and ir (workload name) and electrical (scan enable SE 357 ps against 320); record missing
 d6_1200-g4,ac204de,finish,23.4,0.0,10.7,,0,,scan enable slews repaired with the enable free; sign-off --only electrical,power,ir,slack all pass: setup +29.2 ps; hold +11.8 ps; 57.51 mW; IR 1.82%/1.85%
 d6_1200-congestion,86483e9,place,,,,0,,,make congestion-report on the g3 build: M6 37.3% and M7 17.9% of capacity on the die; vectors 45.2% on M6; final AND in the middle south channel; no vector across the middle band
-release-2.1-record,d473a18,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff --record: SIGNOFF PASS 29 passed; start and final checksums OK; frozen against 1.0 passes
-release-2.1-record,d473a18,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 28 passed; final DEF and netlist of release 2.0 by checksum
-release-2.1-record,d473a18,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 29 passed incl. frozen against the derivative; record rows written; 600.2 Mpps; 85 min for the three levels
+release-2.1-record,6156473,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff --record: SIGNOFF PASS 29 passed; start and final checksums OK; frozen against 1.0 passes
+release-2.1-record,6156473,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 28 passed; final DEF and netlist of release 2.0 by checksum
+release-2.1-record,6156473,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 29 passed incl. frozen against the derivative; record rows written; 600.2 Mpps; 85 min for the three levels
