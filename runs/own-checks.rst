@@ -50,6 +50,11 @@ under the check's name in signoff/pending, and the next run of
        of the first reset through core, AXI4-Lite and joint resets of
        minimum length, with an idle master driving unknown data
      - never unknown
+   * - ``reset_x_final``
+     - tb/reset_x_tb.sv
+     - the same run on the final netlist with the kit's cell models, every
+       flop unknown at the start (added in release 2.1)
+     - never unknown
 
 The kit has RVT cell models only. The LVT and SLVT models are copies with the
 cell names changed, written to build/checks/cells/ when the scan check runs.
@@ -106,6 +111,10 @@ the expected figure. Each bad input gave exactly the miss it was made for.
      - reset of the result FIFO's fill count removed from a copy of
        rtl/cls_result_out.sv
      - ``155 of 174 samples with an unknown control output``
+   * - ``reset_x_final``
+     - the D input of the result port's valid register set to unknown in a
+       copy of the grade's final netlist
+     - ``158 of 174 samples with an unknown control output``
 
 A first choice for ``reset_x``, dropping the reset of the write response
 valid, was not caught. With ``s_axil_bready`` high the register clears on its

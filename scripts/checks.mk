@@ -21,7 +21,7 @@ SRAM_MODELS := $(wildcard models/fakeram*.v)
 
 include tools/sim.mk
 
-OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x $(LEVEL_OWN_CHECKS)
+OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x reset_x_final $(LEVEL_OWN_CHECKS)
 space := $(subst ,, )
 OWN_KEYS := $(subst $(space),|,$(OWN_CHECKS))
 
@@ -154,6 +154,20 @@ bad-scan_shift: $(FINAL_NETLIST) $(SCAN_REPORT) tb/scan_shift_tb.sv $(CELL_MODEL
 # control outputs after reset, on the RTL
 check-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
 	$(call own_check,reset_x,$(call simulate,reset_x_tb,$(CHECK_RTL) $(wildcard models/*.v) tb/reset_x_tb.sv))
+
+# the same on the final netlist, in four states from unknown flops
+check-reset_x_final: $(FINAL_NETLIST) tb/reset_x_tb.sv $(CELL_MODELS)
+	$(call own_check,reset_x_final,bash -c 'set -o pipefail; $(call simulate_netlist,reset_x_tb,$(SRAM_MODELS) \
+	  tb/reset_x_tb.sv $(FINAL_NETLIST),$(CELL_MODELS)) | sed "s/^reset_x  /reset_x_final  /"')
+
+# The result port's valid register takes an unknown D in the final netlist.
+bad-reset_x_final: $(FINAL_NETLIST) tb/reset_x_tb.sv $(CELL_MODELS)
+	@mkdir -p $(BAD_DIR)
+	awk 'index($$0, "\\u_result_out.output_valid$$") {hit = 1} hit && sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)") {hit = 0} 1' \
+	  $(FINAL_NETLIST) > $(BAD_DIR)/reset_x_final.v
+	@cmp -s $(FINAL_NETLIST) $(BAD_DIR)/reset_x_final.v && { echo "bad-reset_x_final: no pin changed"; exit 1; } || true
+	$(call expect_miss,reset_x_final,bash -c 'set -o pipefail; $(call simulate_netlist,reset_x_tb,$(SRAM_MODELS) \
+	  tb/reset_x_tb.sv $(BAD_DIR)/reset_x_final.v,$(CELL_MODELS)) | sed "s/^reset_x  /reset_x_final  /"',unknown control output)
 
 # The result FIFO's fill count loses its reset.
 bad-reset_x: $(CHECK_RTL) tb/reset_x_tb.sv
