@@ -651,8 +651,9 @@ range (15.8 ps at SS, 11.3 ps at FF).
 **Resets.** The reset contract is unchanged: both resets are asserted and
 released 100 to 200 ps after a rising ``axil_clk`` edge. In the grade the pin
 ``core_rst_n`` closes ``s_axis_tready`` and ``result_valid`` itself, through
-an AND beside each port, so an assertion reaches those ports in about 80 ps of
-cells; the release still waits for the port synchronizers. The timing views
+an AND beside each port, so an assertion reaches those ports through 68.5 ps
+and 71.9 ps of cells at SS; the release still waits for the port
+synchronizers. The timing views
 carry that path: their ``core_rst_n`` arcs to the two ports leave out the
 synchronizers' clears, which can no longer move a port.
 

@@ -875,10 +875,11 @@ the release stays synchronous. Synthesis merges that AND into the gate cone,
 so the placement stage gives each of the two ports an AND of its own on the
 reset pin as its last gate (AND2x2, SLVT) and ties the reset's other inputs in
 the cone that only the port reads to their value with the reset high, which
-keeps the function. The assertion path is then the port buffer, the feed
-buffer, the AND and the output buffer, about 80 ps, which leaves about 25 ps
-at 0.833 ns in the early reading (the finish stage of the grade's build read
-+36.6 ps). The path through the synchronizer's clear
+keeps the function. The assertion path is then the reset feed buffer at the
+pin (BUFx12f), the AND (sized to AND2x4 by the repairs) and the output buffer
+(BUFx6f), all SLVT: 68.5 ps of cells to ``s_axis_tready`` and 71.9 ps to
+``result_valid`` in the grade's layout, which leaves +36.6 ps and +83.2 ps in
+the early reading at SS. The path through the synchronizer's clear
 still exists in the netlist but cannot change the port, since the gate is
 closed by then. It is the one timing exception of the grade: setup from a
 falling ``core_rst_n`` through stage 2 of each port synchronizer to its port
@@ -891,7 +892,7 @@ The clears no longer carry an assertion to a port, so they may be slow. Removal
 at the two port synchronizers depends on where the tree taps their clock, and
 the ECO stage puts delay buffers in front of both stages' clears, on the
 routed and extracted layout, until removal keeps the 10 ps hold margin at SS
-and FF. One buffer (BUFx2, RVT) each took removal from -4.3 and +7.4 ps to
+and FF. One buffer (BUFx2, RVT) on each clear net took removal from -4.3 and +7.4 ps to
 +19.5 and +32.9 ps at SS. Recovery keeps more than 380 ps.
 
 **Clock tree.** Built for 833 ps, the tree builder delayed the whole
@@ -899,7 +900,7 @@ and FF. One buffer (BUFx2, RVT) each took removal from -4.3 and +7.4 ps to
 derivative's 273 ps). The grade's tree is built without looking at the data
 paths, which keeps the derivative's nine levels, and the repair after the tree
 ends as well as with the timed tree. The mean arrivals still come out 13 to
-20 ps later than the derivative's, mostly because the placement at 833 ps
+21 ps later than the derivative's, mostly because the placement at 833 ps
 spreads the registers otherwise (the integration notes give the figures).
 
 **Scan enable.** The tree builder moves clock gates towards their registers,
