@@ -53,3 +53,6 @@ d6_1200-congestion,86483e9,place,,,,0,,,make congestion-report on the g3 build: 
 release-2.1-record,6156473,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff --record: SIGNOFF PASS 29 passed; start and final checksums OK; frozen against 1.0 passes
 release-2.1-record,6156473,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 28 passed; final DEF and netlist of release 2.0 by checksum
 release-2.1-record,6156473,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 29 passed incl. frozen against the derivative; record rows written; 600.2 Mpps; 85 min for the three levels
+release-2.1,d212032,signoff,42.6,,10.4,0,0,10451,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock, frozen and record; checksums OK; views and views-compare pass
+release-2.1,d212032,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK; views and views-damaged pass
+release-2.1,d212032,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock, frozen against the derivative and record; views-compare-grade passes with arrivals flagged; 84 min for the three levels

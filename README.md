@@ -60,17 +60,19 @@ release 1.1 (commit 7e53bd8) by checksum, and the derivative those of release
 
 ## Status
 
-Release 2.1 adds the grade and is signed off at all three levels when its
-release run gives SIGNOFF PASS at each; runs/release-2.1.rst gives that
-run's lines. The first clean-checkout run (6156473) gave SIGNOFF PASS for all
-three (29, 28 and 29 passed) and the project's own checks passed on every
-layout. The released levels rebuild releases 1.1 and 2.0 by checksum, and the
-grade keeps the derivative's outline, ports, pins and pin order (sign-off's
-frozen check against the derivative's final DEF of the same run). Only
-`SIGNOFF PASS` from the machine's `signoff` command counts as signed off; the
-project needs that command and the four tools that tools/README.rst names.
-Release 2.0 (commit 5ab8cc3), 1.1 (7e53bd8) and 1.0 (8a1b68d) are the
-previous releases.
+Release 2.1 is signed off at all three levels: the release run of commit
+d212032 gave SIGNOFF PASS for `willemite_cls` (30 passed), `willemite_cls_d6`
+(29) and `willemite_cls_d6_1200` (30) with nothing pending, after the first
+clean-checkout run of 6156473 had written the grade's record, and the
+project's own checks pass on every layout. The released levels rebuild
+releases 1.1 and 2.0 by checksum, and the grade keeps the derivative's
+outline, ports, pins and pin order (sign-off's frozen check against the
+derivative's final DEF of the same run). Only `SIGNOFF PASS` from the
+machine's `signoff` command counts as signed off; the project needs that
+command and the four tools that tools/README.rst names. Release 2.0 (commit
+5ab8cc3), 1.1 (7e53bd8) and 1.0 (8a1b68d) are the previous releases. Commits
+after d212032 add the release record, this README and one own check
+(`reset_x_final`, run on the release layouts).
 
 Open, or resting on estimates:
 
