@@ -606,8 +606,10 @@ ports, pin shapes, pin order, supply pins and scan chains are the
 derivative's, so the chip can place either grade in the same slot with the
 same grid and routing. ``make views-compare-grade
 LEVEL=willemite_cls_d6_1200`` shows the abstracts' signal and supply pins and
-obstructions equal. The figures below are from the grade's build g4 (run
-record *Closure of the 1.2 GHz grade*) unless another run is named.
+obstructions equal. The figures below are from the release 2.1 builds and
+sign-off runs of commit d212032 (run record *Release 2.1*), which give the
+same layout and figures as the grade's build g4 (run record *Closure of the
+1.2 GHz grade*).
 
 **Clocks.** ``core_clk`` runs at 0.833 ns and ``axil_clk`` at 1.666 ns, with
 rising edges together as before, and the two ports may still arrive up to
