@@ -107,9 +107,10 @@ no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 Every view carries the cell name of its level, and its file is named after
 it. Release 1.1 is ``willemite_cls``. The six-dimension derivative
 (``make views LEVEL=willemite_cls_d6``, into build/d6/views/) is
-``willemite_cls_d6``, although its top module is still ``willemite_cls``, so
-a library or a GDS merge that holds both levels keeps them apart. The
-derivative's views are renamed as they are written:
+``willemite_cls_d6`` and its 1.2 GHz grade ``willemite_cls_d6_1200``,
+although their top module is still ``willemite_cls``, so a library or a GDS
+merge that holds several levels keeps them apart. The derivatives' views are
+renamed as they are written:
 
 .. list-table::
    :header-rows: 1
