@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/pin_gates.tcl
 read_db $::env(BUILD_DIR)/scan/$design.odb
 
 # The flow stops on a constraint that matches nothing or an endpoint that no
@@ -35,19 +36,6 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_r
 # those pins. Its weak flop output then drives a short wire, and the long run
 # from the reset pin is buffered instead, by the repair here and by a buffer
 # of its own in the ECO stage.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
-proc is_register {inst} {
-  expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}
-}
-
 set gated_ports [lmap port $gated_port_names {$block findBTerm $port}]
 set cone {}
 set synchronizers {}
@@ -150,82 +138,13 @@ dict for {name ports} $synchronizers {
 }
 
 # port gates on the reset pin
-# Synthesis merges the pin's own gate with the synchronizer's test bypass,
-# which leaves core_rst_n three gates from the port, too slow for the port
-# budgets at 833 ps. Each of these ports gets an AND with the reset pin as
-# its last gate. In the cone that only the port reads, every other input that
-# the reset pin drives through buffers and inverters is tied to its value with
-# the reset high. That keeps the function, since the port ANDed with the
-# reset only takes the cone's value while the reset is high.
-proc reset_level {net reset_net} {
-  set inversions 0
-  for {set hops 0} {$hops < 8} {incr hops} {
-    if {$net eq $reset_net} {
-      return [expr {$inversions % 2 == 0}]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
-      incr inversions
-    } elseif {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
+# The gates of synthesis leave core_rst_n three gates from these ports, too
+# slow for the port budgets at 833 ps.
 if {$pin_reset_gates} {
   set reset_net [[$block findBTerm core_rst_n] getNet]
   foreach port_name $reset_feed_ports {
     set port_net [[$block findBTerm $port_name] getNet]
-    set last_gate [driver_of $port_net]
-    set gate_net [odb::dbNet_create $block reset_gate_net_$port_name]
-    foreach iterm [$last_gate getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] eq $port_net} {
-        $iterm disconnect
-        $iterm connect $gate_net
-      }
-    }
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $pin_reset_gate] reset_gate_$port_name]
-    [$gate findITerm A] connect $gate_net
-    [$gate findITerm B] connect $reset_net
-    [$gate findITerm Y] connect $port_net
-    $gate setLocation {*}[$last_gate getLocation]
-    $gate setPlacementStatus PLACED
-
-    set tied 0
-    set nets [list $gate_net]
-    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
-      set next {}
-      foreach net $nets {
-        set driver [driver_of $net]
-        set sinks [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-        if {$driver eq "NULL" || [is_register $driver] || $sinks != 1 || [llength [$net getBTerms]]} continue
-        foreach input [$driver getITerms] {
-          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-          set level_high [reset_level [$input getNet] $reset_net]
-          if {$level_high eq ""} {
-            lappend next [$input getNet]
-            continue
-          }
-          set master [expr {$level_high ? $tie_high_master : $tie_low_master}]
-          set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] reset_tie_${port_name}_$tied]
-          set tie_net [odb::dbNet_create $block reset_tie_net_${port_name}_$tied]
-          [$tie findITerm [expr {$level_high ? "H" : "L"}]] connect $tie_net
-          $input disconnect
-          $input connect $tie_net
-          $tie setLocation {*}[$driver getLocation]
-          $tie setPlacementStatus PLACED
-          incr tied
-        }
-      }
-      set nets $next
-    }
-    puts "reset gate: $port_name closed by [$gate getName] on core_rst_n, $tied reset inputs of its cone tied"
+    add_pin_reset_gate $port_name $port_net $reset_net $reset_net $pin_reset_gate
   }
   global_connect
 }
