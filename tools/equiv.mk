@@ -16,9 +16,13 @@ EQUIV_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMP
 # The synthesis reference keeps scan_out, which the synthesized netlist ties
 # low, so the laid-out netlists get a reference of their own. Only outputs can
 # be removed, so scan_in stays there as an input that nothing reads.
-$(EQUIV_DIRS:%=%/reference.v): %/reference.v: $(RTL_FILES) $(DESIGN_JSON) tools/equiv.mk
+# The placed netlist is the synthesized one's, and the final netlist is the
+# release's, which may set other defines.
+$(BUILD_DIR)/place_equiv/reference.v: EQUIV_DEFINES := $(RTL_DEFINES)
+$(BUILD_DIR)/final_equiv/reference.v: EQUIV_DEFINES := $(CHECK_DEFINES)
+$(EQUIV_DIRS:%=%/reference.v): %/reference.v: $(RTL_FILES) $(DESIGN_JSON) $(CHECK_DESIGN_JSON) tools/equiv.mk
 	@mkdir -p $*
-	$(GATESYN) ref --top $(DESIGN) $(addprefix -D,$(RTL_DEFINES)) $(addprefix -I,$(RTL_INCLUDE)) \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix -D,$(EQUIV_DEFINES)) $(addprefix -I,$(RTL_INCLUDE)) \
 	  $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --findings $*/reference.findings \
 	  -o $@ $(RTL_FILES) > $*/reference.log 2>&1 || { tail -5 $*/reference.log; exit 1; }
 

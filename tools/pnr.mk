@@ -10,3 +10,6 @@ define pnr_stage
 	$(PNR) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(BUILD_DIR)/$(1)/$(1).log flow/$(1).tcl
 endef
+
+# $(call pnr_script,LOG,SCRIPT): a flow script outside the stage folders
+pnr_script = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(1) $(2)

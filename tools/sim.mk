@@ -4,8 +4,8 @@ SIMULATOR ?= poppy
 SIM_THREADS ?= 8
 
 # $(call simulate,TOP,FILES,OPTIONS): compile and run at once, with the
-# level's configuration defines
-simulate = $(SIMULATOR) sim --top $(1) --seed 1 --threads $(SIM_THREADS) $(addprefix -D ,$(RTL_DEFINES)) $(3) $(2)
+# configuration defines of the level's release
+simulate = $(SIMULATOR) sim --top $(1) --seed 1 --threads $(SIM_THREADS) $(addprefix -D ,$(CHECK_DEFINES)) $(3) $(2)
 
 # $(call simulate_netlist,TOP,FILES,CELL_MODELS,OPTIONS): a gate-level
 # netlist from unknown, with the cells' specify blocks off
