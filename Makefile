@@ -6,7 +6,7 @@ DESIGN := willemite_cls
 .DELETE_ON_ERROR:
 THREADS ?= 8
 
-# Three levels share the RTL and the flow: release 1.1's willemite_cls with
+# Three levels share the RTL and the flow: release 1.2's willemite_cls with
 # five dimensions, the six-dimension derivative willemite_cls_d6, and its
 # 1.2 GHz grade willemite_cls_d6_1200. LEVEL picks one, and its file in
 # flow/levels sets the design description, the build folder, the last layout
@@ -21,10 +21,16 @@ export BUILD_DIR := $(BUILD_ROOT)$(LEVEL_FOLDER)
 # RTL files, include folders and defines from the level's design description
 # (NAME=VALUE, the configuration defines, such as CLS_DIMENSIONS)
 design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
-  print(" ".join(f"{key}={value[key]}" for key in value) if isinstance(value, dict) else " ".join(value))' $(DESIGN_JSON) $(1))
+  print(" ".join(f"{key}={value[key]}" for key in value) if isinstance(value, dict) else " ".join(value))' \
+  $(or $(2),$(DESIGN_JSON)) $(1))
 RTL_FILES := $(call design_field,files)
 RTL_INCLUDE := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
+
+# the defines of the proofs, benches and views, where a level's release
+# differs from what its synthesis reads
+CHECK_DESIGN_JSON ?= $(DESIGN_JSON)
+CHECK_DEFINES := $(call design_field,defines,$(CHECK_DESIGN_JSON))
 
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -37,7 +43,8 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL
 -include tools/tools.mk
 include tools/pnr.mk
 
-.PHONY: all layout floorplan grid scan place cts route eco finish start eco2 gds final picture picture-routed congestion check early clean-layout
+.PHONY: all layout floorplan grid scan place cts route eco finish start eco2 release11 eco3 eco-synth gds final picture \
+  picture-routed congestion check early clean-layout
 
 all: layout
 layout: place picture check
@@ -57,7 +64,7 @@ $(BUILD_DIR)/scan/$(DESIGN).odb: $(BUILD_DIR)/grid/$(DESIGN).odb flow/scan.tcl $
 	$(call pnr_stage,scan)
 scan: $(BUILD_DIR)/scan/$(DESIGN).odb
 
-$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(SDC) flow/place.tcl flow/scan_chains.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(SDC) flow/place.tcl flow/pin_gates.tcl flow/scan_chains.tcl $(FLOW_COMMON)
 	$(call pnr_stage,place)
 place: $(BUILD_DIR)/place/$(DESIGN).odb
 
@@ -99,8 +106,34 @@ $(BUILD_DIR)/eco2/$(DESIGN).odb: $(BUILD_DIR)/start/$(DESIGN).def flow/eco2.tcl 
 	$(call pnr_stage,eco2)
 eco2: $(BUILD_DIR)/eco2/$(DESIGN).odb
 
+# Release 1.2 is a functional ECO on the routed layout of release 1.1
+# (commit 7e53bd8), whose DEF and netlist must match their checksums before
+# the ECO reads its database. The checked copies are the start that sign-off
+# compares the release with.
+$(BUILD_DIR)/release11/$(DESIGN).def: $(BUILD_DIR)/eco2/$(DESIGN).odb
+	printf '%s  %s\n' $(RELEASE11_DEF_SHA256) $(BUILD_DIR)/eco2/$(DESIGN).def \
+	  $(RELEASE11_NETLIST_SHA256) $(BUILD_DIR)/eco2/$(DESIGN).v | sha256sum --check
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/eco2/$(DESIGN).v $(@D)/$(DESIGN).v
+	cp $(BUILD_DIR)/eco2/$(DESIGN).def $@
+release11: $(BUILD_DIR)/release11/$(DESIGN).def
+
+$(BUILD_DIR)/eco3/$(DESIGN).odb: $(BUILD_DIR)/release11/$(DESIGN).def flow/eco3.tcl flow/pin_gates.tcl flow/reroute.tcl \
+  $(TIMED_STAGE)
+	$(call pnr_stage,eco3)
+eco3: $(BUILD_DIR)/eco3/$(DESIGN).odb
+
+# The same script patches release 1.0's synthesized netlist, which sign-off
+# compares the final netlist with.
+ECO_SYNTH_NETLIST := $(BUILD_DIR)/eco3/synth/$(DESIGN).v
+$(ECO_SYNTH_NETLIST): $(NETLIST) flow/eco3.tcl flow/pin_gates.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	ECO_NETLIST=$(NETLIST) ECO_NETLIST_OUT=$@ $(call pnr_script,$(@D)/patch.log,flow/eco3.tcl) > /dev/null 2>&1 \
+	  || { tail -5 $(@D)/patch.log; exit 1; }
+eco-synth: $(ECO_SYNTH_NETLIST)
+
 # The final DEF and netlist are those of the level's last stage (the ECO
-# stage of release 1.1, the finish stage of the derivative), and the GDS is
+# stage of release 1.2, the finish stage of the derivative and its grade), and the GDS is
 # streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
 # have no layout and stay empty.
 VTS := R L SL
@@ -156,13 +189,14 @@ check: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl flow/config.
 	STAGE=place openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS)
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 final)
+	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 release11 eco3 final)
 
-# The whole sign-off of a level: its layout built to GDS (for release 1.1,
-# release 1.0's layout rebuilt and checked, and the ECO on it), the project's
+# The whole sign-off of a level: its layout built to GDS (for release 1.2,
+# the layouts of releases 1.0 and 1.1 rebuilt and checked, and the ECO on
+# them), the proofs that the level's file names in LEVEL_PREPARE, the project's
 # own checks, which rewrite their rows in signoff/pending, the floorplan
 # check's damaged copies of the final layout, the final netlist against the
 # RTL, and the sign-off command on every check. 'make signoff' prepares every
@@ -171,6 +205,10 @@ clean-layout:
 # outside CI, and its failures are the next work.
 SIGNOFF_ARGS ?= --record
 LEVELS := willemite_cls willemite_cls_d6 willemite_cls_d6_1200
+
+# A level's file names in LEVEL_PREPARE what its sign-off reads beyond the
+# final layout, and the proofs of its ECO.
+LEVEL_PREPARE ?=
 PREPARED := $(BUILD_DIR)/checks/prepared
 
 .PHONY: signoff level-prepare level-signoff $(addprefix prepare-,$(LEVELS))
@@ -188,7 +226,7 @@ $(addprefix prepare-,$(LEVELS)): prepare-%:
 
 level-prepare:
 	@rm -f $(PREPARED)
-	$(MAKE) --no-print-directory final-checksums
+	$(MAKE) --no-print-directory final-checksums $(LEVEL_PREPARE)
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv
@@ -204,6 +242,7 @@ endif
 
 -include scripts/ci.mk
 -include tools/equiv.mk
+-include tools/scope.mk
 
 -include scripts/checks.mk
 -include flow/views.mk

@@ -126,8 +126,12 @@ set port_synchronizers {u_stream_port_reset u_result_port_reset}
 set reset_feed_buffer BUFx12f_ASAP7_75t_SL
 set reset_feed_inverter INVx3_ASAP7_75t_SL
 # A level whose RTL closes the stream and result ports on core_rst_n itself
-# gives each of them a last gate on the reset pin.
+# gives each of them a last gate on the reset pin. The views of release 1.2
+# take it from the environment, as the constraints do.
 set pin_reset_gates 0
+if {[info exists ::env(PIN_RESET_GATES)] && $::env(PIN_RESET_GATES)} {
+  set pin_reset_gates 1
+}
 set pin_reset_gate AND2x2_ASAP7_75t_SL
 set tie_high_master TIEHIx1_ASAP7_75t_R
 set removal_delay_buffer BUFx2_ASAP7_75t_R

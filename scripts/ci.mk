@@ -27,9 +27,11 @@ ci-bench:
 	$(signoff_idle)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
+# A level's file may set variables of its sign-off configuration for the
+# placed design (CI_EARLY_ARGS).
 ci-early: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(signoff_idle)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS) --out $(CI_DIR)/early
 
 # $(call damaged_floorplans,STAGE,FOLDER): damaged copies of a stage's DEF,
 # which the floorplan check must fail, in FOLDER under the build folder.

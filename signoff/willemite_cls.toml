@@ -1,21 +1,30 @@
 include = "signoff/willemite_cls.limits.toml"
-design = "design.json"
+design = "designs/willemite_cls_1_2.json"
 patience = 3
 
 related_clocks = [["core_clk", "axil_clk"]]
 
+# Release 1.2's port gates on the reset pin carry one setup exception in the
+# func constraints. CI's early run on release 1.0's placement, which has no
+# such gates, sets this to 0.
+[vars]
+pin_reset_gates = "1"
+
 [files]
-synth = "build/synth/willemite_cls.v"
+synth = "build/eco3/synth/willemite_cls.v"
 def = "build/final/willemite_cls.def"
 gds = "build/final/willemite_cls.gds"
 
-# Release 1.1 is an ECO of release 1.0, whose finished layout the flow
-# rebuilds and checks against its checksums as the start. Chip integration
-# takes 1.1 in place of 1.0, so ports, pin shapes, pin order, outline and
-# logic stay. Sizes, buffers, placement, routing and the M6 ties may change.
+# Release 1.2 is a functional ECO of release 1.1's routed layout, which the
+# flow rebuilds and checks against its checksums as the start. Chip
+# integration takes 1.2 in place of 1.1, so ports, pin shapes, pin order,
+# outline, placement and clock tree stay, apart from the cells named here.
+# The synthesized netlist above is release 1.0's with the same patch.
 [frozen]
-start = "build/start/willemite_cls.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
+start = "build/release11/willemite_cls.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["reset_bypass_0", "reset_bypass_1", "reset_bypass_2", "reset_bypass_3", "axil_clk_delay10459"]
+reason = "reset_bypass_0 to reset_bypass_3 fed the reset bypass inputs of the stream and result port gates, which the ECO ties to their reset-high value, so they drive nothing and are removed; axil_clk_delay10459, the first delay buffer at the root of the axil_clk tree, goes from SLVT to LVT in its footprint and wires, which takes the axil_clk lead on the mean core_clk arrival from 19.6 to 16.7 ps at SS and from 16.6 to 15.7 ps at FF in the ECO stage's reading"
 
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -23,6 +32,7 @@ lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { PIN_RESET_GATES = "$pin_reset_gates" }
 
 [[mode]]
 name = "shift"

@@ -1,15 +1,43 @@
-# Release 1.1: five dimensions, eleven SRAMs. Release 1.0's stages, its start
-# checked by checksum, then the ECO stage.
+# Release 1.2: five dimensions, eleven SRAMs. Release 1.0's stages, its start
+# checked by checksum, release 1.1's ECO stage and its result checked by
+# checksum, then the functional ECO of release 1.2.
 LEVEL_FOLDER :=
 DESIGN_JSON := design.json
 export LEVEL_SETTINGS :=
-FINAL_STAGE := eco2
+FINAL_STAGE := eco3
 VIEW_CELL := willemite_cls
 PICTURE ?= doc/layout.png
 ROUTED_PICTURE ?= doc/layout_routed.png
 PIN_TABLE ?= doc/pin_table.rst
 
+# Synthesis and the stages of releases 1.0 and 1.1 read design.json. The
+# proofs, benches and views of release 1.2 read its own description, which
+# sets the port gates on the reset pin.
+CHECK_DESIGN_JSON := designs/willemite_cls_1_2.json
+VIEW_ENV := PIN_RESET_GATES=1
+
 # release 1.1's final DEF and netlist, which every build of this level must
-# give again
-FINAL_DEF_SHA256 := ac1b90d34c7822319c8be824d10198782dcd7f93004b2baead3d526968460f7e
-FINAL_NETLIST_SHA256 := f439c9457f514a8e6ee22ca3f8381bad20b8ff450a7750cd2695cb85f0672f8e
+# give again before release 1.2's ECO reads its database
+RELEASE11_DEF_SHA256 := ac1b90d34c7822319c8be824d10198782dcd7f93004b2baead3d526968460f7e
+RELEASE11_NETLIST_SHA256 := f439c9457f514a8e6ee22ca3f8381bad20b8ff450a7750cd2695cb85f0672f8e
+
+# the window check also holds the proof behind the setup exception of the
+# pin reset gates
+LEVEL_OWN_CHECKS := reset_window
+RESET_WINDOW_ARGS := --pin-gates
+
+# CI's early sign-off runs on release 1.0's placement, which has no port
+# gates, so the exception through the synchronizers' clears stays out.
+CI_EARLY_ARGS := -D pin_reset_gates=0
+
+# Sign-off reads the patched synthesized netlist. The ECO's own proofs: the
+# final netlist against release 1.1's with core_rst_n high, its damaged copy,
+# and what a synthesis with the define changes.
+LEVEL_PREPARE := eco-synth scope-equiv scope-equiv-damaged define-changes
+
+# views compared with release 1.1's, under the clock rule
+COMPARE_BEFORE_DIR = $(RELEASE11_VIEWS_DIR)
+COMPARE_BEFORE_NAME := release-1.1
+COMPARE_BEFORE_VIEWS := views-release11
+COMPARE_AFTER_NAME := release-1.2
+COMPARE_CLOCK_RULE := 1

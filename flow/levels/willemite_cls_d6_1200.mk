@@ -30,3 +30,8 @@ COMPARE_BEFORE_DIR := $(BUILD_ROOT)/d6/views
 COMPARE_BEFORE_CELL := willemite_cls_d6
 COMPARE_BEFORE_NAME := d6
 COMPARE_AFTER_NAME := d6_1200
+
+# release 2.1's final DEF and netlist, which every build of this level must
+# give again
+FINAL_DEF_SHA256 := 1d23f102368a9c256e3216b5fa318b741ac578de433cca75ac23a9309cab5c8c
+FINAL_NETLIST_SHA256 := 2254b8870c75d5c462a315402063d970b4cb260ca5c96ad0e2b97eab24e888ee
