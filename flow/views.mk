@@ -11,6 +11,10 @@ VIEW_TIMEOUT ?= 1800
 VIEW_LOG_LINES ?= 20
 PYTHON_EXE ?= python3
 
+# NAME=VALUE words for the environment of every view session, such as
+# PIN_RESET_GATES=1 for a level with port gates on the reset pin
+VIEW_ENV ?=
+
 # The model's tables are read at their index points, except the output load,
 # which falls between two of them, so model and layout agree to a few tenths
 # of a ps, and 2 ps, a tenth of the clock-port skew budget, is still far below
@@ -31,6 +35,14 @@ $(LAYOUT_LIST): views-layout-changed
 	@if [ -n "$(VIEW_GDS)" ] && [ $(VIEW_GDS) -ot $(VIEW_DATABASE) ]; then \
 	  echo "$(VIEW_GDS) is older than $(VIEW_DATABASE): run make final"; exit 1; fi
 	@stat -c '%n %s %Y' $(HANDOFF_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The session environment changes the constraints and the models, so the
+# views hang on it in the same way.
+ENVIRONMENT_LIST := $(VIEWS_DIR)/logs/environment.txt
+$(ENVIRONMENT_LIST): views-layout-changed
+	@mkdir -p $(@D)
+	@echo '$(VIEW_ENV)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Every view and its file carry the level's cell name (VIEW_CELL), which for
@@ -87,13 +99,13 @@ $(VIEW_SDC): $(SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-ABSTRACT_INPUTS := $(LAYOUT_LIST) flow/views.tcl flow/config.tcl flow/load.tcl $(LEVEL_SETTINGS)
+ABSTRACT_INPUTS := $(LAYOUT_LIST) $(ENVIRONMENT_LIST) flow/views.tcl flow/config.tcl flow/load.tcl $(LEVEL_SETTINGS)
 VIEW_INPUTS := $(ABSTRACT_INPUTS) $(VIEW_SDC)
 
 # $(call view_session,LOG,SETTINGS): one session, with SETTINGS in its environment
 define view_session
 	@mkdir -p $(VIEWS_DIR)/logs
-	@$(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CELL=$(VIEW_CELL) \
+	@$(VIEW_ENV) $(2) VIEW_DATABASE=$(VIEW_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CELL=$(VIEW_CELL) \
 	  timeout $(VIEW_TIMEOUT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(VIEWS_DIR)/logs/$(1).log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -n $(VIEW_LOG_LINES) $(VIEWS_DIR)/logs/$(1).log; exit 1; }
@@ -161,52 +173,114 @@ views-table-damaged: $(VIEWS_DIR)/$(VIEW_CELL).lef $(PIN_TABLE) scripts/pin_tabl
 # own. Its GDS is not in the build folder, so these views have none.
 START_VIEWS_DIR ?= $(BUILD_DIR)/views-1.0
 START_VIEW_SETTINGS := VIEWS_DIR=$(START_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/finish/$(DESIGN).odb \
-  VIEW_DEF=$(BUILD_DIR)/start/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/start/$(DESIGN).v VIEW_GDS=
+  VIEW_DEF=$(BUILD_DIR)/start/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/start/$(DESIGN).v VIEW_GDS= VIEW_ENV=
 
-.PHONY: views-start views-compare views-compare-damaged views-table-damaged
+# Release 1.1, the layout that release 1.2 starts from, in the same way, from
+# its ECO database and the checked copies of its DEF and netlist. It has no
+# port gates, so its sessions run without the level's environment.
+RELEASE11_VIEWS_DIR ?= $(BUILD_DIR)/views-1.1
+RELEASE11_VIEW_SETTINGS := VIEWS_DIR=$(RELEASE11_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/eco2/$(DESIGN).odb \
+  VIEW_DEF=$(BUILD_DIR)/release11/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/release11/$(DESIGN).v VIEW_GDS= VIEW_ENV=
+
+.PHONY: views-start views-release11 views-compare views-compare-damaged views-table-damaged
 .PHONY: views-compare-grade views-compare-grade-damaged
 .NOTPARALLEL: views-compare views-compare-damaged views-compare-grade views-compare-grade-damaged
 views-start:
 	@$(MAKE) --no-print-directory views $(START_VIEW_SETTINGS)
 
-# the two sides of a comparison, release 1.0 and release 1.1 unless the level
-# names others
+views-release11:
+	@$(MAKE) --no-print-directory views $(RELEASE11_VIEW_SETTINGS)
+
+# The two sides of a comparison, release 1.0 and release 1.1 unless the
+# level names others (release 1.1 and release 1.2 with the clock rule below,
+# for the released level)
 COMPARE_BEFORE_DIR ?= $(START_VIEWS_DIR)
 COMPARE_BEFORE_CELL ?= $(VIEW_CELL)
 COMPARE_BEFORE_NAME ?= release-1.0
+COMPARE_BEFORE_VIEWS ?= views-start
+COMPARE_BEFORE_ENV ?=
 COMPARE_AFTER_DIR ?= $(VIEWS_DIR)
 COMPARE_AFTER_CELL ?= $(VIEW_CELL)
 COMPARE_AFTER_NAME ?= release-1.1
+COMPARE_AFTER_ENV ?= $(VIEW_ENV)
 
 # The pins must be equal, and the obstructions and timing are reported.
 COMPARE_VIEWS = $(PYTHON_EXE) scripts/compare_views.py --cells $(COMPARE_BEFORE_CELL) $(COMPARE_AFTER_CELL) \
   --corners $(VIEW_CORNERS) --names $(COMPARE_BEFORE_NAME) $(COMPARE_AFTER_NAME) \
   --before $(COMPARE_BEFORE_DIR) --after $(COMPARE_AFTER_DIR)
-COMPARE_REPORT := $(VIEWS_DIR)/compare.txt
-views-compare: views views-start scripts/compare_views.py
-	@$(COMPARE_VIEWS) > $(COMPARE_REPORT); status=$$?; cat $(COMPARE_REPORT); exit $$status
 
-# Damaged abstract of release 1.1: the shape of s_axis_tvalid one M7 track
-# (0.064 um) east. The comparison must fail on that pin.
-views-compare-damaged: views views-start scripts/compare_views.py
-	@mkdir -p $(DAMAGED_VIEWS_DIR)
-	awk '/^  PIN / { pin = $$2 } pin == "s_axis_tvalid" && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; $$0 = "        " $$0 } 1' \
-	  $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef > $(DAMAGED_VIEWS_DIR)/moved_pin.lef
-	@if cmp -s $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef; then echo "the copy is not damaged"; exit 1; fi
-	@$(COMPARE_VIEWS) --after-lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef > $(DAMAGED_VIEWS_DIR)/compare.txt; status=$$?; \
-	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare.txt; \
-	  if [ $$status -ne 1 ] || ! grep -q '^  fault  pin s_axis_tvalid:' $(DAMAGED_VIEWS_DIR)/compare.txt; then \
-	    echo "the comparison did not fail on the moved pin (exit $$status)"; exit 1; fi
-
-# A speed grade against its base level, such as the derivative's 1.2 GHz
-# grade against the derivative. The pins must be equal as above, and the mean
-# clock arrivals of both sides are shown as well. The base level's views are
-# not built here (make views LEVEL=willemite_cls_d6).
+# the same with the mean clock arrivals of both sides
 ARRIVAL_CLOCKS ?= core_clk axil_clk
 ARRIVAL_LIMIT ?= 10
 COMPARE_ARRIVALS := $(COMPARE_BEFORE_DIR)/logs/arrivals.txt $(COMPARE_AFTER_DIR)/logs/arrivals.txt
 COMPARE_GRADE_VIEWS = $(COMPARE_VIEWS) --arrivals $(COMPARE_ARRIVALS) --arrival-clocks $(ARRIVAL_CLOCKS) \
   --arrival-limit $(ARRIVAL_LIMIT)
+
+# Clock rule: every arc figure of every port at every corner may change by
+# its clock's change in mean arrival and the tolerance, and the
+# clock-to-output figures of the gated ports may also grow by their gate's
+# delay. The figures from core_rst_n are shown and not judged.
+# The tolerance covers what the patch's routing does to its neighbours. With
+# only the axil_clk root buffer swapped, every axil_clk register arrived
+# 3.0 ps later at SS to within 0.001 ps and every figure followed its clock
+# to within 0.18 ps. In release 1.2's build, where the reset feed net is
+# routed again to reach the new gates, scan_in[6]'s setup at SS moved 1.4 ps
+# more than its clock, by coupling to that net, and every other figure 0.6 ps
+# or less. 2 ps is the tolerance of the view check between model and layout.
+CLOCK_RULE_TOLERANCE ?= 2
+COMPARE_RULE_VIEWS = $(COMPARE_GRADE_VIEWS) --clock-rule $(CLOCK_RULE_TOLERANCE) \
+  --arc-list $(VIEWS_DIR)/compare_arcs.csv
+COMPARE_LEVEL_VIEWS = $(if $(COMPARE_CLOCK_RULE),$(COMPARE_RULE_VIEWS),$(COMPARE_VIEWS))
+COMPARE_INPUTS := views $(COMPARE_BEFORE_VIEWS) $(if $(COMPARE_CLOCK_RULE),$(COMPARE_ARRIVALS)) scripts/compare_views.py
+
+COMPARE_REPORT := $(VIEWS_DIR)/compare.txt
+views-compare: $(COMPARE_INPUTS)
+	@$(COMPARE_LEVEL_VIEWS) > $(COMPARE_REPORT); status=$$?; cat $(COMPARE_REPORT); exit $$status
+
+# Damaged abstract of the later release: the shape of s_axis_tvalid one M7
+# track (0.064 um) east. The comparison must fail on that pin.
+views-compare-damaged: $(COMPARE_INPUTS)
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	awk '/^  PIN / { pin = $$2 } pin == "s_axis_tvalid" && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; $$0 = "        " $$0 } 1' \
+	  $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef > $(DAMAGED_VIEWS_DIR)/moved_pin.lef
+	@if cmp -s $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL).lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef; then echo "the copy is not damaged"; exit 1; fi
+	@$(COMPARE_LEVEL_VIEWS) --after-lef $(DAMAGED_VIEWS_DIR)/moved_pin.lef > $(DAMAGED_VIEWS_DIR)/compare.txt; status=$$?; \
+	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^  fault  pin s_axis_tvalid:' $(DAMAGED_VIEWS_DIR)/compare.txt; then \
+	    echo "the comparison did not fail on the moved pin (exit $$status)"; exit 1; fi
+ifneq ($(COMPARE_CLOCK_RULE),)
+	$(damaged_setup_arc)
+endif
+
+# Damaged SS model of the later release: the setup tables of one AXI4-Lite
+# input moved by twice its allowance and 5 ps more, which leaves the figure at
+# least 5 ps beyond its allowance whichever way the release moved it. The
+# comparison must fail on that port.
+DAMAGED_SETUP_PORT := s_axil_awaddr[3]
+DAMAGED_LIB := $(DAMAGED_VIEWS_DIR)/$(COMPARE_AFTER_CELL)_SS.lib
+define damaged_setup_arc
+	@shift=$$(awk -v tolerance=$(CLOCK_RULE_TOLERANCE) \
+	    '$$1 == "mean" && $$2 == "SS" && $$3 == "axil_clk" { mean[FILENAME == ARGV[1]] = $$4 } \
+	    END { change = mean[0] - mean[1]; if (change < 0) change = -change; printf "%.2f", 2 * (change + tolerance) + 5 }' \
+	    $(COMPARE_ARRIVALS)); \
+	  echo "$(DAMAGED_SETUP_PORT) SS setup tables moved by $$shift ps"; \
+	  awk -v port='"$(DAMAGED_SETUP_PORT)"' -v shift=$$shift \
+	    '/^ *pin\(/ { inside = index($$0, port) > 0; type = "" } /^ *timing\(\)/ { type = "" } /timing_type :/ { type = $$3 } \
+	    inside && type ~ /^setup_/ && /"/ { line = ""; rest = $$0; \
+	      while (match(rest, /-?[0-9.]+/)) { line = line substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + shift); \
+	        rest = substr(rest, RSTART + RLENGTH) } \
+	      $$0 = line rest } 1' $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL)_SS.lib > $(DAMAGED_LIB)
+	@if cmp -s $(COMPARE_AFTER_DIR)/$(COMPARE_AFTER_CELL)_SS.lib $(DAMAGED_LIB); then echo "the copy is not damaged"; exit 1; fi
+	@$(COMPARE_RULE_VIEWS) --after-lib SS $(DAMAGED_LIB) > $(DAMAGED_VIEWS_DIR)/compare_setup.txt; status=$$?; \
+	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare_setup.txt; \
+	  if [ $$status -ne 1 ] || ! grep -qF ' input setup SS $(DAMAGED_SETUP_PORT): ' $(DAMAGED_VIEWS_DIR)/compare_setup.txt; then \
+	    echo "the comparison did not fail on the setup of $(DAMAGED_SETUP_PORT) (exit $$status)"; exit 1; fi
+endef
+
+# A speed grade against its base level, such as the derivative's 1.2 GHz
+# grade against the derivative. The pins must be equal as above, and the mean
+# clock arrivals of both sides are shown as well. The base level's views are
+# not built here (make views LEVEL=willemite_cls_d6).
 views-compare-grade: views $(COMPARE_ARRIVALS) scripts/compare_views.py
 	@$(COMPARE_GRADE_VIEWS) > $(VIEWS_DIR)/compare_grade.txt; status=$$?; cat $(VIEWS_DIR)/compare_grade.txt; exit $$status
 
@@ -269,9 +343,9 @@ $(ARRIVAL_SCRIPT_FILE): flow/views.mk
 arrival_inputs = $(ARRIVAL_SCRIPT_FILE) flow/config.tcl flow/load.tcl flow/report.tcl $(LEVEL_SETTINGS) \
   $(addprefix $(1)/$(2),.v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-# $(call arrival_session,DIR,CELL)
+# $(call arrival_session,DIR,CELL,ENV)
 define arrival_session
-	@ARRIVAL_VIEWS_DIR=$(1) ARRIVAL_CELL=$(2) ARRIVAL_CORNERS="$(VIEW_CORNERS)" ARRIVAL_CLOCKS="$(ARRIVAL_CLOCKS)" \
+	@$(3) ARRIVAL_VIEWS_DIR=$(1) ARRIVAL_CELL=$(2) ARRIVAL_CORNERS="$(VIEW_CORNERS)" ARRIVAL_CLOCKS="$(ARRIVAL_CLOCKS)" \
 	  ARRIVAL_FIGURES=$@ timeout $(VIEW_TIMEOUT) $(PNR) -no_init -no_splash -threads $(THREADS) -exit \
 	  -log $(1)/logs/arrivals.log $(ARRIVAL_SCRIPT_FILE) > /dev/null 2>&1 \
 	  || { rm -f $@; tail -n $(VIEW_LOG_LINES) $(1)/logs/arrivals.log; exit 1; }
@@ -279,12 +353,12 @@ define arrival_session
 endef
 
 $(COMPARE_BEFORE_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_BEFORE_DIR),$(COMPARE_BEFORE_CELL))
-	$(call arrival_session,$(COMPARE_BEFORE_DIR),$(COMPARE_BEFORE_CELL))
+	$(call arrival_session,$(COMPARE_BEFORE_DIR),$(COMPARE_BEFORE_CELL),$(COMPARE_BEFORE_ENV))
 
 # One rule serves both sides where they share a folder, as views-start does.
 ifneq ($(COMPARE_AFTER_DIR),$(COMPARE_BEFORE_DIR))
 $(COMPARE_AFTER_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL))
-	$(call arrival_session,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL))
+	$(call arrival_session,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL),$(COMPARE_AFTER_ENV))
 endif
 
 # The flow, the GDS merge and sign-off read the generated LEF. The RC table

@@ -151,6 +151,20 @@ if {[info exists ::env(VIEW_LAYOUT_TIMING)] && $::env(VIEW_LAYOUT_TIMING)} {
     puts $figures "insertion $earliest $latest $clock"
   }
 
+  # port gates on the reset pin, A to Y
+  # The late delay, the larger of rise and fall, is written at every corner,
+  # because the release comparison lets both clock-to-output bounds of the
+  # gated port grow by it.
+  if {$pin_reset_gates} {
+    foreach port $reset_feed_ports {
+      set gate reset_gate_$port
+      if {[get_cells -quiet $gate] eq ""} continue
+      set edge [get_timing_edges -from [get_pins $gate/A] -to [get_pins $gate/Y]]
+      set delay [expr {max([get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+      puts $figures [format "gate_delay %.3f %s %s" $delay $port $gate]
+    }
+  }
+
   # worst setup input with its gate inputs timed one by one
   # Where one signal reaches two inputs of a gate (core_rst_n on A1 and B1 of
   # an AO33 in the derivative), the model writer adds more for the inputs

@@ -329,6 +329,9 @@ def layout_figures(path):
                 figures[words[0]][(words[2], words[3])] = float(words[1])
             elif words and words[0] == "insertion" and len(words) == 4:
                 figures["insertion"][words[3]] = [float(words[1]), float(words[2])]
+            elif words and words[0] == "gate_delay" and len(words) == 4:
+                # port gate delays, for the release comparison only
+                continue
             elif words:
                 raise ValueError(f"{path}: cannot read {line.strip()}")
     missing = [kind for kind in ("setup", "hold", "output_max", "output_min", "insertion") if not figures.get(kind)]

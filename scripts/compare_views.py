@@ -2,6 +2,7 @@
 """Hand-off views of two releases or levels side by side: pins, obstructions, timing and clock arrivals"""
 
 import argparse
+import collections
 import fnmatch
 import os
 import sys
@@ -26,6 +27,12 @@ PORT_GROUPS = [
 
 # input-to-output arcs that must be in both releases
 NAMED_ARCS = [("core_rst_n", "s_axis_tready"), ("core_rst_n", "result_valid")]
+
+# Release 1.2 puts an AND on the reset pin last in the cone of each gated
+# port. The clock-to-output arcs of those ports may grow by the gate's delay,
+# and the arcs from the reset pin are shown without being judged.
+GATED_PORTS = ["s_axis_tready", "result_valid"]
+GATED_RESET = "core_rst_n"
 
 LATE_CORNER = "SS"
 EARLY_CORNER = "FF"
@@ -119,12 +126,14 @@ def compare_abstracts(before, after, names, out):
     return faults, changed
 
 
-def release_figures(directory, cell, corners, name):
-    """Port figures of every corner's model of one set of views"""
+def release_figures(directory, cell, corners, name, replaced=None):
+    """Port figures of every corner's model of one set of views, with a corner's model taken from elsewhere
+    where replaced names it"""
     figures = {}
     sdc = os.path.join(directory, f"{cell}.sdc")
     for corner in corners:
-        model = LibertyModel(os.path.join(directory, f"{cell}_{corner}.lib"))
+        path = (replaced or {}).get(corner) or os.path.join(directory, f"{cell}_{corner}.lib")
+        model = LibertyModel(path)
         if model.name != f"{cell}_{corner}":
             raise ValueError(f"{name}: library {model.name} where {cell}_{corner} belongs")
         clocks = [name for name, pin in model.pins.items() if pin["attributes"].get("clock") == "true"]
@@ -178,6 +187,119 @@ def timing_rows(before, after, names, pins, corners):
                 faults.append(f"{pair[0]} to {pair[1]} {figure}: no arc in {' and '.join(missing)}")
             rows.append((pair[0], f"to {pair[1]} {figure}", *values))
     return rows, faults
+
+
+def port_group(port):
+    return next((group for group, patterns in PORT_GROUPS
+                 if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns)), "other")
+
+
+def gate_delays(directory, corners):
+    """Delay of each port gate on the reset pin, in ps, by corner and port, from the layout timing of one set
+    of views"""
+    delays = {}
+    for corner in corners:
+        with open(os.path.join(directory, "logs", f"layout_{corner}.txt")) as report:
+            for line in report:
+                words = line.split()
+                if len(words) == 4 and words[0] == "gate_delay":
+                    delays[(corner, words[2])] = float(words[1])
+    return delays
+
+
+def clock_rule_figures(before, after, names, corners, shifts, delays, tolerance):
+    """Every arc figure of both sides with its allowance, which is the change in its clock's mean arrival at
+    its corner and the tolerance. The figures from the reset pin are marked as not judged."""
+    faults = []
+    figures = []
+    for corner in corners:
+        for figure, kind in (("input setup", "setup"), ("input hold", "hold"),
+                             ("clock to output max", "output_max"), ("clock to output min", "output_min")):
+            sides = [side[corner][kind] for side in (before, after)]
+            for port in sorted(set(sides[0]) | set(sides[1])):
+                if port not in sides[0] or port not in sides[1]:
+                    faults.append(f"{port} {figure} {corner}: no arc in {names[0 if port in sides[1] else 1]}")
+                    continue
+                clocks = [side[port][1] for side in sides]
+                if clocks[0] != clocks[1]:
+                    faults.append(f"{port} {figure} {corner}: related to {clocks[0]} in {names[0]}, "
+                                  f"{clocks[1]} in {names[1]}")
+                growth = delays.get((corner, port), 0.0) if kind.startswith("output") else 0.0
+                figures.append({"group": port_group(port), "figure": figure, "corner": corner, "port": port,
+                                "values": [side[port][0] for side in sides], "clock": clocks[1],
+                                "judged": port != GATED_RESET, "growth": growth})
+        for figure, kind in (("max", "through_max"), ("min", "through_min")):
+            sides = [side[corner][kind] for side in (before, after)]
+            for pair in sorted(set(sides[0]) | set(sides[1])):
+                if pair not in sides[0] or pair not in sides[1]:
+                    faults.append(f"{pair[0]} to {pair[1]} {figure} {corner}: no arc in "
+                                  f"{names[0 if pair in sides[1] else 1]}")
+                    continue
+                # An input-to-output arc follows the clock of its output.
+                output = after[corner]["output_max"].get(pair[1])
+                figures.append({"group": pair[0], "figure": f"to {pair[1]} {figure}", "corner": corner,
+                                "port": pair[1], "values": [side[pair] for side in sides],
+                                "clock": output[1] if output else None,
+                                "judged": pair[0] != GATED_RESET, "growth": 0.0})
+    for entry in figures:
+        entry["change"] = entry["values"][1] - entry["values"][0]
+        shift = shifts.get((entry["corner"], entry["clock"]), 0.0)
+        entry["allowance"] = abs(shift) + tolerance
+        # room left within the allowance, in the direction the figure moved
+        limit = entry["allowance"] + (entry["growth"] if entry["change"] > 0 else 0.0)
+        entry["margin"] = limit - abs(entry["change"])
+    return figures, faults
+
+
+def allowance_text(entry):
+    if not entry["judged"]:
+        return "not judged"
+    if entry["growth"]:
+        return f"-{entry['allowance']:.1f}/+{entry['allowance'] + entry['growth']:.1f}"
+    return f"+-{entry['allowance']:.1f}"
+
+
+def clock_rule_rows(figures, names, out):
+    """The figure nearest its allowance in every group, figure and corner, the reset pin's figures side by
+    side, and a fault for every figure beyond its allowance"""
+    width = max(8, *map(len, names))
+    out.append("")
+    out.append("Timing models, in ps, read at ideal port slews and the constraints' output load, without derate.")
+    out.append("Each figure of every port at every corner may move by its clock's change in mean arrival and the")
+    out.append(f"tolerance, and the clock-to-output figures of {' and '.join(GATED_PORTS)} may also grow by their")
+    out.append("gate's delay. A row shows the figure nearest its allowance in its group.")
+    out.append(f"  {'group':18} {'figure':26} {'corner':6} {names[0]:>{width}} {names[1]:>{width}} {'diff':>7} "
+               f"{'allowed':>11}  port")
+    nearest = {}
+    counts = collections.Counter()
+    for entry in figures:
+        if entry["judged"]:
+            key = (entry["group"], entry["figure"], entry["corner"])
+            counts[key] += 1
+            if key not in nearest or entry["margin"] < nearest[key]["margin"]:
+                nearest[key] = entry
+    order = {group: index for index, (group, _) in enumerate(PORT_GROUPS)}
+    for key in sorted(nearest, key=lambda key: (order.get(key[0], len(order)), key[1], key[2])):
+        out.append(clock_rule_line(nearest[key], width) + (f", nearest of {counts[key]}" if counts[key] > 1 else ""))
+    out.append("")
+    out.append(f"Figures of the arcs from {GATED_RESET}, not judged.")
+    for entry in figures:
+        if not entry["judged"]:
+            out.append(clock_rule_line(entry, width))
+    faults = [f"{entry['group']} {entry['figure']} {entry['corner']} {entry['port']}: {entry['values'][0]:.1f} "
+              f"to {entry['values'][1]:.1f} ps ({entry['change']:+.1f}), allowed {allowance_text(entry)} "
+              f"on {entry['clock'] or 'no clock'}"
+              for entry in figures if entry["judged"] and entry["margin"] < 0]
+    for fault in faults:
+        out.append(f"  fault  {fault}")
+    return faults
+
+
+def clock_rule_line(entry, width):
+    difference = entry["change"]
+    shown = f"{difference:+7.1f}" if abs(difference) >= SAME else f"{'0.0':>7}"
+    return (f"  {entry['group']:18} {entry['figure']:26} {entry['corner']:6} {entry['values'][0]:{width}.1f} "
+            f"{entry['values'][1]:{width}.1f} {shown} {allowance_text(entry):>11}  {entry['port']}")
 
 
 def mean_arrivals(path):
@@ -235,37 +357,9 @@ def arrival_rows(paths, names, corners, clocks, limit, out):
     return flags, faults, compared
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--cells", nargs=2, required=True, metavar=("BEFORE", "AFTER"),
-                        help="cell name of each side's views")
-    parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--names", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
-    parser.add_argument("--before", required=True, help="views folder of the earlier release")
-    parser.add_argument("--after", required=True, help="views folder of the later release")
-    parser.add_argument("--after-lef", help="abstract to take in place of the later release's own")
-    parser.add_argument("--arrivals", nargs=2, metavar=("BEFORE", "AFTER"),
-                        help="mean clock arrivals of each side, as the arrival session writes them")
-    parser.add_argument("--arrival-clocks", nargs="+", default=["core_clk", "axil_clk"])
-    parser.add_argument("--arrival-limit", type=float, default=10.0,
-                        help="difference in ps beyond which a mean arrival is flagged")
-    options = parser.parse_args()
-    for corner in (LATE_CORNER, EARLY_CORNER):
-        if corner not in options.corners:
-            raise ValueError(f"corner {corner} is needed")
-    names = options.names
-
-    out = [f"Views of {names[1]} ({options.after}) against {names[0]} ({options.before})", ""]
-    cells = options.cells
-    lef_before = os.path.join(options.before, f"{cells[0]}.lef")
-    lef_after = options.after_lef or os.path.join(options.after, f"{cells[1]}.lef")
-    pin_faults, obstruction_changes = compare_abstracts(lef_before, lef_after, names, out)
-
-    before = release_figures(options.before, cells[0], options.corners, names[0])
-    after = release_figures(options.after, cells[1], options.corners, names[1])
-    pins = set(LibertyModel(os.path.join(options.after, f"{cells[1]}_{LATE_CORNER}.lib")).pins)
-    rows, timing_faults = timing_rows(before, after, names, pins, options.corners)
-
+def group_section(before, after, names, pins, corners, out):
+    """The worst figure of every port group side by side"""
+    rows, faults = timing_rows(before, after, names, pins, corners)
     out.append("")
     out.append("Timing models, in ps, read at ideal port slews and the constraints' output load, without derate.")
     out.append("Setup and hold are the worst over all corners, and each figure names its port and corner.")
@@ -283,23 +377,104 @@ def main():
         where = [f"{value[1]} {value[2]}" for value in (value_before, value_after) if value]
         note = where[0] if len(set(where)) == 1 else f"{where[0]} in {names[0]}, {where[-1]} in {names[1]}"
         out.append(f"  {group:18} {figure:26} {' '.join(shown)}  {note}")
-    for fault in timing_faults:
+    for fault in faults:
         out.append(f"  fault  {fault}")
+    return faults, f"{changed} of {len(rows)} timing figures changed, "
+
+
+def clock_rule_section(options, before, after, out):
+    """Every figure judged by the clock rule, with the gate delays that it takes"""
+    names = options.names
+    arrivals = [mean_arrivals(path) for path in options.arrivals]
+    shifts = {key: arrivals[1][key][0] - arrivals[0][key][0] for key in arrivals[0] if key in arrivals[1]}
+    delays = gate_delays(options.after, options.corners)
+    figures, faults = clock_rule_figures(before, after, names, options.corners, shifts, delays, options.clock_rule)
+    out.append("")
+    out.append(f"Port gate delays of {names[1]}, in ps: "
+               + (", ".join(f"{port} {corner} {delay:.1f}" for (corner, port), delay in sorted(delays.items()))
+                  or "none"))
+    for port in GATED_PORTS:
+        missing = [corner for corner in options.corners if (corner, port) not in delays]
+        if missing:
+            out.append(f"  note   no gate delay of {port} at {' '.join(missing)}, so its figures may not grow")
+    beyond = clock_rule_rows(figures, names, out)
+    for fault in faults:
+        out.append(f"  fault  {fault}")
+    if options.arc_list:
+        with open(options.arc_list, "w") as listing:
+            listing.write(f"group,figure,corner,port,{names[0]},{names[1]},diff,allowed,clock\n")
+            for entry in figures:
+                listing.write(f"{entry['group']},{entry['figure']},{entry['corner']},{entry['port']},"
+                              f"{entry['values'][0]:.2f},{entry['values'][1]:.2f},{entry['change']:+.2f},"
+                              f"{allowance_text(entry)},{entry['clock'] or ''}\n")
+    judged = sum(1 for entry in figures if entry["judged"])
+    reset_changed = sum(1 for entry in figures if not entry["judged"] and abs(entry["change"]) >= SAME)
+    note = (f"{judged - len(beyond)} of {judged} arc figures within their allowance, "
+            f"{reset_changed} of {len(figures) - judged} from {GATED_RESET} changed, ")
+    return faults + beyond, note
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cells", nargs=2, required=True, metavar=("BEFORE", "AFTER"),
+                        help="cell name of each side's views")
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--names", nargs=2, required=True, metavar=("BEFORE", "AFTER"))
+    parser.add_argument("--before", required=True, help="views folder of the earlier release")
+    parser.add_argument("--after", required=True, help="views folder of the later release")
+    parser.add_argument("--after-lef", help="abstract to take in place of the later release's own")
+    parser.add_argument("--arrivals", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="mean clock arrivals of each side, as the arrival session writes them")
+    parser.add_argument("--arrival-clocks", nargs="+", default=["core_clk", "axil_clk"])
+    parser.add_argument("--arrival-limit", type=float, default=10.0,
+                        help="difference in ps beyond which a mean arrival is flagged")
+    parser.add_argument("--after-lib", nargs=2, metavar=("CORNER", "FILE"),
+                        help="timing model to take in place of the later release's own at one corner")
+    parser.add_argument("--clock-rule", type=float, metavar="TOLERANCE",
+                        help="judge every arc figure against its clock's change in mean arrival, with this many "
+                             "ps more, and the gated ports' clock-to-output figures also against their gate")
+    parser.add_argument("--arc-list", help="file for every judged figure with its allowance")
+    options = parser.parse_args()
+    for corner in (LATE_CORNER, EARLY_CORNER):
+        if corner not in options.corners:
+            raise ValueError(f"corner {corner} is needed")
+    if options.clock_rule is not None and not options.arrivals:
+        raise ValueError("the clock rule needs the mean arrivals of both sides")
+    names = options.names
+
+    out = [f"Views of {names[1]} ({options.after}) against {names[0]} ({options.before})", ""]
+    cells = options.cells
+    lef_before = os.path.join(options.before, f"{cells[0]}.lef")
+    lef_after = options.after_lef or os.path.join(options.after, f"{cells[1]}.lef")
+    pin_faults, obstruction_changes = compare_abstracts(lef_before, lef_after, names, out)
+
+    before = release_figures(options.before, cells[0], options.corners, names[0])
+    after = release_figures(options.after, cells[1], options.corners, names[1],
+                            dict([options.after_lib]) if options.after_lib else None)
 
     # Arrivals beyond the limit are flagged for the integration notes and do
     # not fail the comparison.
+    arrival_out = []
     arrival_note = ""
     arrival_faults = []
     if options.arrivals:
         flags, arrival_faults, compared = arrival_rows(options.arrivals, names, options.corners,
-                                                       options.arrival_clocks, options.arrival_limit, out)
+                                                       options.arrival_clocks, options.arrival_limit, arrival_out)
         arrival_note = f"{len(flags)} of {compared} mean clock arrivals beyond {options.arrival_limit:g} ps" \
             + (" (flagged), " if flags else ", ")
+
+    if options.clock_rule is not None:
+        out += arrival_out
+        timing_faults, timing_note = clock_rule_section(options, before, after, out)
+    else:
+        pins = set(LibertyModel(os.path.join(options.after, f"{cells[1]}_{LATE_CORNER}.lib")).pins)
+        timing_faults, timing_note = group_section(before, after, names, pins, options.corners, out)
+        out += arrival_out
 
     faults = pin_faults + timing_faults + arrival_faults
     out.append("")
     out.append(f"compare  pins {'equal' if not pin_faults else f'differ ({len(pin_faults)})'}, "
-               f"obstructions differ on {obstruction_changes} layers, {changed} of {len(rows)} timing figures changed, "
+               f"obstructions differ on {obstruction_changes} layers, {timing_note}"
                f"{arrival_note}{'pass' if not faults else f'{len(faults)} faults'}")
     print("\n".join(out))
     return 1 if faults else 0
