@@ -67,8 +67,8 @@ scope-equiv-damaged: $(FINAL_NETLIST) $(RELEASE11_NETLIST) scripts/swap_gate.py
 	  SCOPE_DIR=$(SCOPE_DAMAGED_DIR),NOT-EQUIVALENT (exit 1))
 
 # synthesis with the pin reset gates
-DEFINE_SYNTH_DIR ?= $(BUILD_DIR)/synth_define
-DEFINE_RTL_DEFINES ?= CLS_DIMENSIONS=5 CLS_PIN_RESET_GATES=1
+DEFINE_SYNTH_DIR ?= $(or $(RELEASE_SYNTH_DIR),$(BUILD_DIR)/synth_define)
+DEFINE_RTL_DEFINES ?= $(CHECK_DEFINES)
 
 define-synth:
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DEFINE_SYNTH_DIR) RTL_DEFINES="$(DEFINE_RTL_DEFINES)"
