@@ -31,9 +31,10 @@ RESET_WINDOW_ARGS := --pin-gates
 CI_EARLY_ARGS := -D pin_reset_gates=0
 
 # Sign-off reads the patched synthesized netlist. The ECO's own proofs: the
-# final netlist against release 1.1's with core_rst_n high, its damaged copy,
-# and what a synthesis with the define changes.
-LEVEL_PREPARE := eco-synth scope-equiv scope-equiv-damaged define-changes
+# final netlist against release 1.1's with core_rst_n high, and its damaged
+# copy; what a synthesis with the define changes; and the damaged copy of
+# the final netlist's paired job, which final-equiv runs afterwards.
+LEVEL_PREPARE := eco-synth scope-equiv scope-equiv-damaged define-changes final-equiv-damaged
 
 # views compared with release 1.1's, under the clock rule
 COMPARE_BEFORE_DIR = $(RELEASE11_VIEWS_DIR)
@@ -41,3 +42,7 @@ COMPARE_BEFORE_NAME := release-1.1
 COMPARE_BEFORE_VIEWS := views-release11
 COMPARE_AFTER_NAME := release-1.2
 COMPARE_CLOCK_RULE := 1
+
+# The final netlist is proved equal to the RTL with the define through a
+# synthesis of that RTL (tools/equiv.mk).
+RELEASE_SYNTH_DIR = $(BUILD_DIR)/synth_define
