@@ -367,3 +367,63 @@ was fixed in the plan and in the grade's limits before work began.
        start between 47.5% and 48.0%.
      - The floorplan check's ``utilization`` item on the grade's floorplan,
        held to 47.5% to 48.0% (47.8%); sign-off ``goals`` (die area)
+
+
+Release 1.2
+-----------
+
+The plan for release 1.2, which brings the port gates on the reset pin to the
+five-dimension level as a functional ECO of release 1.1's routed layout, was
+reviewed once by reading, looking for faults in ordinary operation, at limits
+and mode changes, and against the budgets. The patch held as logic: in
+functional mode the gated ready equals the RTL with the define, and in test
+mode the new gate gives what the tied bypass gave. Three cases held, F1 to F3,
+in how the plan fits the build and the checks, and each was fixed in the plan
+before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The define in the level's design description would reach synthesis,
+       so that ``make`` could no longer rebuild release 1.0 and its start
+       checksums would miss. In the flow's settings it would change 1.0's
+       timing-driven stages, and in sign-off's ``func`` mode alone CI's early
+       run on 1.0's placement would except a path that is real there.
+     - serious
+     - Releases 1.0 and 1.1 keep their description and settings. Release
+       1.2 has a description of its own, read by the ECO stage's checks,
+       benches and views, and sign-off's ``func`` mode takes the exception
+       from a variable that CI's early run sets to 0.
+     - The start and release 1.1 checksums in every ``make``; CI's early
+       sign-off of release 1.0's placement without the exception; sign-off
+       ``bench``, ``equiv`` and ``rtl`` of release 1.2 with the define
+   * - F2
+     - Sign-off would compare 1.2's final netlist, which descends from
+       release 1.0's synthesis, with a fresh synthesis with the define.
+       Their structures differ, and undecided points fail the comparison.
+     - serious
+     - The ECO script patches release 1.0's synthesized netlist as it
+       patches the layout, and that netlist is sign-off's synthesized
+       netlist. The synthesis with the define only shows what changed.
+     - Sign-off ``equiv`` against the patched netlist; ``make final-equiv``
+       against the RTL with the define; ``make scope-equiv`` against release
+       1.1 with ``core_rst_n`` high, and its damaged copy; ``make
+       define-changes``
+   * - F3
+     - The views comparison would count any change of 0.05 ps, yet the new
+       gate adds about 20 ps to two clock-to-output arcs and a change at a
+       tree's root moves every arc of that clock's ports, so a correct ECO
+       would fail or be waived unchecked.
+     - serious
+     - Each port group's arcs may move by its clock's change in mean
+       arrival, shown side by side, and the two gated ports' clock-to-output
+       arcs also by the gate's delay. Only arcs from ``core_rst_n`` may
+       change beyond that.
+     - ``make views-compare`` (release 1.1 against 1.2) and its damaged copy

@@ -11,8 +11,11 @@ interface*), and why it is built this way in the specification
 
 Unless a section says otherwise, the figures here come from the layout of
 release 1.1 and its whole sign-off run from a clean checkout,
-release-1.1-record. The README names the release commit, and the run is a row
-of the table of runs.
+release-1.1-record. Release 1.2 leaves them as they were, except the clock
+arrivals and the reset figures, which *Clocks*, *Resets* and *Changes from
+release 1.1* give for release 1.2 from its record run, release-1.2-record.
+The README names the release commits, and the runs are rows of the table of
+runs.
 
 Release 2.0 adds a second level, the six-dimension derivative
 ``willemite_cls_d6`` of 328.86 x 164.43 um with the same ports. The chip takes
@@ -220,20 +223,20 @@ clock arrival at the block's registers, counted from the port, was:
      - ``axil_clk``
    * - SS
      - 328.5 ps
-     - 308.3 ps
+     - 311.3 ps
    * - TT
-     - 247.3 ps
-     - 229.7 ps
+     - 247.4 ps
+     - 231.5 ps
    * - FF
-     - 201.6 ps
-     - 184.1 ps
+     - 201.7 ps
+     - 185.0 ps
 
-These are sign-off's figures in run release-1.1-record. ``axil_clk`` leads by
-20.1 ps at SS (18.3 ps in release 1.0), a little over the 20 ps to which the
-plan balances the trees. Every path between the clocks is timed with these
-arrivals. The difference at the ports, up to 20 ps either way, adds to that lead or
-takes from it, and the constraints cover both cases.
-
+These are sign-off's figures in run release-1.2-record. ``axil_clk`` leads by
+17.2 ps at SS, within the 20 ps to which the plan balances the trees (20.1 ps
+in release 1.1, whose ``core_clk`` arrivals were the same to 0.1 ps and whose
+``axil_clk`` arrived 3.0 ps earlier). Every path between the clocks is timed
+with these arrivals. The difference at the ports, up to 20 ps either way, adds
+to that lead or takes from it, and the constraints cover both cases.
 
 Resets
 ------
@@ -271,14 +274,19 @@ clears.
 The constraints give both reset ports an input delay of 100 ps (min) to
 200 ps (max) from ``axil_clk``, so the assertion paths to the ready outputs
 and the recovery and removal checks of the synchronizers are timed. In
-release-1.1-record the worst removal slack was 10.4 ps at SS, on
-``u_stream_port_reset``, and the worst assertion path, ``core_rst_n`` to
-``s_axis_tready``, passed by 55.5 ps. That path is counted from the late clock
-arrival at the budget's reference pin, as sign-off reads it. A timer that
-counts the output budget from the early arrival reads it 0.8 ps short (8.5 ps
-in release 1.0, see the README). A reset released earlier than 100 ps
-after the edge is not covered by these checks.
-
+release-1.2-record the worst removal slack was 12.7 ps at SS, on
+``u_stream_port_reset``. The assertion of ``core_rst_n`` reaches
+``s_axis_tready`` and ``result_valid`` through an AND gate on the reset pin's
+level, and passes by 85.1 and 136.3 ps at SS when the output budget counts
+from the early clock arrival at its reference pin, as the flow reads it, and
+by more in sign-off's reading from the late arrival (189.2 ps for
+``result_valid``; the ready register's path, +113.1 ps, is the worst of
+``s_axis_tready`` there). In release 1.1 the first reading was 0.8 ps short.
+The path through the synchronizers' clears to the ports is not timed for
+setup in release 1.2, because the gate on the pin closes the port first: the
+constraints hold that one exception, and the layout's flow proves on its
+netlist that ``core_rst_n`` at 0 holds both ports at 0. A reset released
+earlier than 100 ps after the edge is not covered by these checks.
 
 Power
 -----
@@ -480,10 +488,10 @@ run release-1.1-record.
      - 344.5, 246.0
      - +4.7, +2.2
 
-``make views-compare`` builds the views of both releases (``make views``
-into build/views/ and ``make views-start`` into build/views-1.0/, the latter
-from the checked start of the ECO) and writes the comparison to
-build/views/compare.txt. It fails when any pin of the abstract differs in
+In release 1.1 ``make views-compare`` built the views of both releases
+(``make views`` into build/views/ and ``make views-start`` into
+build/views-1.0/, the latter from the checked start of the ECO) and wrote the
+comparison to build/views/compare.txt. It fails when any pin of the abstract differs in
 name, direction, layer or shape, supply pins included, and it reports the
 obstructions layer by layer and each port group's worst setup and hold,
 clock-to-output at SS and FF and input-to-output arcs.
@@ -492,6 +500,82 @@ The handed-off constraints name the reference pin of every port budget, and
 the pins that release 1.1 names differ from release 1.0's, because the mean
 clock arrival moved with the rerouting. A chip that reads the budgets must
 take the constraints of release 1.1 with its models.
+
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 replaces release 1.1 under the same cell name, ``willemite_cls``,
+with the same abstract: pins, supply pins, pin order and obstructions are
+equal, and so are the outline, the placement of every cell that release 1.1
+had, the clock trees and the scan chains. It closes ``s_axis_tready`` and
+``result_valid`` on the level of ``core_rst_n`` through an AND gate in front
+of each port's output buffer, and it makes the first delay buffer of the
+``axil_clk`` tree slower by 3 ps at SS. The netlist, GDS, SPEF, timing models
+and constraints are new.
+
+What the chip sees change, from ``make views-compare`` (release 1.1's views
+against release 1.2's) in the release build of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release 1.1
+     - Release 1.2
+     - Difference
+   * - ``core_rst_n`` to ``s_axis_tready``, max at SS
+     - 158.5
+     - 72.4
+     - -86.1
+   * - ``core_rst_n`` to ``result_valid``, max at SS
+     - 157.5
+     - 71.2
+     - -86.4
+   * - ``core_rst_n`` to ``s_axis_tready``, min at FF
+     - 59.8
+     - 45.1
+     - -14.7
+   * - ``core_rst_n`` to ``result_valid``, min at FF
+     - 57.7
+     - 43.7
+     - -14.0
+   * - ``s_axis_tready`` clock-to-output, max at SS and min at FF
+     - 610.5, 245.3
+     - 629.5, 255.3
+     - +18.9, +10.0
+   * - ``result_valid`` clock-to-output, max at SS and min at FF
+     - 552.7, 242.9
+     - 568.1, 252.3
+     - +15.4, +9.4
+   * - mean ``axil_clk`` arrival at SS, TT and FF
+     - 309.5, 230.5, 184.5
+     - 312.5, 232.3, 185.5
+     - +3.0, +1.8, +1.0
+   * - mean ``core_clk`` arrival at SS, TT and FF
+     - 329.1, 247.2, 201.1
+     - 329.2, 247.3, 201.2
+     - +0.1, +0.1, +0.0
+
+The two clock-to-output arcs grow by the new gate (20.2 ps at SS, 11.3 to
+11.7 ps at FF), and every AXI4-Lite arc moves with the ``axil_clk`` arrival.
+The ``axil_clk`` lead on ``core_clk`` falls from 19.6 to 16.7 ps at SS, so
+the chip's trees keep their balance point and need no change. A chip timed
+with release 1.1's models must be timed again with release 1.2's, and it
+must take release 1.2's constraints, which hold one setup exception: the
+assertion of ``core_rst_n`` through the last stage of each port synchronizer
+to its port, which the gate on the pin closes first.
+
+``make views-compare`` builds release 1.1's views (``make views-release11``,
+into build/views-1.1/, from the checked copy of release 1.1's final layout)
+and release 1.2's, and fails when any pin differs, when a mean clock arrival
+moves by more than 10 ps, or when any arc figure of any port at any corner
+changes by more than its clock's change in mean arrival and 2 ps. The
+clock-to-output figures of the two gated ports may also grow by their gate's
+delay, and the arcs from ``core_rst_n`` are shown but not judged. Every
+figure and its allowance stand in build/views/compare_arcs.csv. ``make
+views-compare-damaged`` checks that the comparison fails on a moved pin and
+on a model with one setup arc 5 ps beyond its allowance.
 
 
 Six-dimension derivative

@@ -516,6 +516,34 @@ for at least four ``core_clk`` cycles.
        access. The AXI4-Lite outputs are low from the assertion on. Traffic
        continues.
 
+A falling ``core_rst_n`` closes ``s_axis_tready`` and ``result_valid``
+without waiting for a clock edge. Where the port gates also take the level of
+``core_rst_n`` (configuration define ``CLS_PIN_RESET_GATES``, set in release
+1.2 of ``willemite_cls`` and in the derivative's 1.2 GHz grade), each of the
+two falls through one AND gate and the port's output buffer after the pin.
+Elsewhere (releases 1.0, 1.1 and 2.0) it falls through the clear of the last
+stage of the port's reset synchronizer. Either way, both ports are low no
+later than their output budgets before the first rising ``core_clk`` edge
+after the assertion: 450 ps before it for ``s_axis_tready`` and 400 ps for
+``result_valid``, with the reset asserted up to 200 ps after the ``axil_clk``
+edge. The laid-out delays from the pin are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Path
+     - ``core_rst_n`` to the port, SS
+   * - 1.2 (``willemite_cls``) and 2.1 (``willemite_cls_d6_1200``)
+     - reset feed buffer, AND gate, output buffer
+     - about 95 ps (release 1.2) and 70 ps of cells (release 2.1)
+   * - 1.0, 1.1 and 2.0
+     - reset feed buffer, synchronizer clear, merged port gate, output buffer
+     - about 190 ps
+
+The ports stay low while the reset is asserted and until the synchronizer
+releases them, so the gate on the pin changes only how soon they fall.
+
 The AXI4-Lite ready outputs return one ``axil_clk`` cycle after both resets
 have been released inside the block. The first access may be made in the first
 cycle after a reset ends.

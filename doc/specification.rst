@@ -910,6 +910,177 @@ their enable buffer. The functional constraints hold ``scan_en`` at 0, so the
 flow's timer saw no slow edge there, and the grade repairs the enable tree's
 slews once with the enable free before the tree is held.
 
+Release 1.2
+-----------
+
+Release 1.1 left the five-dimension level outside its reset window in two
+places. The assertion of ``core_rst_n`` reached ``s_axis_tready`` 0.8 ps late
+in the flow's reading, which counts the port budget from the early clock
+arrival at the reference pin, and ``axil_clk`` led the mean ``core_clk``
+arrival by 20.1 ps at SS in sign-off's clocks check, against the 20 ps to
+which the trees are balanced. Release 1.2 is a functional ECO of release
+1.1's routed layout that brings the grade's port gates on the reset pin to
+this level. The chip takes it in place of release 1.1 with the same cell
+name, ports, pins, outline, placement and clock tree.
+
+**What is built.** The stages of releases 1.0 and 1.1 stay as they are and
+read design.json, which sets no define, so ``make`` rebuilds both and checks
+release 1.0's finished layout and release 1.1's final DEF and netlist against
+their checksums. The ECO stage (flow/eco3.tcl) then reads release 1.1's
+routed database. Release 1.2 has a design description of its own,
+designs/willemite_cls_1_2.json, which sets ``CLS_DIMENSIONS`` to 5 and
+``CLS_PIN_RESET_GATES`` to 1. Only the checks of release 1.2 read it: the
+equivalence jobs, the benches on RTL and netlist, the views and sign-off.
+Sign-off's ``func`` mode takes the constraints' ``PIN_RESET_GATES`` from a
+variable of the configuration, which CI's early run on release 1.0's
+placement sets to 0, so that no run on the netlists of releases 1.0 and 1.1
+takes the exception through the synchronizers' clears.
+
+**The patch.** No RTL file changes, and the released netlist is not
+synthesized again. For each of the two ports the script finds the net into
+the port's output buffer and gives it an AND with the reset as its last gate,
+exactly as the grade's placement does (flow/pin_gates.tcl). The AND's second
+input joins the net of the reset feed buffer (``reset_feed_0``, BUFx12f,
+SLVT, at the reset pin), which already drives the synchronizers' clears. In
+the cone that only the port reads, the two reset bypass inputs of the merged
+gate (OA222) are tied to their value with the reset high, 0. Their four
+inverters (``reset_bypass_0`` to ``reset_bypass_3``) then drive nothing and
+are removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Cells
+   * - Port gates on the reset pin
+     - ``reset_gate_s_axis_tready`` and ``reset_gate_result_valid``
+       (AND2x2, SLVT), placed in free sites beside their port's last gate
+   * - Ties of the cone's bypass inputs
+     - four TIELOx1 (RVT), ``reset_tie_s_axis_tready_0`` and ``_1``,
+       ``reset_tie_result_valid_0`` and ``_1``
+   * - Removed
+     - ``reset_bypass_0`` to ``reset_bypass_3`` (INVx1, RVT)
+   * - ``axil_clk`` lead
+     - ``axil_clk_delay10459``, the first delay buffer at the root of the
+       ``axil_clk`` tree, from BUFx2 SLVT to BUFx2 LVT
+
+Every other cell is locked while the new cells are legalized, and only the
+nets whose pins changed are routed again: the two gate nets, the reset feed
+net, the two nets into the output buffers and the four tie nets. The Vt swap
+keeps the buffer's footprint, pins and wires. No repair runs after the patch.
+The same script patches release 1.0's synthesized netlist in the same way,
+where both the gate and the ties take ``core_rst_n`` itself, and that netlist
+is the one that sign-off compares the final netlist with.
+
+**Reset window.** The assertion now reaches each port through the reset
+feed buffer, the new AND and the port's output buffer. The ECO stage reads
+the paths at SS and FF as follows (delays in ps, the input's own wire
+included in the first row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cell on the path
+     - ``s_axis_tready`` SS
+     - ``result_valid`` SS
+     - ``s_axis_tready`` FF
+     - ``result_valid`` FF
+   * - ``core_rst_n`` input
+     - 11.9
+     - 11.9
+     - 7.0
+     - 7.0
+   * - reset feed buffer (BUFx12f, SLVT)
+     - 23.0
+     - 23.0
+     - 13.0
+     - 13.0
+   * - port gate (AND2x2, SLVT), with the feed's wire
+     - 40.8
+     - 36.4
+     - 30.6
+     - 26.7
+   * - output buffer (BUFx6f and BUFx3, SLVT)
+     - 18.8
+     - 21.9
+     - 10.7
+     - 12.2
+   * - total
+     - 94.5
+     - 93.2
+     - 61.3
+     - 58.9
+
+In release 1.1 the same assertion took about 186 ps at SS through the clear
+of the synchronizer's last stage. The path through the clear still exists
+but can no longer change the port, because the gate is closed by then, and it
+is release 1.2's one timing exception, as in the grade. The ECO stage proves
+the reason on the layout's netlist by constant propagation (``core_rst_n``
+at 0 gives 0 on both ports), and the own check ``reset_window`` fails
+without that proof. The window then holds at both corners and in both
+readings. The flow's figures come from the ECO stage's log (for release 1.1,
+read by the same stage before the patch, without the exception), sign-off's
+from its timing reports (for release 1.1, from release 1.1's release run).
+All in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, SS
+     - 1.1, FF
+     - 1.2, SS
+     - 1.2, FF
+   * - to ``s_axis_tready``, flow and sign-off
+     - -0.8, +55.5
+     - +86.4, +121.4
+     - +85.1, above +113.1
+     - +138.9, +170.2
+   * - to ``result_valid``, flow and sign-off
+     - +50.1, +107.1
+     - +138.7, +174.1
+     - +136.3, +189.2
+     - +191.3, +222.7
+   * - removal, stream and result synchronizers, sign-off
+     - +10.4, +17.2
+     - +30.6, +35.9
+     - +12.7, +19.6
+     - +31.0, +36.4
+   * - recovery, stream and result synchronizers, sign-off
+     - +449.6, +447.2
+     - +552.5, +550.2
+     - +446.3, +444.0
+     - +551.5, +549.2
+   * - ``axil_clk`` lead, flow and sign-off
+     - 19.6, 20.1
+     - 16.6, 17.6
+     - 16.7, 17.2
+     - 15.7, 16.7
+
+In sign-off's reading the worst path of ``s_axis_tready`` at SS is now the
+ready register's (+113.1 ps), so the reset path has more than that there.
+
+**The lead.** The reset's input budget counts from ``axil_clk``, so making
+``axil_clk`` later also moves the reset later. With the reset gates the
+early reading of ``s_axis_tready`` has 85 ps to spare, and the ECO makes the
+first delay buffer of the ``axil_clk`` tree LVT again. That moves every
+``axil_clk`` register 3.0 ps later at SS (1.0 ps at FF) and takes the lead
+from 19.6 to 16.7 ps at SS in the flow's reading. The mean ``core_clk``
+arrival moves by 0.1 ps, so the chip's tree needs no rebalancing.
+
+**Proof of the change.** Sign-off's equivalence check compares the final
+netlist with the patched synthesized netlist, and its RTL check with the RTL
+at five dimensions with the define set. The scope proof (``make
+scope-equiv``) shows release 1.2's final netlist equal to release 1.1's with
+``core_rst_n`` held at 1 and every other input free, test and scan inputs
+too, so the ECO changes nothing but the two ports while the reset is
+asserted. It fails on a copy with one more gate changed. The locked
+testbench, the reset benches on the RTL and on the final netlist, the scan
+shift bench, coverage and mutants run at five dimensions with the define.
+
+
 Chip integration
 ----------------
 
