@@ -533,13 +533,16 @@ edge. The laid-out delays from the pin are:
 
    * - Release
      - Path
-     - ``core_rst_n`` to the port, SS
-   * - 1.2 (``willemite_cls``) and 2.1 (``willemite_cls_d6_1200``)
+     - Cells from ``core_rst_n`` to the port at SS
+   * - 1.2 (``willemite_cls``)
      - reset feed buffer, AND gate, output buffer
-     - about 95 ps (release 1.2) and 70 ps of cells (release 2.1)
+     - 82.6 ps (``s_axis_tready``), 81.3 ps (``result_valid``)
+   * - 2.1 (``willemite_cls_d6_1200``)
+     - reset feed buffer, AND gate, output buffer
+     - 68.5 ps, 71.9 ps
    * - 1.0, 1.1 and 2.0
      - reset feed buffer, synchronizer clear, merged port gate, output buffer
-     - about 190 ps
+     - about 160 ps (182 ps with the input in release 1.1)
 
 The ports stay low while the reset is asserted and until the synchronizer
 releases them, so the gate on the pin changes only how soon they fall.

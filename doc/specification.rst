@@ -1013,7 +1013,7 @@ included in the first row):
      - 61.3
      - 58.9
 
-In release 1.1 the same assertion took about 186 ps at SS through the clear
+In release 1.1 the same assertion took about 182 ps at SS through the clear
 of the synchronizer's last stage. The path through the clear still exists
 but can no longer change the port, because the gate is closed by then, and it
 is release 1.2's one timing exception, as in the grade. The ECO stage proves
