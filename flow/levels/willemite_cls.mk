@@ -21,6 +21,11 @@ VIEW_ENV := PIN_RESET_GATES=1
 RELEASE11_DEF_SHA256 := ac1b90d34c7822319c8be824d10198782dcd7f93004b2baead3d526968460f7e
 RELEASE11_NETLIST_SHA256 := f439c9457f514a8e6ee22ca3f8381bad20b8ff450a7750cd2695cb85f0672f8e
 
+# release 1.2's final DEF and netlist, which every build of this level must
+# give again
+FINAL_DEF_SHA256 := e8789f883a397136b5bb8570b0d0eafd78abe1c87f0e08d260fdf2590f1aebff
+FINAL_NETLIST_SHA256 := 0da875cdb4d3769ee68028b1b4a999f00b231ca292aea8cc3d3f945973476c8d
+
 # the window check also holds the proof behind the setup exception of the
 # pin reset gates
 LEVEL_OWN_CHECKS := reset_window
