@@ -97,8 +97,9 @@ seven-layer technology LEF. The one that release-1.1-record read keeps 24 layers
 The timing models and the constraints describe functional operation only
 (``scan_en`` and ``test_mode`` at 0). Every ``core_clk`` budget counts from
 ``u_extractor.contexts[9].key_q[37]$_DFF_P_/CLK`` and every ``axil_clk``
-budget from ``u_axil_slave.request_write$_DFFE_PP_/CLK`` in release 1.1, the pins
-whose clock arrival is nearest the mean of their clock at all three corners.
+budget from ``u_axil_slave.request_write$_DFFE_PP_/CLK`` in releases 1.1 and
+1.2, the pins whose clock arrival is nearest the mean of their clock at all
+three corners.
 The views run record gives the output of the view check on the views of this
 layout.
 
@@ -108,7 +109,7 @@ LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 
 Every view carries the cell name of its level, and its file is named after
-it. Release 1.1 is ``willemite_cls``. The six-dimension derivative
+it. Release 1.2 (as 1.1 before it) is ``willemite_cls``. The six-dimension derivative
 (``make views LEVEL=willemite_cls_d6``, into build/d6/views/) is
 ``willemite_cls_d6`` and its 1.2 GHz grade ``willemite_cls_d6_1200``,
 although their top module is still ``willemite_cls``, so a library or a GDS

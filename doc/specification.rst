@@ -31,8 +31,9 @@ scales with the value. Sizes below are for five, with six and seven noted where
 it matters.
 
 Release 2.0 adds the derivative ``willemite_cls_d6`` at six dimensions, laid
-out on its own outline beside release 1.1's level. Its section at the end,
-*Six-dimension derivative (release 2.0)*, gives what differs.
+out on its own outline beside release 1.1's level. Its section,
+*Six-dimension derivative (release 2.0)*, gives what differs. Release 1.2 is
+a functional ECO of release 1.1's layout, given in *Release 1.2*.
 
 
 Units and data flow

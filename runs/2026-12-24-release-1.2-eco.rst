@@ -38,7 +38,8 @@ netlist. There the reset inputs of the cone come from one inverter of
 
   changes_eco3   netlist changes  6 added, 0 removed, 4 changed; output ports touched: result_valid s_axis_tready
 
-and the synthesis of the RTL with the define with the same netlist::
+and the synthesis of the RTL with the define with the same netlist (here at
+4 threads; the clean build at 8 threads gave 15696, 15967 and 12100)::
 
   changes_define netlist changes  15694 added, 15965 removed, 12099 changed; output ports touched: result_valid s_axil_arready s_axil_awready s_axil_bvalid s_axil_rvalid s_axil_wready s_axis_tready
 
