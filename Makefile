@@ -116,6 +116,7 @@ $(BUILD_DIR)/release11/$(DESIGN).def: $(BUILD_DIR)/eco2/$(DESIGN).odb
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/eco2/$(DESIGN).v $(@D)/$(DESIGN).v
 	cp $(BUILD_DIR)/eco2/$(DESIGN).def $@
+$(BUILD_DIR)/release11/$(DESIGN).v: $(BUILD_DIR)/release11/$(DESIGN).def ;
 release11: $(BUILD_DIR)/release11/$(DESIGN).def
 
 $(BUILD_DIR)/eco3/$(DESIGN).odb: $(BUILD_DIR)/release11/$(DESIGN).def flow/eco3.tcl flow/pin_gates.tcl flow/reroute.tcl \
@@ -146,6 +147,8 @@ $(BUILD_DIR)/final/$(DESIGN).def: $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb
 	@mkdir -p $(BUILD_DIR)/final
 	cp $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).def $@
 	cp $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).v $(BUILD_DIR)/final/$(DESIGN).v
+
+$(BUILD_DIR)/final/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).def ;
 
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -224,9 +227,12 @@ $(addprefix prepare-,$(LEVELS)): prepare-%:
 	  || { tail -20 $(BUILD_ROOT)/prepare-$*.log; exit 1; }
 	@grep -E '^[a-z_]+  ' $(BUILD_ROOT)/prepare-$*.log || true
 
+# The level's own steps run one after the other, since each may need what
+# the one before made, even where make runs the levels side by side.
 level-prepare:
 	@rm -f $(PREPARED)
-	$(MAKE) --no-print-directory final-checksums $(LEVEL_PREPARE)
+	$(MAKE) --no-print-directory final-checksums
+	@for target in $(LEVEL_PREPARE); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
 	$(MAKE) --no-print-directory final-equiv
