@@ -58,3 +58,7 @@ release-2.1,d212032,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same 
 release-2.1,d212032,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock, frozen against the derivative and record; views-compare-grade passes with arrivals flagged; 84 min for the three levels
 release-1.2-eco,308e7b3,signoff,39.4,,12.7,0,0,10452,willemite_cls working build: eco3 on release 1.1's routed database (2 AND2 + 4 ties; 4 inverters removed; one axil_clk delay buffer to LVT); whole sign-off 29 passed and record failed on the new exception; window +85.1 ps early; final-equiv direct INCONCLUSIVE then EQUIVALENT in two steps; views-compare passes at 2 ps
 release-1.2-record,ea65ccb,signoff,39.4,,12.7,0,0,10452,willemite_cls from a clean checkout (LEVELS=willemite_cls): make signoff: SIGNOFF PASS 29 passed; releases 1.0 and 1.1 by checksum; scope-equiv and final-equiv EQUIVALENT, damaged copies fail; record rows written; 32 min
+release-1.2-attempt-1,d1ed28b,prepare,,,,,,,make signoff SIGNOFF_ARGS=--release from a clean checkout stopped in willemite_cls's preparation: with the three levels side by side make started scope-equiv before the final netlist was copied (no rule for build/final/willemite_cls.v); the level's steps run one after the other from c98d34e
+release-1.2,c98d34e,signoff,39.4,,12.7,0,0,10452,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock frozen against release 1.1 and record; checksums of releases 1.0 1.1 and 1.2 OK; scope-equiv and final-equiv EQUIVALENT; views-compare passes
+release-1.2,c98d34e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK; views and views-damaged pass
+release-1.2,c98d34e,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; views-compare-grade passes with arrivals flagged; 86 min for the three levels
