@@ -197,6 +197,8 @@ grade's comparison with the derivative gave the same figures as in release
 Not run
 -------
 
-CI ran on the head from a fresh clone (the README names the run). The DRC
+CI (``.ci/run`` from a fresh clone with an empty HOME) passed on commit
+3862f52, which adds this record to the release, in 745 s; it was not run
+from the release checkouts. The DRC
 deck ran on a sample of windows, as in every release, and the SRAMs' timing,
 power and IR figures rest on their typical views.

@@ -62,3 +62,4 @@ release-1.2-attempt-1,d1ed28b,prepare,,,,,,,make signoff SIGNOFF_ARGS=--release 
 release-1.2,c98d34e,signoff,39.4,,12.7,0,0,10452,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock frozen against release 1.1 and record; checksums of releases 1.0 1.1 and 1.2 OK; scope-equiv and final-equiv EQUIVALENT; views-compare passes
 release-1.2,c98d34e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK; views and views-damaged pass
 release-1.2,c98d34e,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; views-compare-grade passes with arrivals flagged; 86 min for the three levels
+ci-release-1.2,3862f52,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 745 s, the early sign-off of release 1.0's placement without the exception (exceptions=4)
