@@ -5,6 +5,7 @@
     "rtl/cls_sram_256x64.sv",
     "rtl/cls_sram_256x32.sv",
     "rtl/cls_clock_gate.sv",
+    "rtl/cls_sram_clock_gate.sv",
     "rtl/cls_reset_sync.sv",
     "rtl/cls_stream_in.sv",
     "rtl/cls_header_buffer.sv",

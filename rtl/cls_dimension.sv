@@ -203,12 +203,13 @@ module cls_dimension #(
                               staging[3], staging[2], staging[1], staging[0]};
 
   cls_sram_64x256 u_interval_memory (
-    .clk       (clk),
-    .enable    (memory_enable),
-    .write     (memory_write),
-    .address   (memory_address),
-    .write_data(memory_write_data),
-    .read_data (interval_vector)
+    .clk        (clk),
+    .test_enable(test_enable),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_write_data),
+    .read_data  (interval_vector)
   );
 
   // pair AND

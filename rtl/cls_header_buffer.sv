@@ -5,6 +5,9 @@
 module cls_header_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [1:0]   write_banks,
   input  logic [5:0]   write_row,
@@ -51,12 +54,13 @@ module cls_header_buffer (
 
   for (genvar s = 0; s < 4; s++) begin : srams
     cls_sram_64x256 u_sram (
-      .clk       (clk),
-      .enable    (enable_q[s]),
-      .write     (write_q[s]),
-      .address   (address_q[s]),
-      .write_data(write_data[256 * (s % 2) +: 256]),
-      .read_data (read_data[s])
+      .clk        (clk),
+      .test_enable(test_enable),
+      .enable     (enable_q[s]),
+      .write      (write_q[s]),
+      .address    (address_q[s]),
+      .write_data (write_data[256 * (s % 2) +: 256]),
+      .read_data  (read_data[s])
     );
   end
 

@@ -11,6 +11,9 @@ module cls_rule_select #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                      test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                      key_valid,
   input  logic [16*DIMENSIONS-1:0]  key_fields,
@@ -230,12 +233,13 @@ module cls_rule_select #(
   end
 
   cls_sram_256x32 u_action_memory (
-    .clk       (clk),
-    .enable    (action_enable),
-    .write     (action_write),
-    .address   (action_address),
-    .write_data(request_data),
-    .read_data (action_read_data)
+    .clk        (clk),
+    .test_enable(test_enable),
+    .enable     (action_enable),
+    .write      (action_write),
+    .address    (action_address),
+    .write_data (request_data),
+    .read_data  (action_read_data)
   );
 
   // result format

@@ -336,12 +336,13 @@ module cls_walker (
   end
 
   cls_sram_256x64 u_graph (
-    .clk       (clk),
-    .enable    (graph_enable_q),
-    .write     (graph_write_q),
-    .address   (graph_address_q),
-    .write_data({commit_data_q, staging_q}),
-    .read_data (graph_read_data)
+    .clk        (clk),
+    .test_enable(test_enable),
+    .enable     (graph_enable_q),
+    .write      (graph_write_q),
+    .address    (graph_address_q),
+    .write_data ({commit_data_q, staging_q}),
+    .read_data  (graph_read_data)
   );
 
   // Stage 2

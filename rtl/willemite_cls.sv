@@ -235,6 +235,7 @@ module willemite_cls #(
   cls_header_buffer u_header_buffer (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .write_banks (write_banks),
     .write_row   (write_row),
     .write_data  (beat_data),
@@ -340,6 +341,7 @@ module willemite_cls #(
   ) u_rule_select (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_enable       (scan_en),
     .key_valid         (key_valid),
     .key_fields        (key_fields),
     .key_tag           (key_tag),
