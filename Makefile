@@ -6,14 +6,16 @@ DESIGN := willemite_cls
 .DELETE_ON_ERROR:
 THREADS ?= 8
 
-# Three levels share the RTL and the flow: release 1.2's willemite_cls with
+# Three levels share the RTL and the flow: release 1.3's willemite_cls with
 # five dimensions, the six-dimension derivative willemite_cls_d6, and its
 # 1.2 GHz grade willemite_cls_d6_1200. LEVEL picks one, and its file in
 # flow/levels sets the design description, the build folder, the last layout
-# stage and the settings that differ.
+# stage and the settings that differ. LEVEL=willemite_cls_1_2 rebuilds the
+# releases 1.0 to 1.2 of willemite_cls, which 1.3 is compared with.
 LEVEL ?= willemite_cls
 BUILD_ROOT ?= build
 include flow/levels/$(LEVEL).mk
+SIGNOFF_LEVEL ?= $(LEVEL)
 
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD_ROOT)$(LEVEL_FOLDER)
@@ -44,7 +46,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL
 include tools/pnr.mk
 
 .PHONY: all layout floorplan grid scan place cts route eco finish start eco2 release11 eco3 eco-synth gds final picture \
-  picture-routed congestion check early clean-layout
+  picture-routed congestion check early clean-layout sram-clock-report
 
 all: layout
 layout: place picture check
@@ -68,7 +70,7 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/scan/$(DESIGN).odb $(SDC) flow/pl
 	$(call pnr_stage,place)
 place: $(BUILD_DIR)/place/$(DESIGN).odb
 
-TIMED_STAGE := $(SDC) flow/report.tcl flow/resets.tcl $(FLOW_COMMON) $(PNR_SETTINGS)
+TIMED_STAGE := $(SDC) flow/report.tcl flow/resets.tcl flow/clock_trim.tcl $(FLOW_COMMON) $(PNR_SETTINGS)
 
 $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/place/$(DESIGN).odb flow/cts.tcl $(TIMED_STAGE)
 	$(call pnr_stage,cts)
@@ -182,6 +184,17 @@ $(ROUTED_PICTURE): $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/picture.tcl
 	convert $(BUILD_DIR)/$(FINAL_STAGE)/layout.png -resize 800x -colors 32 PNG8:$@
 picture-routed: $(ROUTED_PICTURE)
 
+# slew, lead and driver delay at each SRAM clock pin of the finished layout,
+# one corner a session
+SRAM_CLOCK_REPORT := $(BUILD_DIR)/$(FINAL_STAGE)/sram_clocks.txt
+$(SRAM_CLOCK_REPORT): $(BUILD_DIR)/$(FINAL_STAGE)/$(DESIGN).odb flow/sram_clocks.tcl
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner STAGE=$(FINAL_STAGE) $(call pnr_script,$(@D)/sram_clocks_$$corner.log,flow/sram_clocks.tcl) \
+	    > /dev/null 2>&1 || { tail -5 $(@D)/sram_clocks_$$corner.log; exit 1; }; \
+	done
+	@grep -h -E '^(SS|TT|FF) ' $(foreach corner,SS TT FF,$(@D)/sram_clocks_$(corner).log) | tee $@
+sram-clock-report: $(SRAM_CLOCK_REPORT)
+
 # congestion of the placed design, from a global route that is thrown away
 congestion: $(BUILD_DIR)/place/$(DESIGN).odb flow/congestion.tcl
 	$(call pnr_stage,congestion)
@@ -192,7 +205,7 @@ check: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl flow/config.
 	STAGE=place openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS)
+	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS)
 
 clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 release11 eco3 final)
@@ -232,6 +245,9 @@ $(addprefix prepare-,$(LEVELS)): prepare-%:
 level-prepare:
 	@rm -f $(PREPARED)
 	$(MAKE) --no-print-directory final-checksums
+ifneq ($(FROZEN_START_CHECKED),)
+	$(MAKE) --no-print-directory final-checksums LEVEL=$(FROZEN_START_LEVEL)
+endif
 	@for target in $(LEVEL_PREPARE); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
@@ -244,7 +260,7 @@ ifneq ($(FROZEN_START_LEVEL),)
 	$(MAKE) --no-print-directory final LEVEL=$(FROZEN_START_LEVEL)
 endif
 	$(signoff_idle)
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_LEVEL).toml $(SIGNOFF_ARGS)
 
 -include scripts/ci.mk
 -include tools/equiv.mk
@@ -254,3 +270,7 @@ endif
 -include flow/views.mk
 -include scripts/cell_kinds.mk
 -include scripts/congestion.mk
+-include scripts/sram_clocks.mk
+-include scripts/sram_gating.mk
+-include scripts/power.mk
+-include tools/scope13.mk

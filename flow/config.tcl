@@ -109,6 +109,14 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_tap_reach 40.0
 set sram_buffer_delay 30.0
 set hold_margin 10
+# A level whose SRAMs are clocked through gates of their own hangs the gates
+# on the tree instead of the SRAMs. A level that names targets for the
+# core_clk mean arrival has the tree's root trimmed to them, after the tree
+# and on extracted wires.
+set sram_clock_gates 0
+set core_clock_tree_target {}
+set core_clock_target {}
+set core_clock_tolerance 3.0
 
 # routing
 set route_adjustment 0.25

@@ -5,6 +5,7 @@ set timing_corners $corners
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/resets.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
 read_db $::env(BUILD_DIR)/place/$design.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/rc.tcl
@@ -21,12 +22,33 @@ set dbu [$block getDbUnitsPerMicron]
 # SRAM clock pins off the tree
 # The tree builder would balance the SRAMs with the registers. They are hung
 # on the built tree instead, ahead of the registers, for the hold that their
-# inputs need.
+# inputs need. Where an SRAM has a clock gate of its own, the gate's clock pin
+# comes off the tree and the gate stays on the SRAM's pin, moved beside it on
+# the channel side.
+proc sram_clock_gate {sram} {
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: [$sram getName] has no clock gate on its clock pin"
+}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    lappend srams [list $inst [$clock_pin getNet]]
+    if {$sram_clock_gates} {
+      set gate [sram_clock_gate $inst]
+      set clock_pin [$gate findITerm CLK]
+      set pin_box [[$inst findITerm clk] getBBox]
+      set side [expr {[$pin_box xMin] < [[$inst getBBox] xMin] + [[$inst getBBox] getDX] / 2 ? -1 : 1}]
+      set gap [expr {round(1.0 * $dbu)}]
+      set x [expr {$side < 0 ? [$pin_box xMin] - $gap - [[$gate getMaster] getWidth] : [$pin_box xMax] + $gap}]
+      $gate setLocation $x [$pin_box yMin]
+    } else {
+      set clock_pin [$inst findITerm clk]
+    }
+    lappend srams [list $inst [$clock_pin getNet] $clock_pin]
     $clock_pin disconnect
   }
 }
@@ -46,6 +68,14 @@ foreach clock {core_clk axil_clk} {
   if {[llength $sinks]} {
     insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${clock}_root -net_name ${clock}_root
   }
+}
+
+# core_clk root to the level's target
+proc estimate_parasitics_now {} {
+  estimate_parasitics -placement
+}
+if {$core_clock_tree_target ne ""} {
+  trim_core_clock $core_clock_tree_target $core_clock_tolerance $clock_delay_step
 }
 
 # axil_clk to the core_clk insertion
@@ -159,14 +189,14 @@ set core_mean [mean_arrival $core_pins $slow]
 set target [expr {$core_mean - $sram_clock_lead}]
 set sram_buffers {}
 foreach entry $srams {
-  set sram [lindex $entry 0]
-  set clock_pin [$sram findITerm clk]
-  set pin_box [$clock_pin getBBox]
+  lassign $entry sram - clock_pin
+  set pin_box [[$sram findITerm clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lassign [latest_tap $target $sram_buffer_delay $x $y] net distance tap_x tap_y
   $clock_pin connect $net
-  set buffer [insert_buffer -load_pins [list [$sram getName]/clk] -buffer_cell $sram_clock_buffer \
+  set buffer [insert_buffer -load_pins [list [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]] \
+    -buffer_cell $sram_clock_buffer \
     -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock]
   if {[catch {get_full_name $buffer} buffer_name]} {

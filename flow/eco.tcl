@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/resets.tcl
 source $::env(FLOW_DIR)/reroute.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
 read_db $::env(BUILD_DIR)/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -23,6 +24,17 @@ set extraction_rules $platform/rcx_patterns.rules
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corners routed
+
+# core_clk root on extracted wires
+# The delay buffers that this adds need routing, so in a level with a target
+# the rerouted nets are counted from here on.
+proc estimate_parasitics_now {} {}
+if {$core_clock_target ne ""} {
+  set cells_before [cell_states]
+  set pins_before [signal_net_pins]
+  trim_core_clock $core_clock_target $core_clock_tolerance $clock_delay_step
+  report_corners root
+}
 
 # axil_clk lead on extracted wires
 # The wires move axil_clk about 10 ps later against core_clk than the tree
@@ -84,6 +96,11 @@ proc sram_lead {sram} {
 proc sram_branch {sram} {
   set buffers {}
   set net [[$sram findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
   while {[string match sram_clock* [$net getName]]} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -135,8 +152,23 @@ foreach sram [$block getInsts] {
 }
 report_corners leads
 
-set cells_before [cell_states]
-set pins_before [signal_net_pins]
+if {$core_clock_target eq ""} {
+  set cells_before [cell_states]
+  set pins_before [signal_net_pins]
+} else {
+  # A buffer moved to another threshold keeps its footprint and wires, and
+  # routing its nets again would undo the leads just set, so only the new
+  # root buffers go back to the router.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master x y
+    set now [[$inst getMaster] getName]
+    if {$now ne $master && [regsub {_(R|L|SL)$} $now {}] eq [regsub {_(R|L|SL)$} $master {}]} {
+      dict set cells_before $name [list $now $x $y]
+    }
+  }
+}
 
 # repair
 # The setup margin covers the change from the estimate of a new wire to its

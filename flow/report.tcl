@@ -58,7 +58,10 @@ proc report_clock_arrivals {stage} {
     set srams {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] ne "NULL"} {
-        lappend srams [format %.1f [rise_arrival [get_pins [$inst getName]/clk] $corner]]
+        set time [rise_arrival [get_pins [$inst getName]/clk] $corner]
+        if {$time ne ""} {
+          lappend srams [format %.1f $time]
+        }
       }
     }
     if {[llength $srams]} {
