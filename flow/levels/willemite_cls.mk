@@ -22,6 +22,10 @@ RESET_WINDOW_ARGS := --pin-gates
 LEVEL_PREPARE := scope13 scope13-damaged bad-sram_clock_gates bad-sram_gating bad-sram_gating_final \
   bad-sram_gating_low
 
+# The power by unit, with each SRAM at its own power and in the IR run, from
+# the sign-off run's instance list, and its damaged copy
+LEVEL_AFTER_SIGNOFF := power-units bad-power-units
+
 # Sign-off's frozen check starts from release 1.2's final layout, which the
 # releases' own chain rebuilds and checks by checksum in every run.
 FROZEN_START_LEVEL := willemite_cls_1_2
