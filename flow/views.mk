@@ -182,7 +182,7 @@ RELEASE11_VIEWS_DIR ?= $(BUILD_DIR)/views-1.1
 RELEASE11_VIEW_SETTINGS := VIEWS_DIR=$(RELEASE11_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/eco2/$(DESIGN).odb \
   VIEW_DEF=$(BUILD_DIR)/release11/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/release11/$(DESIGN).v VIEW_GDS= VIEW_ENV=
 
-.PHONY: views-start views-release11 views-compare views-compare-damaged views-table-damaged
+.PHONY: views-start views-release11 views-release12 views-compare views-compare-damaged views-table-damaged
 .PHONY: views-compare-grade views-compare-grade-damaged
 .NOTPARALLEL: views-compare views-compare-damaged views-compare-grade views-compare-grade-damaged
 views-start:
@@ -190,6 +190,11 @@ views-start:
 
 views-release11:
 	@$(MAKE) --no-print-directory views $(RELEASE11_VIEW_SETTINGS)
+
+# Release 1.2, the layout that release 1.3 is compared with, from the
+# releases' own chain in the build root
+views-release12:
+	@$(MAKE) --no-print-directory views LEVEL=willemite_cls_1_2 VIEWS_DIR=$(BUILD_ROOT)/views
 
 # The two sides of a comparison, release 1.0 and release 1.1 unless the
 # level names others (release 1.1 and release 1.2 with the clock rule below,
@@ -230,8 +235,25 @@ COMPARE_GRADE_VIEWS = $(COMPARE_VIEWS) --arrivals $(COMPARE_ARRIVALS) --arrival-
 CLOCK_RULE_TOLERANCE ?= 2
 COMPARE_RULE_VIEWS = $(COMPARE_GRADE_VIEWS) --clock-rule $(CLOCK_RULE_TOLERANCE) \
   --arc-list $(VIEWS_DIR)/compare_arcs.csv
-COMPARE_LEVEL_VIEWS = $(if $(COMPARE_CLOCK_RULE),$(COMPARE_RULE_VIEWS),$(COMPARE_VIEWS))
-COMPARE_INPUTS := views $(COMPARE_BEFORE_VIEWS) $(if $(COMPARE_CLOCK_RULE),$(COMPARE_ARRIVALS)) scripts/compare_views.py
+
+# Arrival rule, for a new layout on the earlier release's outline and pins,
+# where every arc moves: each clock's mean arrival at every corner may move
+# by COMPARE_ARRIVAL_LIMIT ps, and the change of every arc is listed by port
+# group without being judged. A level sets either this or the clock rule.
+COMPARE_ARRIVAL_LIMIT ?=
+compare_arrival_views = $(COMPARE_VIEWS) --arrivals $(1) --arrival-clocks $(ARRIVAL_CLOCKS) \
+  --arrival-rule $(COMPARE_ARRIVAL_LIMIT) --arc-list $(2)
+COMPARE_ARRIVAL_VIEWS = $(call compare_arrival_views,$(COMPARE_ARRIVALS),$(VIEWS_DIR)/compare_arcs.csv)
+
+# The choice is checked only where a comparison runs, because the views of
+# the earlier release are made by a make of their own level, which inherits
+# the limit when it is given on the command line.
+COMPARE_RULE_CONFLICT = $(if $(and $(COMPARE_CLOCK_RULE),$(COMPARE_ARRIVAL_LIMIT)),\
+  $(error COMPARE_CLOCK_RULE and COMPARE_ARRIVAL_LIMIT are both set for $(LEVEL)))
+COMPARE_LEVEL_VIEWS = $(COMPARE_RULE_CONFLICT)$(if $(COMPARE_CLOCK_RULE),$(COMPARE_RULE_VIEWS),\
+  $(if $(COMPARE_ARRIVAL_LIMIT),$(COMPARE_ARRIVAL_VIEWS),$(COMPARE_VIEWS)))
+COMPARE_INPUTS := views $(COMPARE_BEFORE_VIEWS) $(if $(COMPARE_CLOCK_RULE)$(COMPARE_ARRIVAL_LIMIT),$(COMPARE_ARRIVALS)) \
+  scripts/compare_views.py
 
 COMPARE_REPORT := $(VIEWS_DIR)/compare.txt
 views-compare: $(COMPARE_INPUTS)
@@ -276,6 +298,31 @@ define damaged_setup_arc
 	  if [ $$status -ne 1 ] || ! grep -qF ' input setup SS $(DAMAGED_SETUP_PORT): ' $(DAMAGED_VIEWS_DIR)/compare_setup.txt; then \
 	    echo "the comparison did not fail on the setup of $(DAMAGED_SETUP_PORT) (exit $$status)"; exit 1; fi
 endef
+
+# Damaged arrivals of the later release: the SS mean of axil_clk moved away
+# from the earlier release's by the limit and 5 ps more. The comparison must
+# fail on that clock. The moved-pin copy above fails under this rule as well.
+DAMAGED_ARRIVAL_CLOCK := axil_clk
+DAMAGED_ARRIVAL_CORNER := SS
+DAMAGED_ARRIVALS := $(DAMAGED_VIEWS_DIR)/arrivals.txt
+DAMAGED_ARRIVAL_VIEWS = $(call compare_arrival_views,$(COMPARE_BEFORE_DIR)/logs/arrivals.txt $(DAMAGED_ARRIVALS),\
+  $(DAMAGED_VIEWS_DIR)/compare_arcs.csv)
+.PHONY: views-compare-arrivals-damaged
+.NOTPARALLEL: views-compare-arrivals-damaged
+views-compare-arrivals-damaged: $(COMPARE_INPUTS) $(COMPARE_ARRIVALS)
+	@if [ -z "$(COMPARE_ARRIVAL_LIMIT)" ]; then echo "COMPARE_ARRIVAL_LIMIT is not set for $(LEVEL)"; exit 1; fi$(COMPARE_RULE_CONFLICT)
+	@mkdir -p $(DAMAGED_VIEWS_DIR)
+	awk -v clock=$(DAMAGED_ARRIVAL_CLOCK) -v corner=$(DAMAGED_ARRIVAL_CORNER) -v limit=$(COMPARE_ARRIVAL_LIMIT) \
+	  'FNR == NR { if ($$1 == "mean" && $$2 == corner && $$3 == clock) before = $$4; next } \
+	  $$1 == "mean" && $$2 == corner && $$3 == clock { shift = limit + 5; if ($$4 < before) shift = -shift; \
+	    $$4 = sprintf("%.3f", $$4 + shift) } 1' $(COMPARE_ARRIVALS) > $(DAMAGED_ARRIVALS)
+	@if cmp -s $(COMPARE_AFTER_DIR)/logs/arrivals.txt $(DAMAGED_ARRIVALS); then echo "the copy is not damaged"; exit 1; fi
+	@$(DAMAGED_ARRIVAL_VIEWS) > $(DAMAGED_VIEWS_DIR)/compare_arrivals.txt; status=$$?; \
+	  grep -E '^(  fault|compare) ' $(DAMAGED_VIEWS_DIR)/compare_arrivals.txt; \
+	  if [ $$status -ne 1 ] || ! grep -qE '^  fault  $(DAMAGED_ARRIVAL_CLOCK) $(DAMAGED_ARRIVAL_CORNER) mean arrival [0-9.]+ ps ' \
+	    $(DAMAGED_VIEWS_DIR)/compare_arrivals.txt; then \
+	    echo "the comparison did not fail on the $(DAMAGED_ARRIVAL_CORNER) arrival of $(DAMAGED_ARRIVAL_CLOCK) (exit $$status)"; \
+	    exit 1; fi
 
 # A speed grade against its base level, such as the derivative's 1.2 GHz
 # grade against the derivative. The pins must be equal as above, and the mean

@@ -317,16 +317,16 @@ def mean_arrivals(path):
     return arrivals
 
 
-def arrival_rows(paths, names, corners, clocks, limit, out):
-    """Mean arrivals of both sides, with those that moved more than the limit flagged and those missing as
-    faults"""
+def arrival_rows(paths, names, corners, clocks, limit, out, failing=False):
+    """Mean arrivals of both sides, with those that moved more than the limit flagged, or failed where
+    failing is set, and those missing as faults"""
     arrivals = [mean_arrivals(path) for path in paths]
     faults = []
     flags = []
     width = max(8, *map(len, names))
     out.append("")
-    out.append(f"Mean clock arrival at the registers, in ps, from each side's netlist and SPEF, flagged where the "
-               f"two differ by more than {limit:g} ps.")
+    out.append(f"Mean clock arrival at the registers, in ps, from each side's netlist and SPEF, "
+               f"{'failing' if failing else 'flagged'} where the two differ by more than {limit:g} ps.")
     out.append(f"  {'clock':10} {'corner':6} {names[0]:>{width}} {names[1]:>{width}} {'diff':>7}  registers")
     for clock in clocks:
         for corner in corners:
@@ -350,11 +350,76 @@ def arrival_rows(paths, names, corners, clocks, limit, out):
                 shown.append(f"{'':7}")
             out.append(f"  {clock:10} {corner:6} {' '.join(shown)}  {note}".rstrip())
     for flag in flags:
-        out.append(f"  flag   {flag}")
+        out.append(f"  {'fault ' if failing else 'flag  '} {flag}")
     for fault in faults:
         out.append(f"  fault  {fault}")
     compared = len(clocks) * len(corners) - len(faults)
     return flags, faults, compared
+
+
+def arc_changes(before, after, names, corners):
+    """Every arc of both sides with its change, by port group and corner. An arc in one side only, or related
+    to another clock, is a fault."""
+    faults = []
+    arcs = []
+    for corner in corners:
+        for figure, kind in (("setup", "setup"), ("hold", "hold"), ("clock to output max", "output_max"),
+                             ("clock to output min", "output_min")):
+            sides = [side[corner][kind] for side in (before, after)]
+            for port in sorted(set(sides[0]) | set(sides[1])):
+                if port not in sides[0] or port not in sides[1]:
+                    faults.append(f"{port} {figure} {corner}: no arc in {names[0 if port in sides[1] else 1]}")
+                    continue
+                clocks = [side[port][1] for side in sides]
+                if clocks[0] != clocks[1]:
+                    faults.append(f"{port} {figure} {corner}: related to {clocks[0]} in {names[0]}, "
+                                  f"{clocks[1]} in {names[1]}")
+                arcs.append({"group": port_group(port), "corner": corner, "arc": f"{figure} {port}",
+                             "values": [side[port][0] for side in sides], "clock": clocks[1]})
+        for figure, kind in (("max", "through_max"), ("min", "through_min")):
+            sides = [side[corner][kind] for side in (before, after)]
+            for pair in sorted(set(sides[0]) | set(sides[1])):
+                if pair not in sides[0] or pair not in sides[1]:
+                    faults.append(f"{pair[0]} to {pair[1]} {figure} {corner}: no arc in "
+                                  f"{names[0 if pair in sides[1] else 1]}")
+                    continue
+                arcs.append({"group": port_group(pair[0]), "corner": corner,
+                             "arc": f"{pair[0]} to {pair[1]} {figure}", "values": [side[pair] for side in sides],
+                             "clock": ""})
+        # clock insertion of each clock port, latest and earliest
+        sides = [side[corner]["insertion"] for side in (before, after)]
+        for port in sorted(set(sides[0]) | set(sides[1])):
+            for edge, figure in ((1, "insertion max"), (0, "insertion min")):
+                values = [side.get(port, [None, None])[edge] for side in sides]
+                if None in values:
+                    faults.append(f"{port} {figure} {corner}: no arc in {names[values.index(None)]}")
+                    continue
+                arcs.append({"group": "clocks", "corner": corner, "arc": f"{figure} {port}", "values": values,
+                             "clock": port})
+    for arc in arcs:
+        arc["change"] = arc["values"][1] - arc["values"][0]
+    return arcs, faults
+
+
+def arc_change_rows(arcs, names, out):
+    """Count, mean change and largest change of the arcs of every port group at every corner"""
+    out.append("")
+    out.append("Timing models, in ps, read at ideal port slews and the constraints' output load, without derate.")
+    out.append(f"Change of every arc from {names[0]} to {names[1]}, by port group and corner, shown and not judged.")
+    out.append(f"  {'group':18} {'corner':6} {'arcs':>5} {'mean':>7} {'largest':>8}  arc")
+    groups = collections.defaultdict(list)
+    for arc in arcs:
+        groups[(arc["group"], arc["corner"])].append(arc)
+    order = {group: index for index, (group, _) in enumerate(PORT_GROUPS + [("clocks", [])])}
+    corners = list(dict.fromkeys(arc["corner"] for arc in arcs))
+    for key in sorted(groups, key=lambda key: (order.get(key[0], len(order)), corners.index(key[1]))):
+        members = groups[key]
+        mean = sum(arc["change"] for arc in members) / len(members)
+        largest = max(members, key=lambda arc: abs(arc["change"]))
+        values = " to ".join(f"{value:.1f}" for value in largest["values"])
+        shown = [f"{value:+{width}.1f}" if abs(value) >= SAME else f"{'0.0':>{width}}"
+                 for value, width in ((mean, 7), (largest["change"], 8))]
+        out.append(f"  {key[0]:18} {key[1]:6} {len(members):5} {' '.join(shown)}  {largest['arc']} ({values})")
 
 
 def group_section(before, after, names, pins, corners, out):
@@ -414,6 +479,28 @@ def clock_rule_section(options, before, after, out):
     return faults + beyond, note
 
 
+def arrival_rule_section(options, before, after, out):
+    """Every arc's change summarized by port group, with the list of all arcs where asked for"""
+    names = options.names
+    arcs, faults = arc_changes(before, after, names, options.corners)
+    if not arcs:
+        raise ValueError("no arcs in either model")
+    arc_change_rows(arcs, names, out)
+    for fault in faults:
+        out.append(f"  fault  {fault}")
+    if options.arc_list:
+        with open(options.arc_list, "w") as listing:
+            listing.write(f"group,arc,corner,{names[0]},{names[1]},diff,clock\n")
+            for arc in arcs:
+                listing.write(f"{arc['group']},{arc['arc']},{arc['corner']},{arc['values'][0]:.2f},"
+                              f"{arc['values'][1]:.2f},{arc['change']:+.2f},{arc['clock']}\n")
+    largest = max(arcs, key=lambda arc: abs(arc["change"]))
+    changed = sum(1 for arc in arcs if abs(arc["change"]) >= SAME)
+    note = (f"{changed} of {len(arcs)} arc figures changed, the most {largest['arc']} {largest['corner']} "
+            f"by {largest['change']:+.1f} ps, ")
+    return faults, note
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", nargs=2, required=True, metavar=("BEFORE", "AFTER"),
@@ -433,13 +520,22 @@ def main():
     parser.add_argument("--clock-rule", type=float, metavar="TOLERANCE",
                         help="judge every arc figure against its clock's change in mean arrival, with this many "
                              "ps more, and the gated ports' clock-to-output figures also against their gate")
-    parser.add_argument("--arc-list", help="file for every judged figure with its allowance")
+    parser.add_argument("--arc-list", help="file for every judged figure with its allowance, or with the "
+                                           "arrival rule every arc with its change")
+    parser.add_argument("--arrival-rule", type=float, metavar="LIMIT",
+                        help="fail any mean clock arrival that moves by more than this many ps, and summarize "
+                             "the change of every arc by port group without judging it")
     options = parser.parse_args()
     for corner in (LATE_CORNER, EARLY_CORNER):
         if corner not in options.corners:
             raise ValueError(f"corner {corner} is needed")
     if options.clock_rule is not None and not options.arrivals:
         raise ValueError("the clock rule needs the mean arrivals of both sides")
+    if options.arrival_rule is not None:
+        if not options.arrivals:
+            raise ValueError("the arrival rule needs the mean arrivals of both sides")
+        if options.clock_rule is not None:
+            raise ValueError("the clock rule and the arrival rule cannot both judge the arcs")
     names = options.names
 
     out = [f"Views of {names[1]} ({options.after}) against {names[0]} ({options.before})", ""]
@@ -453,19 +549,26 @@ def main():
                             dict([options.after_lib]) if options.after_lib else None)
 
     # Arrivals beyond the limit are flagged for the integration notes and do
-    # not fail the comparison.
+    # not fail the comparison, except under the arrival rule.
     arrival_out = []
     arrival_note = ""
     arrival_faults = []
     if options.arrivals:
+        failing = options.arrival_rule is not None
+        limit = options.arrival_rule if failing else options.arrival_limit
         flags, arrival_faults, compared = arrival_rows(options.arrivals, names, options.corners,
-                                                       options.arrival_clocks, options.arrival_limit, arrival_out)
-        arrival_note = f"{len(flags)} of {compared} mean clock arrivals beyond {options.arrival_limit:g} ps" \
-            + (" (flagged), " if flags else ", ")
+                                                       options.arrival_clocks, limit, arrival_out, failing)
+        arrival_note = f"{len(flags)} of {compared} mean clock arrivals beyond {limit:g} ps" \
+            + (" (flagged), " if flags and not failing else ", ")
+        if failing:
+            arrival_faults = flags + arrival_faults
 
     if options.clock_rule is not None:
         out += arrival_out
         timing_faults, timing_note = clock_rule_section(options, before, after, out)
+    elif options.arrival_rule is not None:
+        out += arrival_out
+        timing_faults, timing_note = arrival_rule_section(options, before, after, out)
     else:
         pins = set(LibertyModel(os.path.join(options.after, f"{cells[1]}_{LATE_CORNER}.lib")).pins)
         timing_faults, timing_note = group_section(before, after, names, pins, options.corners, out)
