@@ -223,8 +223,10 @@ SIGNOFF_ARGS ?= --record
 LEVELS := willemite_cls willemite_cls_d6 willemite_cls_d6_1200
 
 # A level's file names in LEVEL_PREPARE what its sign-off reads beyond the
-# final layout, and the proofs of its ECO.
+# final layout, and the proofs of its ECO, and in LEVEL_AFTER_SIGNOFF the
+# checks that read the sign-off run itself.
 LEVEL_PREPARE ?=
+LEVEL_AFTER_SIGNOFF ?=
 PREPARED := $(BUILD_DIR)/checks/prepared
 
 .PHONY: signoff level-prepare level-signoff $(addprefix prepare-,$(LEVELS))
@@ -260,7 +262,9 @@ ifneq ($(FROZEN_START_LEVEL),)
 	$(MAKE) --no-print-directory final LEVEL=$(FROZEN_START_LEVEL)
 endif
 	$(signoff_idle)
-	signoff run signoff/$(SIGNOFF_LEVEL).toml $(SIGNOFF_ARGS)
+	@status=0; signoff run signoff/$(SIGNOFF_LEVEL).toml $(SIGNOFF_ARGS) || status=$$?; \
+	for target in $(LEVEL_AFTER_SIGNOFF); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
 
 -include scripts/ci.mk
 -include tools/equiv.mk

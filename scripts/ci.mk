@@ -1,13 +1,13 @@
 # Continuous integration: make ci
 
 CI_DIR ?= $(BUILD_DIR)/ci
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_LEVEL).toml
 
 # step and its time limit in minutes, in order
 CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10 \
-  ci-derivative:30 ci-grade:30
+  ci-sram-clocks:5 ci-release12:20 ci-derivative:30 ci-grade:30
 
-.PHONY: ci ci-bench ci-early ci-damaged ci-derivative ci-grade
+.PHONY: ci ci-bench ci-early ci-damaged ci-release12 ci-derivative ci-grade
 
 # seven-layer technology LEF, which synthesis and layout both read
 $(TECH_LEF): flow/techlef.tcl
@@ -66,6 +66,11 @@ endef
 # damaged copies of the placed design
 ci-damaged: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl
 	$(call damaged_floorplans,place,ci)
+
+# release 1.0's placement, which releases 1.1 and 1.2 keep, and its early
+# sign-off without the exception of the pin reset gates
+ci-release12:
+	$(MAKE) --no-print-directory LEVEL=willemite_cls_1_2 place ci-early
 
 # the six-dimension derivative through synthesis and placement, its early
 # sign-off and its floorplan check
