@@ -1,30 +1,28 @@
 include = "signoff/willemite_cls.limits.toml"
-design = "designs/willemite_cls_1_2.json"
+design = "designs/willemite_cls_1_3.json"
 patience = 3
 
 related_clocks = [["core_clk", "axil_clk"]]
 
-# Release 1.2's port gates on the reset pin carry one setup exception in the
-# func constraints. CI's early run on release 1.0's placement, which has no
-# such gates, sets this to 0.
+# The port gates on the reset pin, which releases 1.2 and 1.3 carry, come with
+# one setup exception in the func constraints. CI's early run on release
+# 1.0's placement, which has no such gates, sets this to 0.
 [vars]
 pin_reset_gates = "1"
 
 [files]
-synth = "build/eco3/synth/willemite_cls.v"
-def = "build/final/willemite_cls.def"
-gds = "build/final/willemite_cls.gds"
+synth = "build/r13/synth/willemite_cls.v"
+def = "build/r13/final/willemite_cls.def"
+gds = "build/r13/final/willemite_cls.gds"
 
-# Release 1.2 is a functional ECO of release 1.1's routed layout, which the
-# flow rebuilds and checks against its checksums as the start. Chip
-# integration takes 1.2 in place of 1.1, so ports, pin shapes, pin order,
-# outline, placement and clock tree stay, apart from the cells named here.
-# The synthesized netlist above is release 1.0's with the same patch.
+# Release 1.3 is a new layout of the RTL with the SRAM clock gates on release
+# 1.2's outline, pins and grid. The flow rebuilds releases 1.0 to 1.2 and
+# checks their checksums, and chip integration takes 1.3 in place of 1.2, so
+# ports, pin shapes, pin order and outline stay.
 [frozen]
-start = "build/release11/willemite_cls.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["reset_bypass_0", "reset_bypass_1", "reset_bypass_2", "reset_bypass_3", "axil_clk_delay10459"]
-reason = "reset_bypass_0 to reset_bypass_3 fed the reset bypass inputs of the stream and result port gates, which the ECO ties to their reset-high value, so they drive nothing and are removed; axil_clk_delay10459, the first delay buffer at the root of the axil_clk tree, goes from SLVT to LVT in its footprint and wires, which takes the axil_clk lead on the mean core_clk arrival from 19.6 to 16.7 ps at SS and from 16.6 to 15.7 ps at FF in the ECO stage's reading"
+start = "build/final/willemite_cls.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 replaces release 1.2 in the chip without a change to the block's boundary"
 
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -50,14 +48,26 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
-# Each SRAM counts at least 3 mW in the IR run: macro_mw adds to a master the
-# difference between 3 mW and the lowest Liberty power of its instances in the
-# workload. The whole run of commit 43f664a (power/instances.tsv) gave 3.089 mW
-# for the lowest fakeram7_64x256, 3.101 mW for fakeram7_256x32 and 3.091 mW for
-# fakeram_256x64, all above 3 mW already, so nothing is added, and macro_mw
-# (which takes only a power above zero) is left out.
+# Each SRAM counts at least 3 mW in the IR run. With its clock gated, an
+# SRAM draws its Liberty power only in the cycles that enable it, so macro_mw
+# adds to every instance of a master 3 mW less the lowest of its instances,
+# and 0.1 mW of margin for the next layout's activity. Run r13-signoff-b
+# (power/instances.tsv) gave 0.625 mW for the lowest fakeram7_64x256 (an
+# interval SRAM), 0.558 mW for fakeram7_256x32 and 1.169 mW for
+# fakeram_256x64.
 [power]
 workload = "test=workload"
+macro_mw.fakeram7_64x256 = 2.48
+macro_mw.fakeram7_256x32 = 2.55
+macro_mw.fakeram_256x64 = 1.94
+
+# The power target is judged with each SRAM at its own Liberty power:
+# sign-off's power_mw less each master's allowance above times its
+# instances (nine, one and one).
+[[goal]]
+figure = "sram_own_power_mw"
+value = "power_mw - 9 * 2.48 - 1 * 2.55 - 1 * 1.94"
+max = 40.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -22,6 +22,6 @@ set core_clock_target 329.2
 
 # The eleven gates' test inputs join the scan enable tree, and the first
 # layout left 45 enable pins of the key issue registers at 417 ps against
-# sign-off's 320 ps (run release-1.3-a). The tree's slews are repaired with
+# sign-off's 320 ps (run r13-signoff-b). The tree's slews are repaired with
 # the enable free before it is held, as on the grade.
 set repair_scan_enable_slew 1
