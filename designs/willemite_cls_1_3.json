@@ -52,8 +52,7 @@
     "files": [
       "model/cls_model.sv",
       "tb/cls_traffic.sv",
-      "tb/willemite_cls_tb.sv",
-      "tb/sram_gating_bind.sv"
+      "tb/willemite_cls_tb.sv"
     ],
     "inc": [],
     "data": [],
