@@ -427,3 +427,81 @@ before work began.
        arcs also by the gate's delay. Only arcs from ``core_rst_n`` may
        change beyond that.
      - ``make views-compare`` (release 1.1 against 1.2) and its damaged copy
+
+Release 1.3
+-----------
+
+The plan for release 1.3, which clocks each SRAM of the five-dimension level
+through a gate of its own, enabled by its chip enable, in a new layout on
+release 1.2's outline and pins, was reviewed once by reading, looking for
+faults in ordinary operation, at limits and mode changes, and against the
+budgets. The gating held as logic: every SRAM kind takes its chip enable from
+a register at the macro's pins, so the gate and the macro see the same value,
+and every access kind, a reset and the first cycle after it behave as in 1.2.
+The saving was recomputed at about 11.8 mW. Four cases held, P1 to P4, and
+each was fixed in the plan before work began. The plan's statement that the
+SRAMs are clocked as in 1.2 in ``test_mode`` was also wrong, since the gates'
+test input is ``scan_en``: in capture the SRAMs follow their chip enables, as
+every gated register does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The register clock-gate wrapper (an ICGx1) driving the macro's 25 fF
+       clock pin alone gives about 220 ps of slew at TT and 360 ps at SS,
+       past the clock slew bar and the end of the macro's clock tables
+       (227 ps), and the flow never resizes a clock gate.
+     - serious
+     - The SRAM gate is a wrapper of its own around an ICGx8DC, set beside
+       the macro's clock pin. The specification gives the slew and the gate's
+       delay at the pin at SS, TT and FF.
+     - ``make sram-clock-report`` on the final layout; sign-off ``timing``
+       (clock slew); the README column
+   * - P2
+     - Nothing held the mean clock arrivals within 10 ps of 1.2's. A fresh
+       placement and tree on a fixed outline came out 13 to 21 ps later on
+       the grade, and the chip takes 1.3 in place of 1.2 without rebalancing.
+     - serious
+     - After the tree, and again on extracted wires in the ECO stage, the
+       ``core_clk`` root is trimmed to 1.2's mean arrival at SS and the
+       ``axil_clk`` chain to its lead.
+     - The trim lines in the tree and ECO stages' logs; ``make
+       views-compare`` (release 1.2 against 1.3) failing beyond 10 ps, and
+       ``make views-compare-arrivals-damaged``
+   * - P3
+     - One ``power.macro_mw`` figure per master goes onto every instance, so
+       sign-off's ``power_mw`` would read above 1.2's while the power falls,
+       and the 40 mW target had no check. An allowance typed in from an
+       earlier run can leave an SRAM below 3 mW in the IR run.
+     - serious
+     - The target is a formula goal of the level's configuration,
+       ``power_mw`` less each master's allowance times its instances. A
+       project check on the same run's instance list gives the power by unit
+       and fails when an SRAM counts below 3 mW in the IR run. The README
+       shows both figures.
+     - Sign-off ``goals``; ``make power-units`` after the sign-off run, and
+       ``make bad-power-units``
+   * - P4
+     - Release 1.0's tree stage takes every macro's clock pin off the tree
+       and hangs it on a tree net through a buffer, which on the gated
+       netlist would leave every gate without a load and clock each macro at
+       every edge. An assertion bound to the SRAM wrappers cannot exist in a
+       flat netlist, and the scope check compared RTL with RTL.
+     - serious
+     - The tree stage takes each gate's clock pin off the tree, counts the
+       gate's delay in its choice of tree net, and trims above the gate. A
+       structural check holds each macro clock net to its gate, the gate's
+       enable to the chip-enable net and its test input to ``scan_en``. The
+       gating assertion binds to the macro modules, which the RTL and the
+       netlist share, and its failing copies are made on both.
+     - Own check ``sram_clock_gates`` on the final DEF and ``make
+       ci-sram-clocks`` in CI, with ``make bad-sram_clock_gates``; own checks
+       ``sram_gating`` and ``sram_gating_final`` with their damaged copies;
+       ``make scope13`` and ``make scope13-damaged``

@@ -579,6 +579,77 @@ views-compare-damaged`` checks that the comparison fails on a moved pin and
 on a model with one setup arc 5 ps beyond its allowance.
 
 
+Changes from release 1.2
+------------------------
+
+Release 1.3 replaces release 1.2 under the same cell name, ``willemite_cls``,
+with the same abstract: pins, supply pins, pin order and obstructions are
+equal, and so are the outline and the power grid. Each SRAM is now clocked
+through a gate of its own that opens only in the cycles that enable it, and
+the level is laid out afresh, so the placement, the clock trees, the scan
+chains' order, the netlist, GDS, SPEF, timing models and constraints are new.
+The constraints hold the same one setup exception as release 1.2's.
+
+The block's power at TT on the bench's workload falls from 49.24 to
+23.64 mW, 25.6 mW less on each of the eight blocks (*Power*). The IR run
+still counts every SRAM at 3 mW or more.
+
+What the chip sees change, from ``make views-compare`` (release 1.2's views
+against release 1.3's, both built from the layouts of the release build of
+release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Release 1.2
+     - Release 1.3
+     - Difference
+   * - mean ``core_clk`` arrival at SS, TT and FF
+     - 329.2, 247.3, 201.2
+     - 330.2, 247.8, 201.9
+     - +1.0, +0.5, +0.8
+   * - mean ``axil_clk`` arrival at SS, TT and FF
+     - 312.5, 232.3, 185.5
+     - 313.4, 232.9, 186.1
+     - +0.8, +0.6, +0.7
+   * - latest ``core_clk`` insertion in the model, SS, TT and FF
+     - 328.1, 249.4, 207.9
+     - 364.2, 276.5, 227.3
+     - +36.1, +27.1, +19.4
+   * - ``result_data`` clock-to-output, largest change (``result_data[37]``
+       max at SS)
+     - 486.4
+     - 599.9
+     - +113.5
+   * - stream input setup, largest change (``s_axis_tdata[6]`` at SS)
+     - -104.3
+     - -5.7
+     - +98.6
+   * - AXI4-Lite input setup, largest change (``s_axil_rready`` at SS)
+     - 84.1
+     - -112.4
+     - -196.5
+   * - ``core_rst_n`` to ``s_axis_tready`` and ``result_valid``, max at SS
+     - 72.4, 71.2
+     - 69.3, 79.4
+     - -3.1, +8.2
+
+The mean arrivals stay within 1 ps of release 1.2's, so the chip's tree keeps
+its balance point. The latest register of the new tree is 36 ps later than
+release 1.2's at SS, and the timing model's insertion range shows it. A new
+placement moves every arc, and 4,791 of the 4,794 arc figures changed. Each
+port group still meets its budget in sign-off's timing, with both readings
+of the reference clock, so a chip that keeps to the budgets needs no change;
+a chip timed with release 1.2's models must be timed again with release
+1.3's. ``make views-compare`` lists for every port group and corner the mean
+and the largest change with its arc, and every arc in
+build/r13/views/compare_arcs.csv. It fails when a pin differs or when a mean
+clock arrival moves by more than 10 ps, and ``make
+views-compare-arrivals-damaged`` shows it failing on a copy with one
+clock's arrival moved by 15 ps.
+
+
 Six-dimension derivative
 ------------------------
 

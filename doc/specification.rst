@@ -1082,6 +1082,163 @@ testbench, the reset benches on the RTL and on the final netlist, the scan
 shift bench, coverage and mutants run at five dimensions with the define.
 
 
+Release 1.3
+-----------
+
+Release 1.2's power check read 49.24 mW at TT on the bench's workload, and
+34.39 mW of it was the eleven SRAMs. Nearly all of that is the internal power
+of each macro's clock pin, which its Liberty view charges at both edges of
+every cycle (1.345 pJ an edge) whether the chip enable is high or not. In the
+workload the SRAMs are enabled in 14% (action) to 35% (parse graph and two
+header-buffer SRAMs) of the cycles, so most of that power buys nothing.
+Release 1.3 clocks each SRAM through a gate of its own that opens only in the
+cycles that enable it. It is a new layout of the RTL on release 1.2's outline,
+ports, pins, pin order and grid, and the chip takes it in place of release
+1.2 under the same cell name.
+
+**The gate.** With ``CLS_SRAM_CLOCK_GATES`` set, each SRAM wrapper clocks its
+macro through ``cls_sram_clock_gate``, an ICGx8DC (LVT) whose enable is the
+macro's chip enable and whose test input is ``scan_en``. For all four SRAM
+kinds the chip enable is a register at the macro's pins (``enable_q`` in the
+header buffer, ``graph_enable_q`` in the walker, ``memory_enable`` in each
+dimension, ``action_enable`` in the rule select), so the gate's latch and the
+macro see the same value at every edge. The macro samples its pins only at an
+edge with the chip enable high and otherwise holds its contents and its read
+data, so a gated clock changes nothing it does. In ``shift`` every SRAM is
+clocked at every edge, as before. In capture the SRAMs follow their chip
+enables, like every register behind a clock gate. The define defaults to 0,
+and the synthesized netlists of releases 1.0 to 1.2, the derivative and the
+grade stay byte for byte as they were.
+
+The macro's clock pin is 25 fF, and its clock tables end at 227 ps of slew.
+The register clock gate (an ICGx1) would give about 360 ps there at SS, so
+the SRAM gate has the drive of an ICGx8DC and sits beside the macro's clock
+pin, on the channel side, where the tree stage puts it. ``make
+sram-clock-report`` reads the pins of the final layout on extracted wires,
+one corner at a time (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, eleven SRAMs
+     - SS
+     - TT
+     - FF
+   * - slew at the macro's clock pin
+     - 32.7 to 38.5
+     - 22.0 to 27.5
+     - 16.3 to 21.9
+   * - gate delay, clock pin to the macro's pin
+     - 33.2 to 40.4
+     - 23.5 to 28.7
+     - 17.9 to 22.1
+   * - SRAM clock lead on the registers' mean arrival
+     - 37.6 to 41.5
+     - 24.3 to 34.1
+     - 16.6 to 33.7
+
+The largest slew and delay belong to the first header-buffer SRAM, whose gate
+the placer left furthest from the pin.
+
+**The clock tree.** The tree stage takes each gate's clock pin off the tree,
+as release 1.0 took each macro's clock pin, and hangs it on an ungated tree
+net through a BUFx12f of its own. The tree net is chosen with the gate's
+delay counted (65 ps for buffer and gate at first, then as measured), so
+that each macro's pin leads the registers' mean arrival by about 40 ps at SS,
+and delay buffers above the buffer make up the rest. On extracted wires the
+ECO stage measures each lead at the macro's pin again and trims the branch
+above the gate by a delay buffer or by moving one of its buffers to another
+threshold.
+
+A new placement and tree need not end where release 1.2's did, and the chip
+takes 1.3 without rebalancing its own tree. So after the tree, and again on
+extracted wires, the stages trim the ``core_clk`` root to release 1.2's mean
+arrival at SS as each stage read it in 1.2's build (345.9 ps after the tree,
+329.2 ps on extracted wires), and the ``axil_clk`` delay chain to its lead as
+before. The new tree came out 32 ps early and took two delay buffers at its
+root. On extracted wires it read 341.3 ps against 329.2 before the trim and
+330.4 ps after it, from a move of the trunk to SLVT. The mean arrivals at
+SS, TT and FF stay within 1.0 ps of release 1.2's, and the ``axil_clk`` lead
+is 16.9 ps at SS and 15.8 ps at FF (flow).
+
+**Power.** Sign-off's power check on the workload gives, by unit (``make
+power-units``, in mW, release 1.2 from run release-1.2 and release 1.3 from
+run r13-signoff-d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2
+     - Release 1.3
+   * - header-buffer SRAMs (four)
+     - 12.75
+     - 4.12
+   * - interval SRAMs (five)
+     - 15.45
+     - 3.13
+   * - parse-graph SRAM
+     - 3.09
+     - 1.17
+   * - action SRAM
+     - 3.10
+     - 0.56
+   * - clock tree
+     - 4.37
+     - 4.16
+   * - clock gates (register gates, and the SRAM gates in 1.3)
+     - 0.02
+     - 0.08
+   * - registers
+     - 7.82
+     - 7.82
+   * - other logic
+     - 2.64
+     - 2.61
+   * - total
+     - 49.24
+     - 23.64
+
+The SRAMs fall from 34.39 to 8.98 mW, and the block from 49.24 to 23.64 mW.
+The saving of 25.6 mW is what the enabled shares predicted (25.57 mW, in the
+run record of the release), and about twice the plan's estimate, because the
+workload's window holds the table upload and the drain, in which the match
+SRAMs rest.
+
+**IR drop.** The IR run still draws every SRAM at no less than 3 mW. With
+the gates most SRAMs fall far below, so sign-off's ``power.macro_mw`` adds to
+each master 3 mW less its lowest instance in run r13-signoff-b, and 0.1 mW of
+margin: 2.48 mW to each fakeram7_64x256 (lowest 0.625 mW, an interval SRAM),
+2.55 mW to the action SRAM (0.558 mW) and 1.94 mW to the parse graph
+(1.169 mW). That is 26.81 mW in all, so sign-off's ``power_mw`` reads
+50.45 mW, and the target of at most 40 mW is judged on ``power_mw`` less the
+allowance, a goal of the level's configuration. Every SRAM then counts 3.105
+to 3.847 mW in the IR run, and the drop is 2.11% on VDD and 2.14% on VSS
+against 2.5% (1.71% and 1.69% in release 1.2). The drop rose with the
+allowance on the two busiest header-buffer SRAMs (3.8 mW each in the IR run)
+and the new placement of the clock buffers around the parse-graph SRAM,
+where both rails have their worst point.
+
+**Proof of the change.** Sign-off's equivalence and RTL checks compare the
+final netlist with release 1.3's synthesis and with the RTL at five
+dimensions with the three defines, and ``make final-equiv`` proves the final
+netlist equal to that RTL. ``make scope13`` proves release 1.3's RTL equal to
+release 1.2's description at every output, register and SRAM pin but the
+macros' clock pins, and fails on a copy with one more change. The gating
+assertion (tb/sram_gating_bind.sv) is bound to the three SRAM macro modules,
+which the RTL and the flat netlist both contain: at every rising
+``core_clk`` edge with a macro's chip enable high its clock rises once, and
+in functional mode at no other edge. It runs in the project's own runs on the
+RTL and the final netlist (own checks ``sram_gating`` and
+``sram_gating_final``) and fails on copies with one gate held open. A copy
+with one gate held shut fails the bench itself. Sign-off's bench may not
+reach inside the design, so it cannot see a gate held open, which only costs
+power: sign-off's mutants leave the gate's test input stuck at 1 as a
+survivor, and the own checks are the test that catches it. The
+structural check ``sram_clock_gates`` holds each macro's clock net to its own
+gate, the gate's enable to the chip-enable net and its test input to
+``scan_en`` on the final DEF and in CI's placement.
+
 Chip integration
 ----------------
 

@@ -63,3 +63,11 @@ release-1.2,c98d34e,signoff,39.4,,12.7,0,0,10452,willemite_cls from a clean chec
 release-1.2,c98d34e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK; views and views-damaged pass
 release-1.2,c98d34e,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; views-compare-grade passes with arrivals flagged; 86 min for the three levels
 ci-release-1.2,3862f52,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 745 s, the early sign-off of release 1.0's placement without the exception (exceptions=4)
+r13-build-a,b30825d,finish,40.5,0.0,7.8,0,0,,release 1.3 first layout (working tree before b30825d): flow on extracted wires; one header-buffer SRAM lead fell to 28.7 ps at SS after its threshold-swapped branch was routed again
+r13-build-b,b30825d,finish,40.5,0.0,9.2,0,0,,threshold swaps kept out of the ECO's rerouting; SRAM leads 36.7 to 41.6 ps at SS; hold is the worse of SS and FF
+r13-signoff-b,b30825d,signoff,43.7,,8.2,0,0,10443.3,whole sign-off of r13-build-b without an SRAM allowance: FAIL electrical (45 scan enable pins at 417 ps against 320) and record (power 23.65 mW against 49.24); IR 1.26%
+r13-build-c,b30825d,finish,29.8,0.0,10.6,0,0,,scan enable tree's slews repaired with the enable free; hold is the worse of SS and FF
+r13-signoff-c,b30825d,signoff,33.9,,9.9,,,,--only electrical slack with the allowance: electrical 13 of 13 and slack pass; bench and gate-level runs failed on the gating assertion's first periods in the two-state simulator
+r13-signoff-d,b30825d,signoff,,,,,,,--only bench gatesim mutants power ir goals: all pass with the assertion judging from the reset's release (goals: die area not measured by --only); power_mw 50.45 mW with the allowance and 23.64 mW without; IR 2.11% and 2.14%
+ci-release-1.3-attempt-1,55c10f3,place,,,,,,,.ci/run from a fresh clone: ci-bench failed sign-off's design check (bench/inside) on the gating assertion in the sign-off bench
+ci-release-1.3,d15f36b,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 974 s
