@@ -71,3 +71,5 @@ r13-signoff-c,b30825d,signoff,33.9,,9.9,,,,--only electrical slack with the allo
 r13-signoff-d,b30825d,signoff,,,,,,,--only bench gatesim mutants power ir goals: all pass with the assertion judging from the reset's release (goals: die area not measured by --only); power_mw 50.45 mW with the allowance and 23.64 mW without; IR 2.11% and 2.14%
 ci-release-1.3-attempt-1,55c10f3,place,,,,,,,.ci/run from a fresh clone: ci-bench failed sign-off's design check (bench/inside) on the gating assertion in the sign-off bench
 ci-release-1.3,d15f36b,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 974 s
+release-1.3-record-attempt-1,d15f36b,prepare,,,,,,,make signoff LEVELS=willemite_cls from a clean checkout stopped in the level's preparation: release 1.0's start checksums missed because the releases' chain took PIN_RESET_GATES=1 from release 1.3's make and placed release 1.0 with the port gates; ae01014 keeps it out
+release-1.3-record,ae01014,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff LEVELS=willemite_cls: SIGNOFF PASS 29 passed with --record in 39 min; checksums of releases 1.0 1.1 and 1.2 OK; scope13 and final-equiv EQUIVALENT; own checks and damaged copies pass; power_units 23.64 mW

@@ -1,17 +1,18 @@
 name,figure,value
 willemite_cls,bench_mpps,550.1
-willemite_cls,cell_area_um2,10451.7
+willemite_cls,cell_area_um2,10469.3
 willemite_cls,core_area_um2,48372.8
 willemite_cls,die_area_um2,48878.1
 willemite_cls,excepted_endpoints,2
 willemite_cls,exceptions,5
-willemite_cls,hold_slack_ns,0.012681
+willemite_cls,hold_slack_ns,0.009859
 willemite_cls,period_ns,0.909
-willemite_cls,power_mw,49.2424
-willemite_cls,setup_slack_ns,0.039398
-willemite_cls,synth_cells,53132
-willemite_cls,timed_endpoints,58074
-willemite_cls,wire_length_um,759977
+willemite_cls,power_mw,50.4496
+willemite_cls,setup_slack_ns,0.033861
+willemite_cls,sram_own_power_mw,23.6396
+willemite_cls,synth_cells,52926
+willemite_cls,timed_endpoints,58096
+willemite_cls,wire_length_um,771790
 willemite_cls_d6,bench_mpps,550.1
 willemite_cls_d6,cell_area_um2,11745.2
 willemite_cls_d6,core_area_um2,53542.9

@@ -26,6 +26,11 @@ LEVEL_PREPARE := scope13 scope13-damaged bad-sram_clock_gates bad-sram_gating ba
 # the sign-off run's instance list, and its damaged copy
 LEVEL_AFTER_SIGNOFF := power-units bad-power-units
 
+# release 1.3's final DEF and netlist, which every build of this level must
+# give again
+FINAL_DEF_SHA256 := 296188fef500fdee1861e0929c6650d001d3377220a12a1af92ef7b97ec88bbe
+FINAL_NETLIST_SHA256 := bcac172f8f12a0ddb5f91f32bcebd7cb425e4beba275deed8faf87239a71eadd
+
 # Sign-off's frozen check starts from release 1.2's final layout, which the
 # releases' own chain rebuilds and checks by checksum in every run.
 FROZEN_START_LEVEL := willemite_cls_1_2
