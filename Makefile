@@ -14,6 +14,11 @@ THREADS ?= 8
 # releases 1.0 to 1.2 of willemite_cls, which 1.3 is compared with.
 LEVEL ?= willemite_cls
 BUILD_ROOT ?= build
+
+# A level's file exports the settings that its flow reads from the
+# environment. Another level's make, which may have started this one, must
+# not pass its own on.
+unexport PIN_RESET_GATES CORE_PERIOD
 include flow/levels/$(LEVEL).mk
 SIGNOFF_LEVEL ?= $(LEVEL)
 

@@ -73,3 +73,4 @@ ci-release-1.3-attempt-1,55c10f3,place,,,,,,,.ci/run from a fresh clone: ci-benc
 ci-release-1.3,d15f36b,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 974 s
 release-1.3-record-attempt-1,d15f36b,prepare,,,,,,,make signoff LEVELS=willemite_cls from a clean checkout stopped in the level's preparation: release 1.0's start checksums missed because the releases' chain took PIN_RESET_GATES=1 from release 1.3's make and placed release 1.0 with the port gates; ae01014 keeps it out
 release-1.3-record,ae01014,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff LEVELS=willemite_cls: SIGNOFF PASS 29 passed with --record in 39 min; checksums of releases 1.0 1.1 and 1.2 OK; scope13 and final-equiv EQUIVALENT; own checks and damaged copies pass; power_units 23.64 mW
+release-1.3-attempt-1,af8f149,prepare,,,,,,,make signoff SIGNOFF_ARGS=--release from a clean checkout: willemite_cls and the grade prepared (all checksums OK) but the derivative missed release 2.0's final checksums: the derivative's preparation took PIN_RESET_GATES=1 from release 1.3's make and placed the port gates; stopped; the Makefile keeps each level's exported settings to its own make from the next commit

@@ -6,10 +6,6 @@
 # willemite_cls's.
 LEVEL_FOLDER :=
 SIGNOFF_LEVEL := willemite_cls
-
-# Release 1.3's make runs this chain with its own settings in the
-# environment, and release 1.0's placement must not take its port gates.
-unexport PIN_RESET_GATES
 DESIGN_JSON := design.json
 export LEVEL_SETTINGS :=
 FINAL_STAGE := eco3
