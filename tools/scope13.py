@@ -10,7 +10,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scope_verdict import problems  # noqa: E402
+from scope_verdict import equivalent_report, problems  # noqa: E402
 
 # What a synthesis may assume against its own RTL, as the project's
 # synthesis check does, with no input held
@@ -148,28 +148,10 @@ def output_bits(path):
 
 
 def verdict(options):
-    try:
-        with open(options.report) as report_file:
-            report = json.load(report_file)
-    except (OSError, ValueError):
-        report = None
+    report = equivalent_report(options)
     if report is None:
-        last = ""
-        try:
-            with open(options.log) as log:
-                lines = [line.strip() for line in log if line.strip()]
-            last = lines[-1] if lines else ""
-        except OSError:
-            pass
-        word = "TIMED OUT" if options.status == 124 else "NO REPORT"
-        print(f"{options.name}  {word} (exit {options.status}): {last[-300:]}")
         return 1
-
     result = f"{report['verdict']} (exit {options.status})"
-    if options.status != 0 or report["verdict"] != "EQUIVALENT" or report["end"] != "pass":
-        why = report.get("why") or "; ".join(report.get("reasons") or []) or "no reason given"
-        print(f"{options.name}  {result}: {why}")
-        return 1
 
     # every compare point that the netlists hold
     found = []

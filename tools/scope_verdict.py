@@ -60,18 +60,8 @@ def problems(report, options):
     return found, physical
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--name", required=True)
-    parser.add_argument("--status", type=int, required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--log", required=True)
-    parser.add_argument("--constants", required=True, help="as eqcheck names them, such as core_rst_n=1")
-    parser.add_argument("--physical", default=r"(FILLER|TAPCELL|DECAP)\w*")
-    parser.add_argument("golden")
-    parser.add_argument("candidate")
-    options = parser.parse_args()
-
+# The job's report when it ended EQUIVALENT, or None after printing why not
+def equivalent_report(options):
     try:
         with open(options.report) as report_file:
             report = json.load(report_file)
@@ -87,13 +77,31 @@ def main():
             pass
         word = "TIMED OUT" if options.status == 124 else "NO REPORT"
         print(f"{options.name}  {word} (exit {options.status}): {last[-300:]}")
-        return 1
+        return None
 
-    verdict = f"{report['verdict']} (exit {options.status})"
     if options.status != 0 or report["verdict"] != "EQUIVALENT" or report["end"] != "pass":
         why = report.get("why") or "; ".join(report.get("reasons") or []) or "no reason given"
-        print(f"{options.name}  {verdict}: {why}")
+        print(f"{options.name}  {report['verdict']} (exit {options.status}): {why}")
+        return None
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--status", type=int, required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--constants", required=True, help="as eqcheck names them, such as core_rst_n=1")
+    parser.add_argument("--physical", default=r"(FILLER|TAPCELL|DECAP)\w*")
+    parser.add_argument("golden")
+    parser.add_argument("candidate")
+    options = parser.parse_args()
+
+    report = equivalent_report(options)
+    if report is None:
         return 1
+    verdict = f"{report['verdict']} (exit {options.status})"
 
     found, physical = problems(report, options)
     points = report["designs"][0]["compare_points"]
