@@ -11,9 +11,10 @@ interface*), and why it is built this way in the specification
 
 Unless a section says otherwise, the figures here come from the layout of
 release 1.1 and its whole sign-off run from a clean checkout,
-release-1.1-record. Release 1.2 leaves them as they were, except the clock
-arrivals and the reset figures, which *Clocks*, *Resets* and *Changes from
-release 1.1* give for release 1.2 from its record run, release-1.2-record.
+release-1.1-record. Release 1.3, a new layout with the same abstract, gives
+its own figures in *Clocks*, *Resets*, *Power* and *Changes from release
+1.2*, from its record run, release-1.3-record, and release 1.2's stand
+beside them where they changed.
 The README names the release commits, and the runs are rows of the table of
 runs.
 
@@ -99,7 +100,9 @@ The timing models and the constraints describe functional operation only
 ``u_extractor.contexts[9].key_q[37]$_DFF_P_/CLK`` and every ``axil_clk``
 budget from ``u_axil_slave.request_write$_DFFE_PP_/CLK`` in releases 1.1 and
 1.2, the pins whose clock arrival is nearest the mean of their clock at all
-three corners.
+three corners. In release 1.3 those pins are
+``g_dimension[2].u_dimension.field_reaches[23]$_DFF_P_/CLK`` and
+``u_axil_slave.request_word[6]$_DFFE_PP_/CLK``.
 The views run record gives the output of the view check on the views of this
 layout.
 
@@ -109,7 +112,7 @@ LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 
 Every view carries the cell name of its level, and its file is named after
-it. Release 1.2 (as 1.1 before it) is ``willemite_cls``. The six-dimension derivative
+it. Release 1.3 (as 1.1 and 1.2 before it) is ``willemite_cls``. The six-dimension derivative
 (``make views LEVEL=willemite_cls_d6``, into build/d6/views/) is
 ``willemite_cls_d6`` and its 1.2 GHz grade ``willemite_cls_d6_1200``,
 although their top module is still ``willemite_cls``, so a library or a GDS
@@ -223,19 +226,21 @@ clock arrival at the block's registers, counted from the port, was:
      - ``core_clk``
      - ``axil_clk``
    * - SS
-     - 328.5 ps
-     - 311.3 ps
+     - 327.7 ps (328.5)
+     - 312.2 ps (311.3)
    * - TT
-     - 247.4 ps
-     - 231.5 ps
+     - 246.5 ps (247.4)
+     - 232.3 ps (231.5)
    * - FF
-     - 201.7 ps
-     - 185.0 ps
+     - 201.4 ps (201.7)
+     - 185.9 ps (185.0)
 
-These are sign-off's figures in run release-1.2-record. ``axil_clk`` leads by
-17.2 ps at SS, within the 20 ps to which the plan balances the trees (20.1 ps
-in release 1.1, whose ``core_clk`` arrivals were the same to 0.1 ps and whose
-``axil_clk`` arrived 3.0 ps earlier). Every path between the clocks is timed
+These are sign-off's figures in run release-1.3-record, with release 1.2's
+from release-1.2-record in brackets. Release 1.3's tree is new, and its root
+was trimmed to release 1.2's mean arrival, so the two releases differ by
+0.9 ps at most. ``axil_clk`` leads by 15.5 ps at SS and FF, within the
+20 ps to which the plan balances the trees (17.2 ps in release 1.2, 20.1 ps
+in release 1.1). Every path between the clocks is timed
 with these arrivals. The difference at the ports, up to 20 ps either way, adds
 to that lead or takes from it, and the constraints cover both cases.
 
@@ -275,16 +280,16 @@ clears.
 The constraints give both reset ports an input delay of 100 ps (min) to
 200 ps (max) from ``axil_clk``, so the assertion paths to the ready outputs
 and the recovery and removal checks of the synchronizers are timed. In
-release-1.2-record the worst removal slack was 12.7 ps at SS, on
-``u_stream_port_reset``. The assertion of ``core_rst_n`` reaches
-``s_axis_tready`` and ``result_valid`` through an AND gate on the reset pin's
-level, and passes by 85.1 and 136.3 ps at SS when the output budget counts
-from the early clock arrival at its reference pin, as the flow reads it, and
-by more in sign-off's reading from the late arrival (189.2 ps for
-``result_valid``; the ready register's path, +113.1 ps, is the worst of
-``s_axis_tready`` there). In release 1.1 the first reading was 0.8 ps short.
+release-1.3-record the worst removal slack was 9.9 ps at SS, on
+``u_result_port_reset`` (12.7 ps in release 1.2). The assertion of
+``core_rst_n`` reaches ``s_axis_tready`` and ``result_valid`` through an AND
+gate on the reset pin's level, and passes by 88.8 and 128.2 ps at SS when
+the output budget counts from the early clock arrival at its reference pin,
+as the flow reads it (85.1 and 136.3 ps in release 1.2), and by 143.9 ps or
+more in sign-off's reading from the late arrival. In release 1.1 the first
+reading was 0.8 ps short.
 The path through the synchronizers' clears to the ports is not timed for
-setup in release 1.2, because the gate on the pin closes the port first: the
+setup in releases 1.2 and 1.3, because the gate on the pin closes the port first: the
 constraints hold that one exception, and the layout's flow proves on its
 netlist that ``core_rst_n`` at 0 holds both ports at 0. A reset released
 earlier than 100 ps after the edge is not covered by these checks.
@@ -299,14 +304,21 @@ south edges. There are no supply pins on the east and west edges. Each rail has
 ones from 4.304 to 311.504 um. The abstract of each hand-off is the
 reference.
 
-Sign-off's power check in release-1.1-record read 49.24 mW at the TT corner, in
-functional mode, on the bench's workload run (back-to-back two-beat packets).
-At the TT supply of 0.7 V, that is 70.3 mA on each rail. The SRAMs account for
-34.39 mW of it.
+Sign-off's power check in release-1.3-record read 23.64 mW at the TT corner,
+in functional mode, on the bench's workload run (back-to-back two-beat
+packets), with each SRAM at its own Liberty power. At the TT supply of
+0.7 V, that is 33.8 mA on each rail. The SRAMs account for 8.98 mW of it,
+and the clock tree for 4.16 mW. Release 1.2 read 49.24 mW, 34.39 mW of it in
+the SRAMs, which then drew their clock power at every edge. A chip power
+budget should take 23.64 mW for each of the eight blocks in this workload.
+The SRAMs' power rests on their typical views and is an estimate.
 
 The block's own static drop is limited to 2.5% of the supply on each rail,
-measured from ideal supplies at its own pins. Sign-off's IR check in
-release-1.1-record read:
+measured from ideal supplies at its own pins. The IR run counts every SRAM at
+3 mW or more: sign-off adds 2.48 mW to each 64x256 SRAM, 2.55 mW to the
+action SRAM and 1.94 mW to the parse graph, so that the whole block draws
+50.45 mW there. Sign-off's IR check in release-1.3-record read, with release
+1.2's from release-1.2-record in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -317,17 +329,17 @@ release-1.1-record read:
      - Worst point
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.71% (12.0 mV)
+     - 2.11% (14.8 mV) (1.71%)
      - parse-graph SRAM, (92.33, 72.59) um
    * - VSS
      - 2.5% (17.5 mV)
-     - 1.69% (11.9 mV)
-     - parse-graph SRAM, (92.33, 72.20) um
+     - 2.14% (15.0 mV) (1.69%)
+     - SRAM clock buffer beside the parse-graph SRAM, (81.27, 84.24) um
 
 Because the supplies are ideal at the pins, the chip grid's own drop to those
 pins adds to the block's and must be budgeted at the chip level. For example,
 a chip grid that drops 1% to the strap ends leaves the cells at the parse-graph
-SRAM up to 2.71% below the supply on VDD. Only static drop was judged.
+SRAM up to 3.11% below the supply on VDD. Only static drop was judged.
 
 
 Scan
@@ -567,16 +579,18 @@ must take release 1.2's constraints, which hold one setup exception: the
 assertion of ``core_rst_n`` through the last stage of each port synchronizer
 to its port, which the gate on the pin closes first.
 
-``make views-compare`` builds release 1.1's views (``make views-release11``,
-into build/views-1.1/, from the checked copy of release 1.1's final layout)
-and release 1.2's, and fails when any pin differs, when a mean clock arrival
-moves by more than 10 ps, or when any arc figure of any port at any corner
-changes by more than its clock's change in mean arrival and 2 ps. The
-clock-to-output figures of the two gated ports may also grow by their gate's
-delay, and the arcs from ``core_rst_n`` are shown but not judged. Every
-figure and its allowance stand in build/views/compare_arcs.csv. ``make
-views-compare-damaged`` checks that the comparison fails on a moved pin and
-on a model with one setup arc 5 ps beyond its allowance.
+In release 1.2's build, ``make views-compare`` built release 1.1's views
+(``make views-release11``, into build/views-1.1/, from the checked copy of
+release 1.1's final layout) and release 1.2's, and failed when any pin
+differed, when a mean clock arrival moved by more than 10 ps, or when any arc
+figure of any port at any corner changed by more than its clock's change in
+mean arrival and 2 ps. The clock-to-output figures of the two gated ports
+could also grow by their gate's delay, and the arcs from ``core_rst_n`` were
+shown but not judged. ``make views-compare-damaged`` showed the comparison
+failing on a moved pin and on a model with one setup arc 5 ps beyond its
+allowance (runs/release-1.2.rst). Those settings stay in release 1.2's level
+file, flow/levels/willemite_cls_1_2.mk, and were not run again for release
+1.3.
 
 
 Changes from release 1.2

@@ -74,3 +74,7 @@ ci-release-1.3,d15f36b,place,,,,,,,.ci/run from a fresh clone with an empty HOME
 release-1.3-record-attempt-1,d15f36b,prepare,,,,,,,make signoff LEVELS=willemite_cls from a clean checkout stopped in the level's preparation: release 1.0's start checksums missed because the releases' chain took PIN_RESET_GATES=1 from release 1.3's make and placed release 1.0 with the port gates; ae01014 keeps it out
 release-1.3-record,ae01014,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff LEVELS=willemite_cls: SIGNOFF PASS 29 passed with --record in 39 min; checksums of releases 1.0 1.1 and 1.2 OK; scope13 and final-equiv EQUIVALENT; own checks and damaged copies pass; power_units 23.64 mW
 release-1.3-attempt-1,af8f149,prepare,,,,,,,make signoff SIGNOFF_ARGS=--release from a clean checkout: willemite_cls and the grade prepared (all checksums OK) but the derivative missed release 2.0's final checksums: the derivative's preparation took PIN_RESET_GATES=1 from release 1.3's make and placed the port gates; stopped; the Makefile keeps each level's exported settings to its own make from the next commit
+release-1.3-attempt-2,0919e1c,signoff,,,,,,,make signoff SIGNOFF_ARGS=--release from a clean checkout: all three levels prepared with every checksum OK, then the disk filled during willemite_cls's sign-off run (No space left on device) and the run stopped; scratch folders were removed and the release run started again from an empty build folder
+release-1.3,0919e1c,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock frozen against release 1.2 and record; checksums of releases 1.0 to 1.3 OK; scope13 and final-equiv EQUIVALENT; power_units 23.64 mW; views-compare passes
+release-1.3,0919e1c,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK
+release-1.3,0919e1c,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; about 112 min for the three levels

@@ -8,100 +8,109 @@ dimension, and matches it against 256 rules. The winning rule's action leaves
 on a 64-bit result port, and the tables are written over AXI4-Lite. The block
 is one flat level on ASAP7 with the metal stack cut to M1 to M7. Three levels
 are built from the same RTL: `willemite_cls` at five dimensions and 1.1 GHz
-(eleven SRAMs, 53,126 synthesized cells), released as 1.2, an ECO of 1.1 that
-closes the ready and valid ports on the reset pin's level; the derivative
-`willemite_cls_d6` at six dimensions and 1.1 GHz (twelve SRAMs, 58,588 cells),
-added in release 2.0; and its 1.2 GHz grade `willemite_cls_d6_1200` on the
-derivative's outline and pins (58,000 cells), added in release 2.1.
+(eleven SRAMs, 52,926 synthesized cells), released as 1.3, a new layout of
+release 1.2 on its outline and pins in which each SRAM is clocked through a
+gate of its own; the derivative `willemite_cls_d6` at six dimensions and
+1.1 GHz (twelve SRAMs, 58,588 cells), added in release 2.0; and its 1.2 GHz
+grade `willemite_cls_d6_1200` on the derivative's outline and pins (58,000
+cells), added in release 2.1.
 
-<img src="doc/layout_d6_1200_routed.png" alt="routed layout of the 1.2 GHz grade" width="560">
+<img src="doc/layout_routed.png" alt="routed layout of release 1.3" width="560">
 
-The routed 1.2 GHz grade: header-buffer SRAMs under the byte pins along the
-north edge, the parse-graph SRAM hanging between them, the action SRAM at the
-east end and the six interval SRAMs in three facing pairs along the south
-edge, as in the derivative (doc/layout_d6_routed.png). Release 1.2's layout
-of `willemite_cls` is doc/layout_routed.png.
+The routed layout of release 1.3: header-buffer SRAMs under the byte pins
+along the north edge, the parse-graph SRAM between them, the action SRAM at
+the east end and the five interval SRAMs along the south edge, in release
+1.2's floorplan. The six-dimension levels are doc/layout_d6_routed.png and
+doc/layout_d6_1200_routed.png.
 
 ## Targets and results
 
-Figures from release 1.2, commit c98d34e, for `willemite_cls`, and from
+Figures from release 1.3, commit 0919e1c, for `willemite_cls`, and from
 release 2.1 (commit d212032) for the two six-dimension levels, whose layouts
-release 1.2 rebuilds by checksum. `willemite_cls` was built from a clean
-checkout of commit ea65ccb, whose `make signoff LEVELS=willemite_cls` wrote
-its record rows that d1ed28b holds (run release-1.2-record), and all three
-levels again from a clean checkout of c98d34e (d1ed28b with documents and a fix to the
-order of the preparation steps), whose `make signoff
-SIGNOFF_ARGS=--release` ran the whole sign-off of each level under the
-release bars (run release-1.2), with the project's own checks on the same
-layouts (runs/release-1.2.rst). The flow's readings come from the last
-stage's log of the same builds, and release 2.1's figures from its own runs
+release 1.3 rebuilds by checksum. `willemite_cls` was built from a clean
+checkout of commit ae01014, whose `make signoff LEVELS=willemite_cls` wrote
+its record rows that af8f149 holds (run release-1.3-record), and all three
+levels again from a clean checkout of 0919e1c (af8f149 with one fix to the
+Makefile), whose `make signoff SIGNOFF_ARGS=--release` ran the whole sign-off of each level under the
+release bars (run release-1.3), with the project's own checks on the same
+layouts (runs/release-1.3.rst, where release 1.2's figures stand beside
+release 1.3's). The flow's readings come from the last stage's log of the
+same builds, and release 2.1's figures from its own runs
 (runs/release-2.1.rst).
 
-| Target | Limit | `willemite_cls` (release 1.2) | `willemite_cls_d6` (release 2.0) | `willemite_cls_d6_1200` (release 2.1) |
+| Target | Limit | `willemite_cls` (release 1.3) | `willemite_cls_d6` (release 2.0) | `willemite_cls_d6_1200` (release 2.1) |
 |---|---|---|---|---|
 | Clock | 1.1 GHz; the grade 1.2 GHz | 0.909 ns | 0.909 ns | 0.833 ns |
 | Throughput, two-beat packets with one extension header | 550 Mpps or more; the grade 600 | 550.1 Mpps | 550.1 Mpps | 600.2 Mpps |
 | Walker step and match, last beat to result with n extension headers | 3 + 5 (n + 1) + 8 cycles | 15, 20, 29 cycles for n = 0, 1, 3 (bounds 16, 21, 31) | 15, 20, 29 cycles | 15, 20, 29 cycles |
-| Setup at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | WNS >= 0 | +39.4 ps | +29.9 ps | +29.2 ps |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | SS +38.1 ps (removal +12.7 ps), FF +13.0 ps | SS +33.9 ps (removal +10.3 ps), FF +11.9 ps | SS +36.2 ps (removal +19.5 ps), FF +11.8 ps |
-| Port budgets, late reading of the reference clock (sign-off) | every group >= 0 | worst +39.4 ps (resets), `s_axis_tready` +113.1 ps | worst +29.9 ps (stream inputs), `s_axis_tready` +53.7 ps | worst +29.2 ps (resets), every output +71.3 ps or more |
-| Port budgets, early reading of the reference clock (flow) | every group >= 0 | worst +32.9 ps (resets), `s_axis_tready` +75.5 ps | worst +0.8 ps (`s_axis_tready`) | worst +23.4 ps (resets), `s_axis_tready` +36.6 ps |
-| Reset window: reset-to-output setup in both readings, removal and recovery at the port synchronizers at SS and FF, `axil_clk` lead | all >= 0, lead <= 20 ps | met: setup +85.1 ps early, removal +12.7 ps, recovery +444.0 ps, lead 17.2 ps; core_rst_n at 0 holds both ports at 0 (release 1.1: -0.8 ps, lead 20.1 ps) | met: setup +0.8 ps early, removal +28.2 ps, recovery +568.6 ps, lead 16.9 ps | met: setup +36.6 ps early, removal +19.5 ps, recovery +383.0 ps, lead 15.8 ps; core_rst_n at 0 holds both ports at 0 |
-| Mean clock arrival against the level's previous layout, SS / TT / FF | within 10 ps, or the difference explained | against release 1.1: `core_clk` +0.1 / +0.1 / +0.0 ps, `axil_clk` +3.0 / +1.8 / +1.0 ps | | against the derivative: `core_clk` +19.4 / +15.5 / +13.2 ps, `axil_clk` +20.5 / +15.6 / +13.5 ps (integration notes) |
-| Cells | 100,000 at most (planned 50,000) | 53,126 synthesized (53,132 with the patch), 68,608 placed | 58,588 synthesized, 78,274 placed | 58,000 synthesized, 78,997 placed |
-| SLVT share of cells | at most 32% | 7.8% | 3.9% | 8.9% |
-| Outline, 2:1 with the long edge north, die area goal | 48,850 to 48,900 um², and 54,050 to 54,100 um² for both six-dimension levels | 312.66 x 156.33 um, 48,878 um²; ports, pins, order, outline, placement and clock tree of release 1.1 kept (frozen) | 328.86 x 164.43 um, 54,074 um² | the derivative's, 54,074 um²; ports, pins, order and outline unchanged (frozen) |
+| Setup at SS, 0.63 V, 100 C, 27 ps uncertainty, 5% OCV | WNS >= 0 | +33.9 ps | +29.9 ps | +29.2 ps |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | SS +41.7 ps (removal +9.9 ps), FF +12.7 ps | SS +33.9 ps (removal +10.3 ps), FF +11.9 ps | SS +36.2 ps (removal +19.5 ps), FF +11.8 ps |
+| Clock slew at the SRAM clock pins (flow, extracted) | within the clock slew bar (60 ps at TT) and the SRAM tables (227 ps) | SS 32.7 to 38.5 ps, TT 22.0 to 27.5 ps, FF 16.3 to 21.9 ps | | |
+| Port budgets, late reading of the reference clock (sign-off) | every group >= 0 | worst +33.9 ps (resets), `s_axis_tready` +143.9 ps or more | worst +29.9 ps (stream inputs), `s_axis_tready` +53.7 ps | worst +29.2 ps (resets), every output +71.3 ps or more |
+| Port budgets, early reading of the reference clock (flow) | every group >= 0 | worst +29.8 ps (resets), `s_axis_tready` +88.8 ps | worst +0.8 ps (`s_axis_tready`) | worst +23.4 ps (resets), `s_axis_tready` +36.6 ps |
+| Reset window: reset-to-output setup in both readings, removal and recovery at the port synchronizers at SS and FF, `axil_clk` lead | all >= 0, lead <= 20 ps | met: setup +88.8 ps early, removal +9.9 ps, recovery +479.2 ps (worst of all synchronizers), lead 15.5 ps; core_rst_n at 0 holds both ports at 0 | met: setup +0.8 ps early, removal +28.2 ps, recovery +568.6 ps, lead 16.9 ps | met: setup +36.6 ps early, removal +19.5 ps, recovery +383.0 ps, lead 15.8 ps; core_rst_n at 0 holds both ports at 0 |
+| Mean clock arrival against the level's previous layout, SS / TT / FF | within 10 ps, or the difference explained | against release 1.2: `core_clk` -0.8 / -0.9 / -0.3 ps, `axil_clk` +0.9 / +0.8 / +0.9 ps | | against the derivative: `core_clk` +19.4 / +15.5 / +13.2 ps, `axil_clk` +20.5 / +15.6 / +13.5 ps (integration notes) |
+| Cells | 100,000 at most (planned 50,000) | 52,926 synthesized, 69,480 placed | 58,588 synthesized, 78,274 placed | 58,000 synthesized, 78,997 placed |
+| SLVT share of cells | at most 32% | 2.7% | 3.9% | 8.9% |
+| Outline, 2:1 with the long edge north, die area goal | 48,850 to 48,900 um², and 54,050 to 54,100 um² for both six-dimension levels | 312.66 x 156.33 um, 48,878 um²; ports, pins, order and outline of release 1.2 kept (frozen) | 328.86 x 164.43 um, 54,074 um² | the derivative's, 54,074 um²; ports, pins, order and outline unchanged (frozen) |
 | Starting utilization | 48% (the grade 47.5 to 48.0%) | 47.9% | 47.9% | 47.8% |
-| Static IR drop per rail, each SRAM at 3 mW or more | at most 2.5% | VDD 1.71%, VSS 1.69% | VDD 1.86%, VSS 1.81% | VDD 1.82%, VSS 1.85% |
-| Power at TT in the workload (estimate) | reported | 49.2 mW | 53.4 mW | 57.5 mW |
-| Power grid share of M6 and M7 tracks | at most 25% each | M6 8.6%, M7 22.1% | M6 8.7%, M7 21.8% | M6 8.7%, M7 21.8% |
+| Static IR drop per rail, each SRAM at 3 mW or more | at most 2.5% | VDD 2.11%, VSS 2.14% | VDD 1.86%, VSS 1.81% | VDD 1.82%, VSS 1.85% |
+| Power at TT in the workload (estimate) | reported; release 1.3 at most 40 mW with each SRAM at its own power | 23.6 mW with each SRAM at its own power (at most 40 mW): SRAMs 9.0, clock tree and gates 4.2, registers 7.8, other logic 2.6 mW; 50.4 mW with the IR allowance; release 1.2: 49.2 mW (SRAMs 34.4) | 53.4 mW | 57.5 mW |
+| Power grid share of M6 and M7 tracks | at most 25% each | M6 8.0%, M7 22.1% | M6 8.7%, M7 21.8% | M6 8.7%, M7 21.8% |
 | Shapes on M8, M9 and their vias in the GDS | none | none | none | none |
 | Scan: eight chains that shift | all eight | 1,870 or 1,871 flops and 92 | 2,105 flops (seven) and 92 | 2,105 flops (seven) and 92 |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| Mutants caught | 85% (all), 70% (control) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Mutants caught | 85% (all), 70% (control) | 29 of 30 (survivor: an SRAM gate held open), 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage | 90% of lines and of branches | lines 100%, branches 99.6% | lines 100%, branches 99.6% | lines 100%, branches 99.6% |
 
 ## Status
 
-Release 1.2 is signed off at all three levels: the release run of commit
-c98d34e gave SIGNOFF PASS for `willemite_cls` (30 passed),
-`willemite_cls_d6` (29) and `willemite_cls_d6_1200`
-(30) with nothing pending, after the first clean-checkout run
-of ea65ccb had written the level's record, and the project's own checks and
-proofs pass on every layout. Release 1.2 is a functional ECO of release
-1.1's routed layout: the flow rebuilds releases 1.0 and 1.1 and checks them
-by checksum, and sign-off's frozen check holds ports, pins, pin order,
-outline, placement and clock tree to release 1.1's final DEF of the same run,
-apart from the five cells that it names. The final netlist is proved equal
-to the RTL with the define (in two steps, through a synthesis of that RTL),
-and equal to release 1.1's with `core_rst_n` held high. The six-dimension
-levels rebuild releases 2.0 and 2.1 by checksum. Only `SIGNOFF PASS` from the
-machine's `signoff` command counts as signed off; the project needs that
-command and the four tools that tools/README.rst names. Releases 2.1
-(commit d212032), 2.0 (5ab8cc3), 1.1 (7e53bd8) and 1.0 (8a1b68d) are the
-previous releases. Commits after c98d34e add the release record, this README
-and the layout picture of release 1.2.
+Release 1.3 is signed off at all three levels: the release run of commit
+0919e1c gave SIGNOFF PASS for `willemite_cls`, `willemite_cls_d6` and
+`willemite_cls_d6_1200` (runs/release-1.3.rst), after the first
+clean-checkout run of ae01014 had written the level's record (SIGNOFF PASS,
+29 passed), and the project's own checks and proofs pass on every layout.
+Release 1.3 is a new layout of `willemite_cls` with the SRAM clock gates
+(`CLS_SRAM_CLOCK_GATES`): the flow rebuilds releases 1.0, 1.1 and 1.2 and
+checks them by checksum, and sign-off's frozen check holds ports, pins, pin
+order and outline to release 1.2's final DEF of the same run. The final
+netlist is proved equal to the RTL with the three defines, and release 1.3's
+RTL equal to release 1.2's description at every output, register and SRAM
+pin but the macros' clock pins. The workload power at TT falls from 49.2 to
+23.6 mW. The six-dimension levels rebuild releases 2.0 and 2.1 by checksum.
+Only `SIGNOFF PASS` from the machine's `signoff` command counts as signed
+off; the project needs that command and the four tools that tools/README.rst
+names. Releases 1.2 (commit c98d34e), 2.1 (d212032), 2.0 (5ab8cc3), 1.1
+(7e53bd8) and 1.0 (8a1b68d) are the previous releases. Commits after 0919e1c
+add the release record, this README and the documents of release 1.3.
 
 Open, or resting on estimates:
 
-- Release 1.2's views comparison allows each arc 2 ps beyond its clock's
-  change in mean arrival. One figure used most of it: `scan_in[6]`'s setup at
-  SS moved 1.4 ps more than `core_clk`, by coupling to the reset feed net
-  that the router laid again; every other figure 0.6 ps or less.
-- The project's direct equivalence job of release 1.2's final netlist
-  against the RTL with the define ends INCONCLUSIVE on the two gated ports,
-  because the synthesis hints come from release 1.0's synthesis, which has
-  no gate there. The proof is made in two steps instead (tools/README.rst).
-- Release 1.2 and the grade each have one timing exception: setup from a
-  falling `core_rst_n` through the port synchronizers' clears to
+- Sign-off's mutants leave one survivor in release 1.3: an SRAM gate's test
+  input stuck at 1, which holds that gate open. The macro then ignores the
+  extra edges, so no port shows it, and sign-off's bench may not reach
+  inside the design. The project's gating assertion on the RTL and on the
+  final netlist (own checks `sram_gating` and `sram_gating_final`) catches a
+  gate held open, and is the test that answers it.
+- The power figures rest on the SRAMs' typical views. The IR run counts each
+  SRAM at 3 mW or more through an allowance set from a run of release 1.3
+  with 0.1 mW of margin; `make power-units` fails the level when the same
+  run leaves any SRAM below 3 mW. With the allowance the drop rose from
+  1.71% and 1.69% in release 1.2 to 2.11% and 2.14%, within 2.5%.
+- The SRAMs are enabled in 14% to 35% of the workload's cycles, far fewer
+  than the plan assumed, because the workload holds the table upload and the
+  drain; a workload with more packets would draw more SRAM power.
+- The new tree's latest register is 36 ps later than release 1.2's at SS,
+  while the mean arrivals stay within 1 ps; the timing models show it
+  (integration notes).
+- Releases 1.2 and 1.3 and the grade each have one timing exception: setup
+  from a falling `core_rst_n` through the port synchronizers' clears to
   `s_axis_tready` and `result_valid` is left out, since the pin's own gate
   has closed those ports by then. The reset window check proves that on the
   layout's netlist by constant propagation, and fails without it.
 - The grade's mean clock arrivals are 13 to 21 ps later than the
   derivative's, against the 10 ps that would let a chip swap the grades
-  without rebalancing its tree. Its placement at 0.833 ns spreads the
-  registers otherwise, and the tree built on it comes out later; the
-  integration notes give the figures and what the chip does.
+  without rebalancing its tree; the integration notes give the figures.
 - The derivative passes the early reading of its reset window by 0.8 ps
   only.
 - Sign-off's comparison of the final netlist with the RTL leaves 110 points
@@ -111,16 +120,11 @@ Open, or resting on estimates:
   the registers free, so those points are proved at the SRAM pins and the
   outputs, and the length bits are not proved register by register.
 - The derivative's view check accepts its model's input setup for
-  `core_rst_n` 4.4 ps above the layout's at SS, on the safe side, because
-  the model writer adds more for one net on two inputs of a gate. The models
-  of release 1.2 and the grade leave out the synchronizers' clear arcs, which
-  the model writer would otherwise count in the reset-to-port arcs.
+  `core_rst_n` 4.4 ps above the layout's at SS, on the safe side. The models
+  with the pin reset gates leave out the synchronizers' clear arcs, which the
+  model writer would otherwise count in the reset-to-port arcs.
 - The placer put the final AND of both six-dimension levels in the middle
-  channel of the south band, not at the centre as planned. The pair vectors
-  run on M6 over the south SRAMs and routed clean (runs/2026-12-24-grade-closure.rst,
-  `make congestion-report`).
-- The SRAMs have a typical Liberty view only, so their timing carries a 10%
-  derate and their power, and the IR drop, are estimates.
+  channel of the south band, not at the centre as planned.
 - The DRC deck ran on a sample of windows (103 of 512 for `willemite_cls`,
   113 of 561 for the six-dimension levels).
 - The via stacks from the rails to M5 differ by up to 0.7% between VDD and
@@ -129,13 +133,17 @@ Open, or resting on estimates:
 ## Using it
 
     make ci                 # the test command: testbench, every level through placement, equivalence, early sign-off, checks
-    make final              # release 1.2's level: synthesis to GDS in build/final/, through the stages of releases 1.0 and 1.1 and the ECO
+    make final              # release 1.3's level: synthesis to GDS in build/r13/final/
+    make final LEVEL=willemite_cls_1_2  # releases 1.0 to 1.2 rebuilt and checked by checksum, release 1.2 in build/final/
     make final LEVEL=willemite_cls_d6   # the derivative to GDS in build/d6/final/
     make final LEVEL=willemite_cls_d6_1200   # the 1.2 GHz grade to GDS in build/d6_1200/final/
     make own-checks         # the targets that sign-off does not measure (LEVEL= as above)
     make views              # hand-off views and their check (LEVEL=willemite_cls_d6: named willemite_cls_d6, in build/d6/views/)
-    make views-compare      # views of release 1.2 and 1.1 (the ECO's start), and their comparison under the clock rule
-    make scope-equiv final-equiv   # release 1.2 against release 1.1 with core_rst_n high, and against the RTL with the define
+    make views-compare      # views of release 1.2 and 1.3, pins equal and mean clock arrivals within 10 ps, arc changes by port group
+    make scope13 final-equiv   # release 1.3's RTL against release 1.2's description, and the final netlist against the RTL
+    make sram-clock-report  # slew, driver delay and lead at each SRAM clock pin of the final layout, at SS, TT and FF
+    make power-units        # power by unit from the sign-off run, each SRAM at its own power and in the IR run
+    make sram-activity      # enabled share of every SRAM in the workload, from the RTL
     make views-compare-grade LEVEL=willemite_cls_d6_1200   # the grade's views against the derivative's, clock arrivals beside each other
     make congestion-report LEVEL=...   # rule-vector congestion from the placed and routed databases
     make cell-kinds LEVEL=...          # placed cells of the final layout by kind
