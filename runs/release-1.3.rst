@@ -235,5 +235,5 @@ same figures as in release 2.1::
 Not run
 -------
 
-CI (``.ci/run`` from a fresh clone with an empty HOME) passed on d15f36b in 974 s, before the two Makefile fixes; its run on the head that holds this record is in the table of runs. It was not run from the release checkouts. The DRC deck ran on a sample of windows, as in every release, and
+CI (``.ci/run`` from a fresh clone with an empty HOME) passed on d15f36b in 974 s, before the two Makefile fixes, and on 41f811c, which adds this record, in 1198 s, within the 20 minutes that CI aims at with little to spare. It was not run from the release checkouts. The DRC deck ran on a sample of windows, as in every release, and
 the SRAMs' timing, power and IR figures rest on their typical views.

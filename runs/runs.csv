@@ -78,3 +78,4 @@ release-1.3-attempt-2,0919e1c,signoff,,,,,,,make signoff SIGNOFF_ARGS=--release 
 release-1.3,0919e1c,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock frozen against release 1.2 and record; checksums of releases 1.0 to 1.3 OK; scope13 and final-equiv EQUIVALENT; power_units 23.64 mW; views-compare passes
 release-1.3,0919e1c,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK
 release-1.3,0919e1c,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; about 112 min for the three levels
+ci-release-1.3,41f811c,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 1198 s (ci-bench 245 s; the new steps ci-sram-clocks 2 s and ci-release12 148 s)
