@@ -282,4 +282,6 @@ endif
 -include scripts/sram_clocks.mk
 -include scripts/sram_gating.mk
 -include scripts/power.mk
+-include scripts/power_window.mk
+-include scripts/ir_map.mk
 -include tools/scope13.mk

@@ -21,7 +21,8 @@ SRAM_MODELS := $(wildcard models/fakeram*.v)
 
 include tools/sim.mk
 
-OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x reset_x_final $(LEVEL_OWN_CHECKS)
+OWN_CHECKS := slvt_share grid_tracks outline upper_metal floorplan scan_shift reset_x reset_x_final power_window \
+  $(LEVEL_OWN_CHECKS)
 space := $(subst ,, )
 OWN_KEYS := $(subst $(space),|,$(OWN_CHECKS))
 

@@ -40,6 +40,11 @@ model = ["models/fakeram7_256x32.v"]
 # and macro_mw (which takes only a power above zero) is left out.
 [power]
 workload = "test=workload"
+# power window, written by scripts/power_window.py from the traffic trace:
+# packets 198 to 1198 of the workload, core_clk cycles 6416 to 8416 after
+# the reset's release at 0.909 ns a cycle
+from_ns = 5843.507
+to_ns = 7661.507
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -55,3 +55,6 @@ COMPARE_CLOCK_RULE := 1
 # The final netlist is proved equal to the RTL with the define through a
 # synthesis of that RTL (tools/equiv.mk).
 RELEASE_SYNTH_DIR = $(BUILD_DIR)/synth_define
+
+# Release 1.2's power window, which release 1.3's power goal is set against
+WINDOW_CONFIG := signoff/willemite_cls_1_2.toml
