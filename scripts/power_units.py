@@ -13,7 +13,7 @@ from pathlib import Path
 
 SUM_TOLERANCE_MW = 0.01
 IR_FLOOR_MW = 3.0
-OWN_LIMIT_MW = 40.0
+OWN_GOAL = "sram_own_power_mw"
 
 SRAM_KINDS = [
     ("header-buffer SRAMs", "fakeram7_64x256", "u_header_buffer."),
@@ -366,6 +366,21 @@ def power_by_unit(rows, report, def_path, lef_paths):
     return units, total
 
 
+def read_own_limit(config_path):
+    # the configuration's goal on the power with each SRAM at its own power,
+    # if it has one
+    if not config_path:
+        return None
+    with open(config_path, "rb") as handle:
+        config = tomllib.load(handle)
+    for goal in config.get("goal", []):
+        if goal.get("figure") == OWN_GOAL:
+            if "max" not in goal:
+                raise CheckError(f"{config_path}: goal {OWN_GOAL} has no max")
+            return float(goal["max"])
+    return None
+
+
 def read_allowances(config_path, options):
     allowances = {}
     if config_path:
@@ -484,6 +499,7 @@ def command_check(args):
     rows = read_instances(args.instances)
     report = read_report(args.report)
     allowances = read_allowances(args.config, args.allowance)
+    own_limit = read_own_limit(args.config)
     _, total = power_by_unit(rows, report, args.def_file, args.lef)
     failures = []
 
@@ -539,14 +555,15 @@ def command_check(args):
               f"{max(0.0, IR_FLOOR_MW - lowest[master]):.3f} mW before margin")
 
     own_power = report["power_mw"] - allowance_total
+    limit_text = f"at most {own_limit:.2f}" if own_limit is not None else "no goal"
     print(f"workload power {report['power_mw']:.3f} mW, with every SRAM at its own power {own_power:.3f} mW "
-          f"(at most {OWN_LIMIT_MW})")
-    if own_power > OWN_LIMIT_MW:
-        failures.insert(0, f"own power {own_power:.2f} mW over {OWN_LIMIT_MW:.0f} mW")
+          f"({limit_text})")
+    if own_limit is not None and own_power > own_limit:
+        failures.insert(0, f"own power {own_power:.2f} mW over {own_limit:.2f} mW")
     if failures:
         print("power_units  " + "; ".join(failures))
         return 1
-    print(f"power_units  {own_power:.2f} mW with the SRAMs at their own power (at most {OWN_LIMIT_MW:.0f}), "
+    print(f"power_units  {own_power:.2f} mW with the SRAMs at their own power ({limit_text}), "
           f"lowest SRAM {lowest_ir:.3f} mW in the IR run")
     return 0
 

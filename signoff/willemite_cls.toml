@@ -50,24 +50,30 @@ model = ["models/fakeram7_256x32.v"]
 
 # Each SRAM counts at least 3 mW in the IR run. With its clock gated, an
 # SRAM draws its Liberty power only in the cycles that enable it, so macro_mw
-# adds to every instance of a master 3 mW less the lowest of its instances,
-# and 0.1 mW of margin for the next layout's activity. Run r13-signoff-b
-# (power/instances.tsv) gave 0.625 mW for the lowest fakeram7_64x256 (an
-# interval SRAM), 0.558 mW for fakeram7_256x32 and 1.169 mW for
+# adds to every instance of a master 3.1 mW less the lowest of its instances
+# in the power window, which leaves 0.1 mW of margin. Run w13-window
+# (power/instances.tsv) gave 1.612 mW for the lowest fakeram7_64x256 (an
+# interval SRAM), 1.388 mW for fakeram7_256x32 and 3.094 mW for
 # fakeram_256x64.
 [power]
 workload = "test=workload"
-macro_mw.fakeram7_64x256 = 2.48
-macro_mw.fakeram7_256x32 = 2.55
-macro_mw.fakeram_256x64 = 1.94
+# power window, written by scripts/power_window.py from the traffic trace:
+# packets 198 to 1198 of the workload, core_clk cycles 5711 to 7711 after
+# the reset's release at 0.909 ns a cycle
+from_ns = 5202.662
+to_ns = 7020.662
+macro_mw.fakeram7_64x256 = 1.49
+macro_mw.fakeram7_256x32 = 1.72
+macro_mw.fakeram_256x64 = 0.01
 
-# The power target is judged with each SRAM at its own Liberty power:
-# sign-off's power_mw less each master's allowance above times its
-# instances (nine, one and one).
+# The power goal is judged with each SRAM at its own Liberty power, sign-off's
+# power_mw less each master's allowance above times its instances (nine, one
+# and one), and set at 81% of release 1.2's power_mw in the same window,
+# 55.659 mW in run w12-window.
 [[goal]]
 figure = "sram_own_power_mw"
-value = "power_mw - 9 * 2.48 - 1 * 2.55 - 1 * 1.94"
-max = 40.0
+value = "power_mw - 9 * 1.49 - 1 * 1.72 - 1 * 0.01"
+max = 45.08
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

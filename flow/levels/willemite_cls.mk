@@ -23,8 +23,9 @@ LEVEL_PREPARE := scope13 scope13-damaged bad-sram_clock_gates bad-sram_gating ba
   bad-sram_gating_low
 
 # The power by unit, with each SRAM at its own power and in the IR run, from
-# the sign-off run's instance list, and its damaged copy
-LEVEL_AFTER_SIGNOFF := power-units bad-power-units
+# the sign-off run's instance list, its damaged copy, and the drop maps
+LEVEL_AFTER_SIGNOFF := power-units bad-power-units ir-maps
+IR_MAP_TITLE := willemite_cls release 1.3, power window
 
 # release 1.3's final DEF and netlist, which every build of this level must
 # give again

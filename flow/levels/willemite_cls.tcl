@@ -1,5 +1,6 @@
-# Release 1.3: release 1.2's floorplan, pins and grid, with the SRAMs clocked
-# through gates of their own
+# Release 1.3: release 1.2's floorplan and pins, with the SRAMs clocked
+# through gates of their own. The grid stage lays the M6 ties of release
+# 1.0, half a pitch apart, and not the pairs that release 1.1's ECO put in.
 
 # floorplan check
 # On release 1.2's fixed core the starting netlist must fill 47.5% to 48.0%.

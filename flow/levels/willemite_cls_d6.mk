@@ -18,3 +18,8 @@ OWN_ROW_PREFIX := d6-
 # give again
 FINAL_DEF_SHA256 := 00ad87f048d485a6c25e890ad8c26760ee9c2f225b59d39bf3596a02e57f85b3
 FINAL_NETLIST_SHA256 := c234a10104691d481402e063da8e0fe5ba2aec05fcaad7825182119eed9f918a
+
+# After the sign-off run: each SRAM at 3 mW or more in the IR run, from the
+# run's instance list, and the drop maps
+LEVEL_AFTER_SIGNOFF := power-units bad-power-units ir-maps
+IR_MAP_TITLE := willemite_cls_d6 release 2.0, power window

@@ -35,3 +35,8 @@ COMPARE_AFTER_NAME := d6_1200
 # give again
 FINAL_DEF_SHA256 := 1d23f102368a9c256e3216b5fa318b741ac578de433cca75ac23a9309cab5c8c
 FINAL_NETLIST_SHA256 := 2254b8870c75d5c462a315402063d970b4cb260ca5c96ad0e2b97eab24e888ee
+
+# After the sign-off run: each SRAM at 3 mW or more in the IR run, from the
+# run's instance list, and the drop maps
+LEVEL_AFTER_SIGNOFF := power-units bad-power-units ir-maps
+IR_MAP_TITLE := willemite_cls_d6_1200 release 2.1, power window
