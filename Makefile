@@ -51,7 +51,7 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL
 include tools/pnr.mk
 
 .PHONY: all layout floorplan grid scan place cts route eco finish start eco2 release11 eco3 eco-synth gds final picture \
-  picture-routed congestion check early clean-layout sram-clock-report
+  picture-routed congestion check check-floorplan-stage check-place-stage early clean-layout sram-clock-report
 
 all: layout
 layout: place picture check
@@ -204,10 +204,12 @@ sram-clock-report: $(SRAM_CLOCK_REPORT)
 congestion: $(BUILD_DIR)/place/$(DESIGN).odb flow/congestion.tcl
 	$(call pnr_stage,congestion)
 
-# floorplan and scan targets of the placed design
-check: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl flow/config.tcl
-	STAGE=floorplan openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	STAGE=place openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+# floorplan and scan targets of the placed design, both stages side by side
+check: $(BUILD_DIR)/place/$(DESIGN).odb
+	@$(MAKE) --no-print-directory -j 2 -O check-floorplan-stage check-place-stage
+check-floorplan-stage check-place-stage: check-%-stage: $(BUILD_DIR)/place/$(DESIGN).odb scripts/check_floorplan.tcl \
+  flow/config.tcl
+	STAGE=$* openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 early: $(BUILD_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS)

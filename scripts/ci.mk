@@ -4,10 +4,10 @@ CI_DIR ?= $(BUILD_DIR)/ci
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_LEVEL).toml
 
 # step and its time limit in minutes, in order
-CI_STEPS ?= ci-bench:25 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10 \
+CI_STEPS ?= ci-bench:25 ci-power-window:5 check-techlef:5 bad-techlef:5 place:20 place-equiv:25 ci-early:15 check:10 ci-damaged:10 \
   ci-sram-clocks:5 ci-release12:20 ci-derivative:30 ci-grade:30
 
-.PHONY: ci ci-bench ci-early ci-damaged ci-release12 ci-derivative ci-grade
+.PHONY: ci ci-bench ci-power-window ci-early ci-damaged ci-release12 ci-derivative ci-grade
 
 # seven-layer technology LEF, which synthesis and layout both read
 $(TECH_LEF): flow/techlef.tcl
@@ -50,13 +50,16 @@ define damaged_floorplans
 	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/strap/$(DESIGN).def
 	awk '/^NETS / { nets = 1 } nets && !done && sub(/ \( [^ ]+ SI \)/, "") { done = 1 } { print }' \
 	  $(BUILD_DIR)/$(1)/$(DESIGN).def > $(BUILD_DIR)/$(2)/chain/$(DESIGN).def
-	@for damage in orientation:sram_orientation south_pin:pins rail:supplies strap:grid_balance chain:scan_chains; do \
-	  folder=$${damage%:*}; item=$${damage#*:}; \
+	@for folder in orientation south_pin rail strap chain; do \
 	  cmp -s $(BUILD_DIR)/$(1)/$(DESIGN).def $(BUILD_DIR)/$(2)/$$folder/$(DESIGN).def \
 	    && { echo "$$folder: the copy is not damaged"; exit 1; }; \
-	  STAGE=$(2)/$$folder openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl \
-	    > $(BUILD_DIR)/$(2)/$$folder/check.log 2>&1 \
-	    && { echo "$$folder: the check passed a damaged design"; exit 1; }; \
+	  { STAGE=$(2)/$$folder openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+	    > $(BUILD_DIR)/$(2)/$$folder/check.log 2>&1; echo $$? > $(BUILD_DIR)/$(2)/$$folder/check.status; } & \
+	done; wait
+	@for damage in orientation:sram_orientation south_pin:pins rail:supplies strap:grid_balance chain:scan_chains; do \
+	  folder=$${damage%:*}; item=$${damage#*:}; \
+	  [ "$$(cat $(BUILD_DIR)/$(2)/$$folder/check.status)" != 0 ] \
+	    || { echo "$$folder: the check passed a damaged design"; exit 1; }; \
 	  grep -q "^FAIL $$item " $(BUILD_DIR)/$(2)/$$folder/check.log \
 	    || { echo "$$folder: $$item did not fail"; tail -5 $(BUILD_DIR)/$(2)/$$folder/check.log; exit 1; }; \
 	  echo "$$folder: $$(grep "^FAIL $$item " $(BUILD_DIR)/$(2)/$$folder/check.log | cut -c1-120)"; \
