@@ -260,6 +260,7 @@ endif
 	@for target in $(LEVEL_PREPARE); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan
+	$(MAKE) --no-print-directory bad-power_window
 	$(MAKE) --no-print-directory final-equiv
 	@mkdir -p $(dir $(PREPARED)) && touch $(PREPARED)
 

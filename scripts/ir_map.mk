@@ -28,12 +28,19 @@ ir-cause: $(IR_MAP_SCRIPT)
 	done
 
 # Release 1.2 of the five-dimension level in the power window, through a
-# configuration of its own, for release 1.3's power goal and the drop maps
+# configuration of its own, for release 1.3's power goal and the drop maps.
+# The goal must stand at 81% of the run's power_mw.
 WINDOW_RUNS_DIR := $(BUILD_ROOT)/signoff-window
 RELEASE12_POWER_RUN := $(WINDOW_RUNS_DIR)/willemite_cls_1_2
 .PHONY: power-release12
 power-release12:
 	$(MAKE) --no-print-directory final-checksums LEVEL=willemite_cls_1_2
 	signoff run signoff/willemite_cls_1_2.toml --only power,ir --out $(RELEASE12_POWER_RUN)
+	python3 -c 'import json, sys, tomllib; \
+	  power = json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"]; \
+	  goals = tomllib.load(open(sys.argv[2], "rb"))["goal"]; \
+	  limit = [goal["max"] for goal in goals if goal["figure"] == "sram_own_power_mw"][0]; \
+	  print(f"release 1.2 in the window: {power:.3f} mW, 81% is {0.81 * power:.2f} mW, goal {limit} mW"); \
+	  sys.exit(abs(0.81 * power - limit) > 0.01)' $(RELEASE12_POWER_RUN)/report.json signoff/willemite_cls.toml
 	$(MAKE) --no-print-directory ir-maps LEVEL=willemite_cls_1_2 IR_MAP_RUN=$(RELEASE12_POWER_RUN) \
 	  IR_MAP_NAME=willemite_cls_1_2 IR_MAP_TITLE="willemite_cls release 1.2, power window"

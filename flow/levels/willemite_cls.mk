@@ -17,10 +17,11 @@ VIEW_ENV := PIN_RESET_GATES=1
 LEVEL_OWN_CHECKS := reset_window sram_clock_gates sram_gating sram_gating_final
 RESET_WINDOW_ARGS := --pin-gates
 
-# The level's own proofs: 1.3's RTL against 1.2's description, and the
-# damaged copies that the SRAM clock checks must fail
+# The level's own proofs: 1.3's RTL against 1.2's description, the damaged
+# copies that the SRAM clock checks must fail, and release 1.2's power in the
+# window, which the power goal is set against
 LEVEL_PREPARE := scope13 scope13-damaged bad-sram_clock_gates bad-sram_gating bad-sram_gating_final \
-  bad-sram_gating_low
+  bad-sram_gating_low power-release12
 
 # The power by unit, with each SRAM at its own power and in the IR run, from
 # the sign-off run's instance list, its damaged copy, and the drop maps
