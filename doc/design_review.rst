@@ -505,3 +505,73 @@ every gated register does.
        ci-sram-clocks`` in CI, with ``make bad-sram_clock_gates``; own checks
        ``sram_gating`` and ``sram_gating_final`` with their damaged copies;
        ``make scope13`` and ``make scope13-damaged``
+
+Release 1.4
+-----------
+
+The plan for release 1.4, which puts every level's power and IR sign-off on a
+window of the workload run at line rate, was reviewed once by reading, with
+the requirements, the whole plan and the sign-off command's description of
+its power, IR and workload window, looking for faults against the limits and
+budgets and in how the figures are read against them. Four cases held, L1 to
+L4, and each was fixed in the plan before work began. A fifth candidate, the
+window's fallback to the whole traffic when sign-off cannot give the activity
+of 95% of the pins, was checked against the command's description and left as
+planned. In the event the window gave that activity on every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan dropped release 1.3's 40 mW goal when the line-rate figure
+       missed it. In the window about seven SRAMs are enabled a cycle, so
+       ``sram_own_power_mw`` reads 40 to 46 mW, while the 40 mW had stood
+       19% below release 1.2's whole-run figure, and release 1.2 reads about
+       52 to 54 mW in the same window.
+     - serious
+     - The goal keeps its meaning as a saving on the same window: release
+       1.2's rebuilt layout runs through sign-off's power check with the
+       window, and ``sram_own_power_mw`` is at most 81% of that figure,
+       named with its run in the configuration. The README gives both
+       readings.
+     - Sign-off ``goals`` (43.97 against 45.08 mW); ``make power-release12``
+       in every run of the level, which fails unless the goal stands at 81%
+       of release 1.2's ``power_mw`` (55.659 mW)
+   * - L2
+     - The plan read the IR run as taking the gated SRAMs at a third of
+       their activity, but sign-off adds ``macro_mw`` to every instance, so
+       only the logic's share was diluted. ``power_mw`` holds about 14 mW of
+       allowance that the chip does not draw, about 110 mW over eight blocks.
+     - moderate
+     - The chip's figure for release 1.3 is ``power_mw`` less the
+       allowance, and the IR run's current is given apart under that name.
+     - The integration notes' *Power* (line-rate power, rail current for
+       eight blocks, IR-run current, whole-run figures named as such); ``make
+       power-units``
+   * - L3
+     - A new layout was held within 10 ps of the layout before it, so the
+       reference would drift from release to release while the chip's tree
+       was never rebalanced.
+     - serious
+     - A new layout holds each clock's mean arrival at SS, TT and FF within
+       10 ps of the level's first release (1.0, 2.0 and 2.1).
+     - Not exercised: every level passed the IR limit in the window and
+       kept its layout (runs/2026-12-25-line-rate-power.rst)
+   * - L4
+     - The fix for a drop above 2.5% named more M6 ties and a lower placement
+       density. The grid is fed from the north and south edges, so a drop in
+       the middle goes with the straps' north-south conductance; east-west
+       ties add none, and density does not change the current.
+     - serious
+     - A mid-block drop is fixed with full-height M5 straps over the worst
+       columns, and M6 ties only where the map shows the drop between
+       straps.
+     - Not exercised (no level above 2.5%). The drop maps of every level
+       (``make ir-maps``, doc/ir) and the cause of release 1.3's rise, the
+       M6 ties' distance from the feeding edges, in the same run record

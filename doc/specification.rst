@@ -1239,6 +1239,126 @@ structural check ``sram_clock_gates`` holds each macro's clock net to its own
 gate, the gate's enable to the chip-enable net and its test input to
 ``scan_en`` on the final DEF and in CI's placement.
 
+Power and static IR at line rate (release 1.4)
+----------------------------------------------
+
+In the chip the block runs at line rate, while the workload run that sign-off
+reads holds the table upload (the first 5,220 of its 8,074 ``core_clk``
+cycles) and the drain as well as the traffic. From release 1.4 every level's
+power and IR checks read a window of that run: the 1,000 packets over which the
+bench measures throughput, after the first 198. The bench prints no time
+marks, so the window is given in ns. A trace of the same workload on the RTL
+(``tb/power_window_bind.sv``) gives the first beats of packets 198 and 1198,
+and ``scripts/power_window.py`` turns their ``core_clk`` cycles after the
+reset's release into times at the level's period and writes them into the
+level's ``[power]`` table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cycles
+     - ``from_ns`` to ``to_ns``
+   * - ``willemite_cls``
+     - 5,711 to 7,711
+     - 5202.662 to 7020.662
+   * - ``willemite_cls_d6``
+     - 6,416 to 8,416
+     - 5843.507 to 7661.507
+   * - ``willemite_cls_d6_1200`` (0.833 ns)
+     - 6,416 to 8,416
+     - 5354.941 to 7020.941
+
+The own check ``power_window`` fails when the configuration differs from the
+trace, or when the window is not in sustained traffic: a beat accepted on the
+stream in fewer than 95% of its cycles, a result leaving in fewer than 45%,
+or any AXI4-Lite channel valid in it. All three levels read 100% and 50%, and
+no AXI4-Lite cycle. Sign-off's power check found the activity of 95% of the
+pins in the window, so the window is used as it stands.
+
+**Power.** With every SRAM at its own Liberty power, the levels draw (TT,
+functional mode, in mW; the SRAMs' figures rest on their typical views and
+are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Window
+     - Window, SRAMs
+   * - ``willemite_cls`` (release 1.3)
+     - 23.64
+     - 43.97
+     - 23.56
+   * - release 1.2
+     - 49.24
+     - 55.66
+     - 35.21
+   * - ``willemite_cls_d6``
+     - 53.4
+     - 61.19
+     - 38.87
+   * - ``willemite_cls_d6_1200``
+     - 57.5
+     - 65.92
+     - 41.83
+
+Release 1.3's gates save 11.7 mW at line rate against release 1.2's rebuilt
+layout in the same window, 21%. Its power goal keeps its meaning as that
+saving: ``sram_own_power_mw`` (``power_mw`` less the allowance) is at most 81%
+of release 1.2's ``power_mw`` in the window, 0.81 x 55.659 = 45.08 mW, and
+reads 43.97 mW. Every run of the level measures release 1.2 in the window
+again through a configuration of its own (``make power-release12``) and fails
+if the goal no longer stands at 81% of it.
+
+**IR drop.** The IR run draws each SRAM at 3 mW or more. The gated SRAMs of
+release 1.3 are busier in the window, so ``power.macro_mw`` now adds 3.1 mW
+less the lowest instance of each master in the window: 1.49 mW to each
+fakeram7_64x256 (lowest 1.612 mW, an interval SRAM), 1.72 mW to the action
+SRAM (1.388 mW) and 0.01 mW to the parse graph (3.094 mW). The IR run of
+release 1.3 draws 59.11 mW, and the two busy header-buffer SRAMs count 5.2 mW
+each. The six-dimension levels clock their SRAMs at every edge, and their
+lowest SRAM counts 3.10 mW (derivative) and 3.37 mW (grade). The drops in the
+window, against 2.5% on each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Whole run (VDD, VSS)
+   * - ``willemite_cls`` (release 1.3)
+     - 2.49%
+     - 2.49%
+     - 2.11%, 2.14%
+   * - release 1.2
+     - 1.86%
+     - 1.83%
+     - 1.71%, 1.69%
+   * - ``willemite_cls_d6``
+     - 2.16%
+     - 2.04%
+     - 1.86%, 1.81%
+   * - ``willemite_cls_d6_1200``
+     - 2.02%
+     - 2.05%
+     - 1.82%, 1.85%
+
+Every level passes, so every level keeps its released layout. Release 1.3's
+drop is 0.63 of a point above release 1.2's in the same window, for two
+reasons that the drop maps (doc/ir) and the instance lists show. Its grid
+stage laid release 1.0's M6 ties, fourteen a rail and half a pitch apart, in
+place of the fifteen pairs that release 1.1 put in and release 1.2 kept, so
+that on one rail or the other the current from the edges runs 4 to 11 um on
+M7 alone before M5 shares it. And the allowance, one figure per master,
+draws the busiest header-buffer SRAM, right above the worst point, at 5.2 mW
+against 3.3 mW in release 1.2. A trial layout with release 1.2's ties read
+2.02% and 2.01% at the same current, so the ties account for 0.47 of a point.
+The earlier note that the rise came from the allowance and the clock
+buffers' placement missed the ties.
+
 Chip integration
 ----------------
 

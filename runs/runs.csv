@@ -79,3 +79,9 @@ release-1.3,0919e1c,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean check
 release-1.3,0919e1c,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record; release 2.0's checksums OK
 release-1.3,0919e1c,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record; release 2.1's checksums OK; about 112 min for the three levels
 ci-release-1.3,41f811c,place,,,,,,,.ci/run from a fresh clone with an empty HOME: every step passed in 1198 s (ci-bench 245 s; the new steps ci-sram-clocks 2 s and ci-release12 148 s)
+w12-window,9a05f22,signoff,,,,,,,signoff/willemite_cls_1_2.toml --only power,ir on release 1.2's rebuilt layout with the window 5202.662 to 7020.662 ns: power_mw 55.659 mW; IR VDD 1.8576% VSS 1.8336% at the parse-graph SRAM; the same figures again in a second run of make power-release12
+w13-window,9a05f22,signoff,,,,,,,willemite_cls (release 1.3 layout) --only power,ir with the window and release 1.3's allowance (2.48/2.55/1.94 mW): power_mw 70.777 mW; IR FAIL VDD 3.2099% VSS 3.1897%; its instance list set the new allowance
+w13b-window,c2cc3ac,signoff,,,,,,,willemite_cls (release 1.3 layout) --only power,ir with the window and the allowance 1.49/1.72/0.01 mW: power_mw 59.107 mW (43.97 mW without the allowance; goal 45.08); IR PASS VDD 2.4923% VSS 2.4907%; lowest SRAM 3.102 mW in the IR run
+d6-window,9a05f22,signoff,,,,,,,willemite_cls_d6 (release 2.0 layout) --only power,ir with the window 5843.507 to 7661.507 ns: power_mw 61.190 mW; IR PASS VDD 2.1646% VSS 2.0401%; lowest SRAM 3.098 mW
+grade-window,9a05f22,signoff,,,,,,,willemite_cls_d6_1200 (release 2.1 layout) --only power,ir with the window 5354.941 to 7020.941 ns: power_mw 65.920 mW; IR PASS VDD 2.0196% VSS 2.0534%; lowest SRAM 3.369 mW
+w14-trial,c2cc3ac,eco,23.6,0.0,8.0,,,,trial layout in build/r14: release 1.3's RTL and settings with release 1.2's M6 ties (m6_pair_tracks 9 and m6_tie_pairs 15) and the root trim allowed to move an RVT delay buffer to LVT; flow SS setup +23.6 hold +8.0 ps; --only power,ir: power_mw 59.117 mW; IR VDD 2.0247% VSS 2.0140%; not released
