@@ -95,10 +95,11 @@ def draw(args):
     peak = max(drops, key=lambda item: item[2])
     title = (f"{args.title}  {args.net}: worst {1000 * peak[2]:.2f} mV ({100 * peak[2] / SUPPLY_V:.2f}%) "
              f"at ({peak[0]:.1f}, {peak[1]:.1f}) um; scale 0 to {SCALE_MV} mV (2.5%), white above")
+    # The picture holds no date, so a rebuild gives the same file.
     comment = f"drawn by scripts/ir_map.py from {args.voltage}"
     command = ["convert", ppm, "-filter", "point", "-resize", "300%", "-gravity", "north", "-background", "white",
                "-splice", "0x28", "-font", "DejaVu-Sans", "-pointsize", "13", "-annotate", "+0+6", title, "-set", "comment", comment,
-               "-colors", "64", "PNG8:" + args.out]
+               "-define", "png:exclude-chunks=date,time", "-colors", "64", "PNG8:" + args.out]
     try:
         subprocess.run(command, check=True)
     except (OSError, subprocess.CalledProcessError) as error:
