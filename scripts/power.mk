@@ -4,9 +4,9 @@ POWER_SCRIPT := scripts/power_units.py
 POWER_LIBERTY_DIR ?= $(PLATFORM_DIR)/lib/NLDM
 POWER_BENCH := model/cls_model.sv tb/cls_traffic.sv tb/willemite_cls_tb.sv
 
-# The sign-off run to read. Its files are not make targets, so nothing here
-# rebuilds the layout, and a missing file fails the check.
-POWER_RUN ?= $(BUILD_ROOT)/signoff/$(DESIGN)
+# The level's sign-off run to read. Its files are not make targets, so
+# nothing here rebuilds the layout, and a missing file fails the check.
+POWER_RUN ?= $(BUILD_ROOT)/signoff/$(SIGNOFF_LEVEL)
 POWER_INSTANCES ?= $(POWER_RUN)/power/instances.tsv
 POWER_REPORT ?= $(POWER_RUN)/report.json
 POWER_DEF ?= $(FINAL_DEF)
