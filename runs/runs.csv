@@ -85,3 +85,6 @@ w13b-window,c2cc3ac,signoff,,,,,,,willemite_cls (release 1.3 layout) --only powe
 d6-window,9a05f22,signoff,,,,,,,willemite_cls_d6 (release 2.0 layout) --only power,ir with the window 5843.507 to 7661.507 ns: power_mw 61.190 mW; IR PASS VDD 2.1646% VSS 2.0401%; lowest SRAM 3.098 mW
 grade-window,9a05f22,signoff,,,,,,,willemite_cls_d6_1200 (release 2.1 layout) --only power,ir with the window 5354.941 to 7020.941 ns: power_mw 65.920 mW; IR PASS VDD 2.0196% VSS 2.0534%; lowest SRAM 3.369 mW
 w14-trial,c2cc3ac,eco,23.6,0.0,8.0,,,,trial layout in build/r14: release 1.3's RTL and settings with release 1.2's M6 ties (m6_pair_tracks 9 and m6_tie_pairs 15) and the root trim allowed to move an RVT delay buffer to LVT; flow SS setup +23.6 hold +8.0 ps; --only power,ir: power_mw 59.117 mW; IR VDD 2.0247% VSS 2.0140%; not released
+release-1.4-record,e3fab48,signoff,33.9,,9.9,0,0,10469,make signoff from a clean checkout (record): willemite_cls SIGNOFF PASS 29 passed with the power window (power_mw 59.107; sram_own_power_mw 43.967 against 45.08; IR VDD 2.4923% VSS 2.4907%); release 1.2 in the window 55.659 mW again; every other figure as recorded; checksums of releases 1.0 to 1.3 OK; power_units 43.97 mW and lowest SRAM 3.102 mW
+release-1.4-record,e3fab48,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 28 passed (power_mw 61.190; IR VDD 2.1646% VSS 2.0401%); its power-units check read release 1.3's run (POWER_RUN fixed in 3a8173d) and stopped make; run again with the fix on the same sign-off run: 61.19 mW and lowest SRAM 3.098 mW, damaged copy fails
+release-1.4-record,e3fab48,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout with 3a8173d's power.mk and 2b39f75's map script copied in before its checks: SIGNOFF PASS 29 passed (power_mw 65.92; IR VDD 2.0196% VSS 2.0534%); power_units lowest SRAM 3.369 mW; 125 min for the three levels

@@ -7,9 +7,9 @@ willemite_cls,excepted_endpoints,2
 willemite_cls,exceptions,5
 willemite_cls,hold_slack_ns,0.009859
 willemite_cls,period_ns,0.909
-willemite_cls,power_mw,50.4496
+willemite_cls,power_mw,59.107
 willemite_cls,setup_slack_ns,0.033861
-willemite_cls,sram_own_power_mw,23.6396
+willemite_cls,sram_own_power_mw,43.967
 willemite_cls,synth_cells,52926
 willemite_cls,timed_endpoints,58096
 willemite_cls,wire_length_um,771790
@@ -21,7 +21,7 @@ willemite_cls_d6,excepted_endpoints,0
 willemite_cls_d6,exceptions,4
 willemite_cls_d6,hold_slack_ns,0.01031
 willemite_cls_d6,period_ns,0.909
-willemite_cls_d6,power_mw,53.3946
+willemite_cls_d6,power_mw,61.1902
 willemite_cls_d6,setup_slack_ns,0.029857
 willemite_cls_d6,synth_cells,58588
 willemite_cls_d6,timed_endpoints,65164
@@ -34,7 +34,7 @@ willemite_cls_d6_1200,excepted_endpoints,2
 willemite_cls_d6_1200,exceptions,5
 willemite_cls_d6_1200,hold_slack_ns,0.011837
 willemite_cls_d6_1200,period_ns,0.833
-willemite_cls_d6_1200,power_mw,57.5052
+willemite_cls_d6_1200,power_mw,65.92
 willemite_cls_d6_1200,setup_slack_ns,0.029193
 willemite_cls_d6_1200,synth_cells,58000
 willemite_cls_d6_1200,timed_endpoints,65164
