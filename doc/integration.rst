@@ -12,9 +12,10 @@ interface*), and why it is built this way in the specification
 Unless a section says otherwise, the figures here come from the layout of
 release 1.1 and its whole sign-off run from a clean checkout,
 release-1.1-record. Release 1.3, a new layout with the same abstract, gives
-its own figures in *Clocks*, *Resets*, *Power* and *Changes from release
-1.2*, from its record run, release-1.3-record, and release 1.2's stand
-beside them where they changed.
+its own figures in *Clocks*, *Resets* and *Changes from release 1.2*, from
+its record run, release-1.3-record, and release 1.2's stand beside them where
+they changed. *Power* gives every level's figures at line rate, from release
+1.4's record run, release-1.4-record.
 The README names the release commits, and the runs are rows of the table of
 runs.
 
@@ -304,42 +305,81 @@ south edges. There are no supply pins on the east and west edges. Each rail has
 ones from 4.304 to 311.504 um. The abstract of each hand-off is the
 reference.
 
-Sign-off's power check in release-1.3-record read 23.64 mW at the TT corner,
-in functional mode, on the bench's workload run (back-to-back two-beat
-packets), with each SRAM at its own Liberty power. At the TT supply of
-0.7 V, that is 33.8 mA on each rail. The SRAMs account for 8.98 mW of it,
-and the clock tree for 4.16 mW. Release 1.2 read 49.24 mW, 34.39 mW of it in
-the SRAMs, which then drew their clock power at every edge. A chip power
-budget should take 23.64 mW for each of the eight blocks in this workload.
-The SRAMs' power rests on their typical views and is an estimate.
-
-The block's own static drop is limited to 2.5% of the supply on each rail,
-measured from ideal supplies at its own pins. The IR run counts every SRAM at
-3 mW or more: sign-off adds 2.48 mW to each 64x256 SRAM, 2.55 mW to the
-action SRAM and 1.94 mW to the parse graph, so that the whole block draws
-50.45 mW there. Sign-off's IR check in release-1.3-record read, with release
-1.2's from release-1.2-record in brackets:
+Power is sign-off's power check at the TT corner, in functional mode, from
+release 1.4 on over a window of the bench's workload run in which the block
+runs at line rate: the 1,000 back-to-back packets (two beats, one extension
+header each) over which the bench measures throughput. The table gives each
+level's power in that window without the IR allowance, which the chip does
+not draw, and the current on each rail at the TT supply of 0.7 V, for one
+block and for the chip's eight, from the record run of release 1.4
+(release-1.4-record):
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Limit
-     - Measured drop
-     - Worst point
-   * - VDD
-     - 2.5% (17.5 mV)
-     - 2.11% (14.8 mV) (1.71%)
-     - parse-graph SRAM, (92.33, 72.59) um
-   * - VSS
-     - 2.5% (17.5 mV)
-     - 2.14% (15.0 mV) (1.69%)
-     - SRAM clock buffer beside the parse-graph SRAM, (81.27, 84.24) um
+   * - Level
+     - Line-rate power
+     - Rail current
+     - Eight blocks
+   * - ``willemite_cls`` (release 1.3)
+     - 43.97 mW
+     - 62.8 mA
+     - 351.8 mW, 502 mA
+   * - ``willemite_cls_d6`` (release 2.0)
+     - 61.19 mW
+     - 87.4 mA
+     - 489.5 mW, 699 mA
+   * - ``willemite_cls_d6_1200`` (release 2.1)
+     - 65.92 mW
+     - 94.2 mA
+     - 527.4 mW, 753 mA
+
+A chip power budget should take these figures. The whole workload run, which
+the earlier releases reported, holds the table upload and the drain as well,
+and reads 23.64 mW (33.8 mA) for release 1.3, 53.39 mW (76.3 mA) for the
+derivative and 57.51 mW (82.1 mA) for the grade. Release 1.3's 23.64 mW was
+not a line-rate figure and should not be budgeted. The SRAMs' power rests on
+their typical views and is an estimate.
+
+The block's own static drop is limited to 2.5% of the supply on each rail,
+measured from ideal supplies at its own pins, with the same window. The IR run
+counts every SRAM at 3 mW or more. Release 1.3 clocks each SRAM only in the
+cycles that enable it, so sign-off adds 1.49 mW to each 64x256 SRAM, 1.72 mW
+to the action SRAM and 0.01 mW to the parse graph, and the IR run draws
+59.11 mW (84.4 mA a rail). The six-dimension levels clock their SRAMs at
+every edge, and their IR run draws their line-rate power. Sign-off's IR check
+in release-1.4-record read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Worst points
+   * - ``willemite_cls``
+     - 2.49% (17.4 mV)
+     - 2.49% (17.4 mV)
+     - beside the parse-graph SRAM, under the middle header-buffer SRAMs,
+       (103.14, 90.45) and (81.27, 84.24) um
+   * - ``willemite_cls_d6``
+     - 2.16% (15.2 mV)
+     - 2.04% (14.3 mV)
+     - ``core_clk`` tree buffer (102.06, 88.29) um, parse-graph SRAM
+   * - ``willemite_cls_d6_1200``
+     - 2.02% (14.1 mV)
+     - 2.05% (14.4 mV)
+     - parse-graph SRAM, (90.87, 81.23) and (90.87, 80.84) um
+
+Release 1.3 leaves 0.05 mV of margin on the block's 2.5%. The drop maps of
+each rail are doc/ir/*.png. On the whole run the drops were 2.11% and 2.14%
+(release 1.3), 1.86% and 1.81% (derivative) and 1.82% and 1.85% (grade).
 
 Because the supplies are ideal at the pins, the chip grid's own drop to those
 pins adds to the block's and must be budgeted at the chip level. For example,
-a chip grid that drops 1% to the strap ends leaves the cells at the parse-graph
-SRAM up to 3.11% below the supply on VDD. Only static drop was judged.
+a chip grid that drops 1% to the strap ends leaves the cells beside the
+parse-graph SRAM up to 3.49% below the supply on VDD in release 1.3. Only
+static drop was judged.
 
 
 Scan
@@ -438,8 +478,8 @@ What the views do not cover
 - **SRAM timing and power.** The kit's SRAMs have a typical Liberty view only.
   Their delays and checks carry a 10% derate at every corner, so paths that
   touch an SRAM are estimates at SS and FF, in sign-off and in the timing
-  models alike. Their power is the typical view's, which makes the 49.22 mW,
-  the 70.3 mA per rail and the IR drops above estimates too. The switching
+  models alike. Their power is the typical view's, which makes the power,
+  the rail currents and the IR drops in *Power* estimates too. The switching
   activity also comes from a simulation without cell delays, so glitch power
   is left out.
 
@@ -598,15 +638,18 @@ Changes from release 1.2
 
 Release 1.3 replaces release 1.2 under the same cell name, ``willemite_cls``,
 with the same abstract: pins, supply pins, pin order and obstructions are
-equal, and so are the outline and the power grid. Each SRAM is now clocked
-through a gate of its own that opens only in the cycles that enable it, and
-the level is laid out afresh, so the placement, the clock trees, the scan
-chains' order, the netlist, GDS, SPEF, timing models and constraints are new.
+equal, and so are the outline and the M5 and M7 straps. The M6 ties are
+release 1.0's, fourteen a rail half a pitch apart, and not the fifteen pairs
+of releases 1.1 and 1.2. Each SRAM is now clocked through a gate of its own
+that opens only in the cycles that enable it, and the level is laid out
+afresh, so the placement, the clock trees, the scan chains' order, the
+netlist, GDS, SPEF, timing models and constraints are new.
 The constraints hold the same one setup exception as release 1.2's.
 
-The block's power at TT on the bench's workload falls from 49.24 to
-23.64 mW, 25.6 mW less on each of the eight blocks (*Power*). The IR run
-still counts every SRAM at 3 mW or more.
+The block's power at TT on the bench's whole workload run falls from 49.24 to
+23.64 mW, and at line rate from 55.66 to 43.97 mW, 11.7 mW less on each of
+the eight blocks (*Power*). The IR run still counts every SRAM at 3 mW or
+more.
 
 What the chip sees change, from ``make views-compare`` (release 1.2's views
 against release 1.3's, both built from the layouts of the release build of
@@ -662,6 +705,16 @@ build/r13/views/compare_arcs.csv. It fails when a pin differs or when a mean
 clock arrival moves by more than 10 ps, and ``make
 views-compare-arrivals-damaged`` shows it failing on a copy with one
 clock's arrival moved by 15 ps.
+
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 changes no layout and no view of any level. Its sign-off reads
+power and static drop at line rate (*Power*), and the chip's power budget
+should take the line-rate figures there in place of release 1.3's 23.64 mW,
+which held the table upload and the drain. Every level stays within the
+block's 2.5% drop at line rate.
 
 
 Six-dimension derivative
@@ -740,9 +793,10 @@ at the port synchronizers is +28.7 ps at SS, and the block's worst removal is
 +10.3 ps at SS, on ``u_core_reset``. The specification's section on the
 derivative gives the whole window.
 
-**Power.** Sign-off's power check read 53.39 mW at TT on the workload run,
-76.3 mA on each rail at 0.7 V, of which the SRAMs take 37.62 mW. The static
-drop from ideal supplies at the block's pins was:
+**Power.** *Power* gives the derivative's line-rate power and drop. On the
+whole workload run, as release 2.0 reported it, sign-off's power check read
+53.39 mW at TT, 76.3 mA on each rail at 0.7 V, of which the SRAMs take
+37.62 mW, and the static drop from ideal supplies at the block's pins was:
 
 .. list-table::
    :header-rows: 1
@@ -830,9 +884,10 @@ synchronizers. The timing views
 carry that path: their ``core_rst_n`` arcs to the two ports leave out the
 synchronizers' clears, which can no longer move a port.
 
-**Power.** Sign-off's power check read 57.51 mW at TT on the workload run at
-0.833 ns (the derivative: 53.39 mW at 0.909 ns), of which the SRAMs take
-40.78 mW. Every SRAM is above 3 mW in the workload (the lowest 3.361 mW). The
+**Power.** *Power* gives the grade's line-rate power and drop. On the whole
+workload run, as release 2.1 reported it, sign-off's power check read
+57.51 mW at TT at 0.833 ns (the derivative: 53.39 mW at 0.909 ns), of which
+the SRAMs take 40.78 mW. Every SRAM is above 3 mW in the workload (the lowest 3.361 mW). The
 static drop from ideal supplies at the block's pins was 1.82% on VDD
 (12.7 mV) and 1.85% on VSS (13.0 mV), both at the parse-graph SRAM, against
 2.5%.

@@ -88,3 +88,7 @@ w14-trial,c2cc3ac,eco,23.6,0.0,8.0,,,,trial layout in build/r14: release 1.3's R
 release-1.4-record,e3fab48,signoff,33.9,,9.9,0,0,10469,make signoff from a clean checkout (record): willemite_cls SIGNOFF PASS 29 passed with the power window (power_mw 59.107; sram_own_power_mw 43.967 against 45.08; IR VDD 2.4923% VSS 2.4907%); release 1.2 in the window 55.659 mW again; every other figure as recorded; checksums of releases 1.0 to 1.3 OK; power_units 43.97 mW and lowest SRAM 3.102 mW
 release-1.4-record,e3fab48,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 28 passed (power_mw 61.190; IR VDD 2.1646% VSS 2.0401%); its power-units check read release 1.3's run (POWER_RUN fixed in 3a8173d) and stopped make; run again with the fix on the same sign-off run: 61.19 mW and lowest SRAM 3.098 mW, damaged copy fails
 release-1.4-record,e3fab48,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout with 3a8173d's power.mk and 2b39f75's map script copied in before its checks: SIGNOFF PASS 29 passed (power_mw 65.92; IR VDD 2.0196% VSS 2.0534%); power_units lowest SRAM 3.369 mW; 125 min for the three levels
+release-1.4,949810a,signoff,33.9,,9.9,0,0,10469,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock, frozen against release 1.2 and record (power_mw 59.107; sram_own_power_mw 43.967 against 45.08; IR VDD 2.4923% VSS 2.4907%); checksums of releases 1.0 to 1.3 OK; release 1.2 in the window 55.659 mW; power_units 43.97 mW; drop maps equal to the committed ones
+release-1.4,949810a,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record (power_mw 61.19; IR VDD 2.1646% VSS 2.0401%); release 2.0's checksums OK; power_units lowest SRAM 3.098 mW
+release-1.4,949810a,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record (power_mw 65.92; IR VDD 2.0196% VSS 2.0534%); release 2.1's checksums OK; power_units lowest SRAM 3.369 mW; 111 min for the three levels
+ci-release-1.4,949810a,place,,,,,,,.ci/run from a fresh clone with an empty HOME beside the release run: every step passed through ci-derivative (after 12 min of waiting for the release run's sign-off) and ci-grade timed out waiting; alone afterwards ci-derivative 166 s and ci-grade 162 s passed; the steps sum to 1088 s (ci-bench 252 s, ci-power-window 6 s, ci-damaged 39 s)

@@ -8,12 +8,15 @@ dimension, and matches it against 256 rules. The winning rule's action leaves
 on a 64-bit result port, and the tables are written over AXI4-Lite. The block
 is one flat level on ASAP7 with the metal stack cut to M1 to M7. Three levels
 are built from the same RTL: `willemite_cls` at five dimensions and 1.1 GHz
-(eleven SRAMs, 52,926 synthesized cells), released as 1.3, a new layout of
-release 1.2 on its outline and pins in which each SRAM is clocked through a
-gate of its own; the derivative `willemite_cls_d6` at six dimensions and
-1.1 GHz (twelve SRAMs, 58,588 cells), added in release 2.0; and its 1.2 GHz
-grade `willemite_cls_d6_1200` on the derivative's outline and pins (58,000
-cells), added in release 2.1.
+(eleven SRAMs, 52,926 synthesized cells), whose layout is release 1.3's, a new
+layout of release 1.2 on its outline and pins in which each SRAM is clocked
+through a gate of its own; the derivative `willemite_cls_d6` at six dimensions
+and 1.1 GHz (twelve SRAMs, 58,588 cells), added in release 2.0; and its
+1.2 GHz grade `willemite_cls_d6_1200` on the derivative's outline and pins
+(58,000 cells), added in release 2.1. Release 1.4 signs off the power and
+static IR drop of all three levels at line rate, over a window of the
+workload in which the block takes back-to-back packets, and changes no
+layout.
 
 <img src="doc/layout_routed.png" alt="routed layout of release 1.3" width="560">
 
@@ -25,20 +28,21 @@ doc/layout_d6_1200_routed.png.
 
 ## Targets and results
 
-Figures from release 1.3, commit 0919e1c, for `willemite_cls`, and from
-release 2.1 (commit d212032) for the two six-dimension levels, whose layouts
-release 1.3 rebuilds by checksum. `willemite_cls` was built from a clean
-checkout of commit ae01014, whose `make signoff LEVELS=willemite_cls` wrote
-its record rows that af8f149 holds (run release-1.3-record), and all three
-levels again from a clean checkout of 0919e1c (af8f149 with one fix to the
-Makefile), whose `make signoff SIGNOFF_ARGS=--release` ran the whole sign-off of each level under the
-release bars (run release-1.3), with the project's own checks on the same
-layouts (runs/release-1.3.rst, where release 1.2's figures stand beside
-release 1.3's). The flow's readings come from the last stage's log of the
-same builds, and release 2.1's figures from its own runs
-(runs/release-2.1.rst).
+Figures from release 1.4, commit 949810a, whose `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout ran the whole sign-off of each
+level under the release bars (run release-1.4), after the first
+clean-checkout run of e3fab48 had written the record rows that 949810a holds
+(run release-1.4-record). The layouts are those of releases 1.3, 2.0 and 2.1,
+rebuilt and checked by checksum, so every figure but power and IR drop
+repeats their release runs (runs/release-1.3.rst, runs/release-2.1.rst).
+Power and IR drop are read in the power window, the 1,000 packets over which
+the bench measures throughput: 5202.662 to 7020.662 ns of the workload run
+for `willemite_cls`, 5843.507 to 7661.507 ns for the derivative and 5354.941
+to 7020.941 ns for the grade. The whole-run figures of the earlier releases
+stand beside them (runs/release-1.4.rst). The flow's readings come from the
+last stage's log of the same builds.
 
-| Target | Limit | `willemite_cls` (release 1.3) | `willemite_cls_d6` (release 2.0) | `willemite_cls_d6_1200` (release 2.1) |
+| Target | Limit | `willemite_cls` (layout of release 1.3) | `willemite_cls_d6` (layout of release 2.0) | `willemite_cls_d6_1200` (layout of release 2.1) |
 |---|---|---|---|---|
 | Clock | 1.1 GHz; the grade 1.2 GHz | 0.909 ns | 0.909 ns | 0.833 ns |
 | Throughput, two-beat packets with one extension header | 550 Mpps or more; the grade 600 | 550.1 Mpps | 550.1 Mpps | 600.2 Mpps |
@@ -54,8 +58,9 @@ same builds, and release 2.1's figures from its own runs
 | SLVT share of cells | at most 32% | 2.7% | 3.9% | 8.9% |
 | Outline, 2:1 with the long edge north, die area goal | 48,850 to 48,900 um², and 54,050 to 54,100 um² for both six-dimension levels | 312.66 x 156.33 um, 48,878 um²; ports, pins, order and outline of release 1.2 kept (frozen) | 328.86 x 164.43 um, 54,074 um² | the derivative's, 54,074 um²; ports, pins, order and outline unchanged (frozen) |
 | Starting utilization | 48% (the grade 47.5 to 48.0%) | 47.9% | 47.9% | 47.8% |
-| Static IR drop per rail, each SRAM at 3 mW or more | at most 2.5% | VDD 2.11%, VSS 2.14% | VDD 1.86%, VSS 1.81% | VDD 1.82%, VSS 1.85% |
-| Power at TT in the workload (estimate) | reported; release 1.3 at most 40 mW with each SRAM at its own power | 23.6 mW with each SRAM at its own power (at most 40 mW): SRAMs 9.0, clock tree and gates 4.2, registers 7.8, other logic 2.6 mW; 50.4 mW with the IR allowance; release 1.2: 49.2 mW (SRAMs 34.4) | 53.4 mW | 57.5 mW |
+| Static IR drop per rail in the power window, each SRAM at 3 mW or more | at most 2.5% | VDD 2.49%, VSS 2.49% (whole run: 2.11%, 2.14%) | VDD 2.16%, VSS 2.04% (whole run: 1.86%, 1.81%) | VDD 2.02%, VSS 2.05% (whole run: 1.82%, 1.85%) |
+| Power at TT in the power window (estimate) | reported; `willemite_cls` at most 81% of release 1.2's in the same window, with each SRAM at its own power | 43.97 mW with each SRAM at its own power, against 45.08 mW (81% of release 1.2's 55.66 mW): SRAMs 23.6, clock tree and gates 4.4, registers 8.7, other logic 7.3 mW; 59.11 mW with the IR allowance | 61.19 mW | 65.92 mW |
+| Power at TT on the whole workload run (estimate) | release 1.3 at most 40 mW with each SRAM at its own power | 23.64 mW (at most 40 mW); 50.45 mW with release 1.3's IR allowance; release 1.2: 49.24 mW | 53.4 mW | 57.5 mW |
 | Power grid share of M6 and M7 tracks | at most 25% each | M6 8.0%, M7 22.1% | M6 8.7%, M7 21.8% | M6 8.7%, M7 21.8% |
 | Shapes on M8, M9 and their vias in the GDS | none | none | none | none |
 | Scan: eight chains that shift | all eight | 1,870 or 1,871 flops and 92 | 2,105 flops (seven) and 92 | 2,105 flops (seven) and 92 |
@@ -65,24 +70,23 @@ same builds, and release 2.1's figures from its own runs
 
 ## Status
 
-Release 1.3 is signed off at all three levels: the release run of commit
-0919e1c gave SIGNOFF PASS for `willemite_cls`, `willemite_cls_d6` and
-`willemite_cls_d6_1200` (runs/release-1.3.rst), after the first
-clean-checkout run of ae01014 had written the level's record (SIGNOFF PASS,
-29 passed), and the project's own checks and proofs pass on every layout.
-Release 1.3 is a new layout of `willemite_cls` with the SRAM clock gates
-(`CLS_SRAM_CLOCK_GATES`): the flow rebuilds releases 1.0, 1.1 and 1.2 and
-checks them by checksum, and sign-off's frozen check holds ports, pins, pin
-order and outline to release 1.2's final DEF of the same run. The final
-netlist is proved equal to the RTL with the three defines, and release 1.3's
-RTL equal to release 1.2's description at every output, register and SRAM
-pin but the macros' clock pins. The workload power at TT falls from 49.2 to
-23.6 mW. The six-dimension levels rebuild releases 2.0 and 2.1 by checksum.
-Only `SIGNOFF PASS` from the machine's `signoff` command counts as signed
-off; the project needs that command and the four tools that tools/README.rst
-names. Releases 1.2 (commit c98d34e), 2.1 (d212032), 2.0 (5ab8cc3), 1.1
-(7e53bd8) and 1.0 (8a1b68d) are the previous releases. Commits after 0919e1c
-add the release record, this README and the documents of release 1.3.
+Release 1.4 is signed off at all three levels: the release run of commit
+949810a gave SIGNOFF PASS for `willemite_cls`, `willemite_cls_d6` and
+`willemite_cls_d6_1200` (runs/release-1.4.rst), after the first
+clean-checkout run of e3fab48 had written the record (SIGNOFF PASS on each),
+and the project's own checks and proofs pass on every layout. Release 1.4
+changes no layout. Every level's power and IR checks read the power window,
+which the project's own check holds to the workload's trace and to sustained
+traffic. Release 1.3's IR allowance is set again from the window, and its
+power goal stands at 81% of release 1.2's power in the same window
+(45.08 mW), which every run of the level measures again through a
+configuration of its own. Every level is within the 2.5% IR limit in the
+window, so every level keeps its released layout. Only `SIGNOFF PASS` from
+the machine's `signoff` command counts as signed off; the project needs that
+command and the four tools that tools/README.rst names. Releases 1.3 (commit
+0919e1c), 1.2 (c98d34e), 2.1 (d212032), 2.0 (5ab8cc3), 1.1 (7e53bd8) and 1.0
+(8a1b68d) are the previous releases. Commits after 949810a add the release
+record, this README and the documents of release 1.4.
 
 Open, or resting on estimates:
 
@@ -92,14 +96,19 @@ Open, or resting on estimates:
   inside the design. The project's gating assertion on the RTL and on the
   final netlist (own checks `sram_gating` and `sram_gating_final`) catches a
   gate held open, and is the test that answers it.
+- Release 1.3's drop in the power window is 2.4923% on VDD and 2.4907% on
+  VSS, 0.05 mV inside the 2.5% limit. Its rise over release 1.2 (1.86% in
+  the same window) comes from its grid stage, which laid release 1.0's M6
+  ties in place of the pairs that releases 1.1 and 1.2 have, and from the
+  allowance on the two busy header-buffer SRAMs. A trial layout with release
+  1.2's ties read 2.02% and 2.01% at the same current (run w14-trial,
+  runs/2026-12-25-line-rate-power.rst); it is not released, since the plan
+  keeps a layout that passes.
 - The power figures rest on the SRAMs' typical views. The IR run counts each
-  SRAM at 3 mW or more through an allowance set from a run of release 1.3
-  with 0.1 mW of margin; `make power-units` fails the level when the same
-  run leaves any SRAM below 3 mW. With the allowance the drop rose from
-  1.71% and 1.69% in release 1.2 to 2.11% and 2.14%, within 2.5%.
-- The SRAMs are enabled in 14% to 35% of the workload's cycles, far fewer
-  than the plan assumed, because the workload holds the table upload and the
-  drain; a workload with more packets would draw more SRAM power.
+  SRAM at 3 mW or more through an allowance per master set from release
+  1.3's run in the window with 0.1 mW of margin, so the two busy
+  header-buffer SRAMs count 5.2 mW; `make power-units` fails a level when the
+  run leaves any SRAM below 3 mW.
 - The new tree's latest register is 36 ps later than release 1.2's at SS,
   while the mean arrivals stay within 1 ps; the timing models show it
   (integration notes).
@@ -129,11 +138,16 @@ Open, or resting on estimates:
   113 of 561 for the six-dimension levels).
 - The via stacks from the rails to M5 differ by up to 0.7% between VDD and
   VSS.
+- In the record run the derivative's power-by-unit check read release 1.3's
+  sign-off run, failed on its damaged copy for the wrong reason and stopped
+  `make signoff` after the derivative's SIGNOFF PASS. The check now reads
+  each level's own run (3a8173d), and was run again on the same sign-off run
+  before the release run, which ran it as committed.
 
 ## Using it
 
     make ci                 # the test command: testbench, every level through placement, equivalence, early sign-off, checks
-    make final              # release 1.3's level: synthesis to GDS in build/r13/final/
+    make final              # willemite_cls, release 1.3's layout: synthesis to GDS in build/r13/final/
     make final LEVEL=willemite_cls_1_2  # releases 1.0 to 1.2 rebuilt and checked by checksum, release 1.2 in build/final/
     make final LEVEL=willemite_cls_d6   # the derivative to GDS in build/d6/final/
     make final LEVEL=willemite_cls_d6_1200   # the 1.2 GHz grade to GDS in build/d6_1200/final/
@@ -142,8 +156,12 @@ Open, or resting on estimates:
     make views-compare      # views of release 1.2 and 1.3, pins equal and mean clock arrivals within 10 ps, arc changes by port group
     make scope13 final-equiv   # release 1.3's RTL against release 1.2's description, and the final netlist against the RTL
     make sram-clock-report  # slew, driver delay and lead at each SRAM clock pin of the final layout, at SS, TT and FF
-    make power-units        # power by unit from the sign-off run, each SRAM at its own power and in the IR run
-    make sram-activity      # enabled share of every SRAM in the workload, from the RTL
+    make power-units        # power by unit from the level's sign-off run, each SRAM at its own power and in the IR run
+    make check-power_window # the level's power window against the workload's trace, in sustained traffic
+    make power-window-write # the trace's window written into the level's sign-off configuration
+    make power-release12    # release 1.2's power and IR in the window, which release 1.3's power goal is set against
+    make ir-maps ir-cause   # drop maps of each rail from the level's sign-off run (doc/ir), and the power around the worst point
+    make sram-activity      # enabled share of every SRAM in the whole workload run, from the RTL
     make views-compare-grade LEVEL=willemite_cls_d6_1200   # the grade's views against the derivative's, clock arrivals beside each other
     make congestion-report LEVEL=...   # rule-vector congestion from the placed and routed databases
     make cell-kinds LEVEL=...          # placed cells of the final layout by kind
