@@ -6,12 +6,13 @@ DESIGN := willemite_cls
 .DELETE_ON_ERROR:
 THREADS ?= 8
 
-# Three levels share the RTL and the flow: release 1.3's willemite_cls with
+# Three levels share the RTL and the flow: release 1.5's willemite_cls with
 # five dimensions, the six-dimension derivative willemite_cls_d6, and its
 # 1.2 GHz grade willemite_cls_d6_1200. LEVEL picks one, and its file in
 # flow/levels sets the design description, the build folder, the last layout
 # stage and the settings that differ. LEVEL=willemite_cls_1_2 rebuilds the
-# releases 1.0 to 1.2 of willemite_cls, which 1.3 is compared with.
+# releases 1.0 to 1.2 of willemite_cls, and LEVEL=willemite_cls_1_3 release
+# 1.3, which release 1.5 starts from.
 LEVEL ?= willemite_cls
 BUILD_ROOT ?= build
 
@@ -42,7 +43,8 @@ CHECK_DEFINES := $(call design_field,defines,$(CHECK_DESIGN_JSON))
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TECH_LEF ?= $(BUILD_ROOT)/platform/asap7_tech_7m.lef
-export NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SDC ?= constraints/func.sdc
 
 FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL_SETTINGS) $(LEVEL_BASE_SETTINGS)
@@ -50,7 +52,8 @@ FLOW_COMMON := flow/config.tcl flow/load.tcl flow/rc.tcl flow/straps.tcl $(LEVEL
 -include tools/tools.mk
 include tools/pnr.mk
 
-.PHONY: all layout floorplan grid scan place cts route eco finish start eco2 release11 eco3 eco-synth gds final picture \
+.PHONY: all layout floorplan grid scan place cts route eco finish start eco2 release11 eco3 release13 tie_eco eco-synth gds \
+  final picture \
   picture-routed congestion check check-floorplan-stage check-place-stage early clean-layout sram-clock-report
 
 all: layout
@@ -140,6 +143,43 @@ $(ECO_SYNTH_NETLIST): $(NETLIST) flow/eco3.tcl flow/pin_gates.tcl $(FLOW_COMMON)
 	  || { tail -5 $(@D)/patch.log; exit 1; }
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# Release 1.5 is a metal-only ECO on the routed layout of release 1.3
+# (commit 0919e1c), which its own level rebuilds. Its DEF and netlist must
+# match their checksums before the ECO reads a copy of them, and the copy is
+# the start that sign-off compares the release with.
+$(RELEASE13_FINAL).def:
+	$(MAKE) --no-print-directory final LEVEL=willemite_cls_1_3
+
+$(BUILD_DIR)/release13/$(DESIGN).def: $(RELEASE13_FINAL).def
+	printf '%s  %s\n' $(RELEASE13_DEF_SHA256) $(RELEASE13_FINAL).def \
+	  $(RELEASE13_NETLIST_SHA256) $(RELEASE13_FINAL).v | sha256sum --check
+	@mkdir -p $(@D)
+	cp $(RELEASE13_FINAL).v $(@D)/$(DESIGN).v
+	cp $(RELEASE13_FINAL).def $@
+release13: $(BUILD_DIR)/release13/$(DESIGN).def
+
+# The ECO routes in a session of its own, the held clock wiring is spliced
+# back from release 1.3's DEF, and the layout is timed and trimmed in func
+# mode, which writes the stage's database, and timed in shift mode. Release
+# 1.3 is timed the same way for the record.
+TIE_ECO_DIR := $(BUILD_DIR)/tie_eco
+tie_eco_timing = TIMING_DEF=$(1) TIMING_MODE=$(2) TIMING_LABEL=$(3) $(4) \
+  $(call pnr_script,$(TIE_ECO_DIR)/timing_$(5).log,flow/tie_eco_timing.tcl) > /dev/null 2>&1 \
+  || { tail -5 $(TIE_ECO_DIR)/timing_$(5).log; exit 1; }
+
+$(BUILD_DIR)/tie_eco/$(DESIGN).odb: $(BUILD_DIR)/release13/$(DESIGN).def $(BUILD_DIR)/grid/$(DESIGN).odb flow/tie_eco.tcl \
+  flow/ties.tcl flow/splice_wiring.py flow/tie_eco_timing.tcl constraints/shift.sdc $(TIMED_STAGE)
+	$(call pnr_stage,tie_eco)
+	python3 flow/splice_wiring.py $(TIE_ECO_DIR)/routed.def $(BUILD_DIR)/release13/$(DESIGN).def \
+	  $(TIE_ECO_DIR)/clock_nets_held.txt $(TIE_ECO_DIR)/spliced.def
+	$(call tie_eco_timing,$(TIE_ECO_DIR)/spliced.def,func,tie_eco,TIMING_WRITE=1,func)
+	python3 flow/splice_wiring.py --compare $(TIE_ECO_DIR)/$(DESIGN).def $(BUILD_DIR)/release13/$(DESIGN).def \
+	  $(TIE_ECO_DIR)/clock_nets_held.txt
+	$(call tie_eco_timing,$(TIE_ECO_DIR)/$(DESIGN).def,shift,tie_eco,,shift)
+	$(call tie_eco_timing,$(BUILD_DIR)/release13/$(DESIGN).def,func,release-1.3,,release13_func)
+	$(call tie_eco_timing,$(BUILD_DIR)/release13/$(DESIGN).def,shift,release-1.3,,release13_shift)
+tie_eco: $(BUILD_DIR)/tie_eco/$(DESIGN).odb
+
 # The final DEF and netlist are those of the level's last stage (the ECO
 # stage of release 1.2, the finish stage of the derivative and its grade), and the GDS is
 # streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
@@ -215,7 +255,8 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 	signoff run signoff/$(SIGNOFF_LEVEL).toml --early $(BUILD_DIR)/place/$(DESIGN).def $(CI_EARLY_ARGS)
 
 clean-layout:
-	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 release11 eco3 final)
+	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 release11 eco3 \
+	  release13 tie_eco final)
 
 # The whole sign-off of a level: its layout built to GDS (for release 1.2,
 # the layouts of releases 1.0 and 1.1 rebuilt and checked, and the ECO on
@@ -253,10 +294,10 @@ $(addprefix prepare-,$(LEVELS)): prepare-%:
 # the one before made, even where make runs the levels side by side.
 level-prepare:
 	@rm -f $(PREPARED)
-	$(MAKE) --no-print-directory final-checksums
 ifneq ($(FROZEN_START_CHECKED),)
 	$(MAKE) --no-print-directory final-checksums LEVEL=$(FROZEN_START_LEVEL)
 endif
+	$(MAKE) --no-print-directory final-checksums
 	@for target in $(LEVEL_PREPARE); do $(MAKE) --no-print-directory $$target || exit 1; done
 	$(MAKE) --no-print-directory own-checks || true
 	$(MAKE) --no-print-directory bad-floorplan

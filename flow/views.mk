@@ -182,7 +182,7 @@ RELEASE11_VIEWS_DIR ?= $(BUILD_DIR)/views-1.1
 RELEASE11_VIEW_SETTINGS := VIEWS_DIR=$(RELEASE11_VIEWS_DIR) VIEW_DATABASE=$(BUILD_DIR)/eco2/$(DESIGN).odb \
   VIEW_DEF=$(BUILD_DIR)/release11/$(DESIGN).def VIEW_NETLIST=$(BUILD_DIR)/release11/$(DESIGN).v VIEW_GDS= VIEW_ENV=
 
-.PHONY: views-start views-release11 views-release12 views-compare views-compare-damaged views-table-damaged
+.PHONY: views-start views-release10 views-release11 views-release12 views-release13 views-compare views-compare-damaged views-table-damaged
 .PHONY: views-compare-grade views-compare-grade-damaged
 .NOTPARALLEL: views-compare views-compare-damaged views-compare-grade views-compare-grade-damaged
 views-start:
@@ -195,6 +195,15 @@ views-release11:
 # releases' own chain in the build root
 views-release12:
 	@$(MAKE) --no-print-directory views LEVEL=willemite_cls_1_2 VIEWS_DIR=$(BUILD_ROOT)/views
+
+# Release 1.0 from the releases' own chain in the build root, into views of
+# its own
+views-release10:
+	@$(MAKE) --no-print-directory views-start LEVEL=willemite_cls_1_2
+
+# Release 1.3, the layout that release 1.5 starts from, from its own level
+views-release13:
+	@$(MAKE) --no-print-directory views LEVEL=willemite_cls_1_3
 
 # The two sides of a comparison, release 1.0 and release 1.1 unless the
 # level names others (release 1.1 and release 1.2 with the clock rule below,
@@ -324,6 +333,26 @@ views-compare-arrivals-damaged: $(COMPARE_INPUTS) $(COMPARE_ARRIVALS)
 	    echo "the comparison did not fail on the $(DAMAGED_ARRIVAL_CORNER) arrival of $(DAMAGED_ARRIVAL_CLOCK) (exit $$status)"; \
 	    exit 1; fi
 
+# Each clock's mean arrival at every view corner against the level's first
+# release, whose arrivals the chip's tree is balanced to, with the arrival
+# limit, and the change of every arc listed by port group. A level that has
+# such a comparison names the first release's views and how they are made.
+FIRST_RELEASE_DIR ?=
+FIRST_RELEASE_NAME ?=
+FIRST_RELEASE_VIEWS ?=
+FIRST_RELEASE_ARRIVALS := $(FIRST_RELEASE_DIR)/logs/arrivals.txt $(COMPARE_AFTER_DIR)/logs/arrivals.txt
+COMPARE_FIRST_VIEWS = $(PYTHON_EXE) scripts/compare_views.py --cells $(VIEW_CELL) $(COMPARE_AFTER_CELL) \
+  --corners $(VIEW_CORNERS) --names $(FIRST_RELEASE_NAME) $(COMPARE_AFTER_NAME) \
+  --before $(FIRST_RELEASE_DIR) --after $(COMPARE_AFTER_DIR) --arrivals $(FIRST_RELEASE_ARRIVALS) \
+  --arrival-clocks $(ARRIVAL_CLOCKS) --arrival-rule $(COMPARE_ARRIVAL_LIMIT) --arc-list $(VIEWS_DIR)/compare_first_arcs.csv
+
+.PHONY: views-compare-first
+.NOTPARALLEL: views-compare-first
+views-compare-first: views $(FIRST_RELEASE_VIEWS) $(FIRST_RELEASE_ARRIVALS) scripts/compare_views.py
+	@if [ -z "$(FIRST_RELEASE_DIR)" ] || [ -z "$(COMPARE_ARRIVAL_LIMIT)" ]; then \
+	  echo "$(LEVEL) names no first release or no arrival limit"; exit 1; fi
+	@$(COMPARE_FIRST_VIEWS) > $(VIEWS_DIR)/compare_first.txt; status=$$?; cat $(VIEWS_DIR)/compare_first.txt; exit $$status
+
 # A speed grade against its base level, such as the derivative's 1.2 GHz
 # grade against the derivative. The pins must be equal as above, and the mean
 # clock arrivals of both sides are shown as well. The base level's views are
@@ -406,6 +435,13 @@ $(COMPARE_BEFORE_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_BEFORE_
 ifneq ($(COMPARE_AFTER_DIR),$(COMPARE_BEFORE_DIR))
 $(COMPARE_AFTER_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL))
 	$(call arrival_session,$(COMPARE_AFTER_DIR),$(COMPARE_AFTER_CELL),$(COMPARE_AFTER_ENV))
+endif
+
+# the first release's side of views-compare-first, without the level's
+# environment, since the first releases have no port gates on the reset pin
+ifneq ($(FIRST_RELEASE_DIR),)
+$(FIRST_RELEASE_DIR)/logs/arrivals.txt: $(call arrival_inputs,$(FIRST_RELEASE_DIR),$(VIEW_CELL))
+	$(call arrival_session,$(FIRST_RELEASE_DIR),$(VIEW_CELL),)
 endif
 
 # The flow, the GDS merge and sign-off read the generated LEF. The RC table

@@ -12,17 +12,21 @@ pin_reset_gates = "1"
 
 [files]
 synth = "build/r13/synth/willemite_cls.v"
-def = "build/r13/final/willemite_cls.def"
-gds = "build/r13/final/willemite_cls.gds"
+def = "build/r15/final/willemite_cls.def"
+gds = "build/r15/final/willemite_cls.gds"
 
-# Release 1.3 is a new layout of the RTL with the SRAM clock gates on release
-# 1.2's outline, pins and grid. The flow rebuilds releases 1.0 to 1.2 and
-# checks their checksums, and chip integration takes 1.3 in place of 1.2, so
-# ports, pin shapes, pin order and outline stay.
+# Release 1.5 is a metal-only ECO of release 1.3's routed layout, which the
+# flow rebuilds and checks by checksum before the ECO reads a copy of it.
+# The ECO lays new M6 ties and routes the nets in their way again, and its
+# clock trims move the buffers below to another threshold in place, so
+# placement and logic are kept with those buffers excepted, in place of the
+# base layers.
 [frozen]
-start = "build/final/willemite_cls.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 replaces release 1.2 in the chip without a change to the block's boundary"
+start = "build/r15/release13/willemite_cls.def"
+keep = ["ports", "pins", "pin_order", "outline", "netlist", "clock_tree", "placement", "logic"]
+# the ECO's trim cells, as its stage writes them to trim_cells.txt
+except = ["clkbuf_5_0_0_core_clk", "clkbuf_5_1_0_core_clk", "clkbuf_5_2_0_core_clk", "clkbuf_5_3_0_core_clk", "clkbuf_5_4_0_core_clk", "clkbuf_5_5_0_core_clk", "clkbuf_5_6_0_core_clk", "clkbuf_5_7_0_core_clk", "clkbuf_5_8_0_core_clk", "clkbuf_5_9_0_core_clk", "clkbuf_leaf_10_core_clk", "clkbuf_leaf_3_core_clk", "clkbuf_leaf_4_core_clk", "clkbuf_leaf_5_core_clk", "clkbuf_leaf_6_core_clk", "clkbuf_leaf_7_core_clk", "clkbuf_leaf_8_core_clk", "clkbuf_leaf_9_core_clk"]
+reason = "release 1.5 replaces release 1.3 in the chip without a change to the block's boundary or logic; the excepted clock buffers changed threshold in place to set the core_clk mean arrival back to release 1.3's"
 
 [platform]
 lef = ["build/platform/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -74,6 +78,13 @@ macro_mw.fakeram_256x64 = 0.01
 figure = "sram_own_power_mw"
 value = "power_mw - 9 * 1.49 - 1 * 1.72 - 1 * 0.01"
 max = 45.08
+
+# The grid ECO's own target, a margin under the specification's 2.5% per
+# rail for the SRAMs' typical-only views, the allowance per master and the
+# chip grid's drop to the feed points
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
