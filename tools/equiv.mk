@@ -41,6 +41,22 @@ $(BUILD_DIR)/final_equiv/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).def tools/equ
 	@mkdir -p $(@D)
 	$(call without_scan_out,$(BUILD_DIR)/final/$(DESIGN).v,$@)
 
+# eqcheck reads its inputs from below the folder that it runs in. A level
+# that takes its synthesis from another level's folder gets a copy of that
+# synthesis's hints in its own.
+ifeq ($(SYNTH_DIR),$(BUILD_DIR)/synth)
+EQUIV_HINTS_DIR := $(SYNTH_DIR)/stages
+EQUIV_HINTS_COPY :=
+else
+EQUIV_HINTS_DIR := $(BUILD_DIR)/synth_hints/stages
+EQUIV_HINTS_COPY := $(BUILD_DIR)/synth_hints/copied
+$(EQUIV_HINTS_COPY): $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp -r $(SYNTH_DIR)/stages $(@D)/stages
+	@touch $@
+endif
+
 # job, run from the real folder above the inputs
 $(EQUIV_DIRS:%=%/eqcheck.yaml): %/eqcheck.yaml: %/reference.v tools/equiv.mk
 	@folder=$(notdir $*); \
@@ -59,7 +75,7 @@ $(EQUIV_DIRS:%=%/eqcheck.yaml): %/eqcheck.yaml: %/reference.v tools/equiv.mk
 	  echo "clock: ['core_clk', 'axil_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['$(notdir $(SYNTH_DIR))/stages']"; \
+	  echo "hints: ['$(patsubst $(BUILD_DIR)/%,%,$(EQUIV_HINTS_DIR))']"; \
 	  echo "threads: $(SYNTH_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: '$$folder/eqcheck.json'"; \
@@ -68,7 +84,8 @@ $(EQUIV_DIRS:%=%/eqcheck.yaml): %/eqcheck.yaml: %/reference.v tools/equiv.mk
 
 # The final netlist carries the fillers and taps, which the checker drops.
 EQUIV_JOBS := place-equiv $(if $(RELEASE_SYNTH_DIR),,final-equiv)
-$(EQUIV_JOBS): %-equiv: $(BUILD_DIR)/%_equiv/eqcheck.yaml $(BUILD_DIR)/%_equiv/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v
+$(EQUIV_JOBS): %-equiv: $(BUILD_DIR)/%_equiv/eqcheck.yaml $(BUILD_DIR)/%_equiv/$(DESIGN).v $(SYNTH_DIR)/$(DESIGN).v \
+  $(EQUIV_HINTS_COPY)
 	cd $(realpath $(BUILD_DIR)/$*_equiv/..) && timeout $$(( $(EQUIV_WALL_S) + 120 )) \
 	  $(EQCHECK) --config $*_equiv/eqcheck.yaml \
 	  > $*_equiv/eqcheck.log 2>&1 || { tail -5 $*_equiv/eqcheck.log; exit 1; }
