@@ -180,8 +180,9 @@ $(BUILD_DIR)/tie_eco/$(DESIGN).odb: $(BUILD_DIR)/release13/$(DESIGN).def $(BUILD
 	$(call tie_eco_timing,$(BUILD_DIR)/release13/$(DESIGN).def,shift,release-1.3,,release13_shift)
 tie_eco: $(BUILD_DIR)/tie_eco/$(DESIGN).odb
 
-# The final DEF and netlist are those of the level's last stage (the ECO
-# stage of release 1.2, the finish stage of the derivative and its grade), and the GDS is
+# The final DEF and netlist are those of the level's last stage (the tie ECO
+# of release 1.5, the ECO stage of release 1.2, the finish stage of release
+# 1.3, the derivative and its grade), and the GDS is
 # streamed from that DEF by KLayout with the kit's cell layouts. The SRAMs
 # have no layout and stay empty.
 VTS := R L SL
@@ -258,9 +259,9 @@ clean-layout:
 	rm -rf $(addprefix $(BUILD_DIR)/,floorplan grid scan place congestion cts route eco finish start eco2 release11 eco3 \
 	  release13 tie_eco final)
 
-# The whole sign-off of a level: its layout built to GDS (for release 1.2,
-# the layouts of releases 1.0 and 1.1 rebuilt and checked, and the ECO on
-# them), the proofs that the level's file names in LEVEL_PREPARE, the project's
+# The whole sign-off of a level: its layout built to GDS (for release 1.5,
+# release 1.3's layout rebuilt and checked, and the ECO on it; releases 1.0
+# to 1.2 are rebuilt and checked for release 1.2's power), the proofs that the level's file names in LEVEL_PREPARE, the project's
 # own checks, which rewrite their rows in signoff/pending, the floorplan
 # check's damaged copies of the final layout, the final netlist against the
 # RTL, and the sign-off command on every check. 'make signoff' prepares every

@@ -575,3 +575,90 @@ planned. In the event the window gave that activity on every level.
      - Not exercised (no level above 2.5%). The drop maps of every level
        (``make ir-maps``, doc/ir) and the cause of release 1.3's rise, the
        M6 ties' distance from the feeding edges, in the same run record
+
+Release 1.5
+-----------
+
+The plan for release 1.5, a metal-only ECO of release 1.3's routed layout
+that lays release 1.2's paired M6 ties again, was reviewed once by reading,
+with the requirements, the whole plan, the run records of release 1.1's tie
+ECO and of the line-rate power runs, the ECO and grid scripts and the sign-off
+command's description of its frozen check, ECOs and IR. It confirmed the
+grid stage's numbers for the ties, the track shares, the trial's current and
+drop, and the lowest SRAM in the IR run. Five cases held, G1 to G5, and each
+was fixed in the plan before work began. The review also noted that release
+1.3's build folder must not be the ECO's output, since the ECO's last stage
+would overwrite the start that the checksums and the frozen check read; the
+ECO reads a checked copy (``build/r15/release13``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fallback for a cell change kept the fillers and moved
+       ``[frozen]`` to placement with the changed cells excepted. A resized
+       cell or a hold buffer needs free sites, and sign-off's placement item
+       counts a removed filler as a removed start cell.
+     - serious
+     - Only the fillers beside changed cells are removed and refilled, and
+       those fill instances are excepted by name with their reason.
+     - The ECO's only cell changes are 18 clock buffers that moved to SLVT in
+       place, with their footprint and wires, so no filler was touched.
+       Sign-off's ``frozen`` keeps ports, pins, pin order, outline, netlist,
+       clock tree, placement and logic with those 18 excepted by name
+   * - G2
+     - The clock tree was frozen but its wires were not held. The router
+       takes up every net in a tie's way and moves clock trunks and
+       neighbours with them; a branch reroute once undid a lead trim, and
+       release 1.1's reroute alone moved the ``axil_clk`` lead from 18.3 to
+       20.1 ps. The kept figures left out the SRAM leads.
+     - serious
+     - The clock wiring is held as special wiring while the changed nets
+       route, and spliced back. A clock net in a new tie's way is routed
+       again and trimmed to release 1.3's root arrival and SRAM leads on
+       extracted wires, with the trim cells named. The SRAM leads are kept
+       figures.
+     - The tie ECO stage: 986 clock nets held and spliced back, and
+       ``flow/splice_wiring.py --compare`` in the stage fails unless each
+       one's wiring equals release 1.3's (seen to fail on the routing
+       session's DEF); 112 clock nets in the ties' way routed again, 18
+       trim cells listed in ``trim_cells.txt`` and the configuration; SRAM
+       leads 37.2 to 41.3 ps at SS (release 1.3: 37.6 to 41.5)
+   * - G3
+     - Arrivals were to stay within 10 ps of release 1.0, but the views were
+       compared only with release 1.3's, and the comparison judges the views
+       it is given. A layout 8 ps from release 1.3 could pass while 13 ps
+       from release 1.0.
+     - serious
+     - Arrivals are compared with release 1.0's views in the same run with
+       the 10 ps limit, and the change against release 1.3 is listed beside
+       them.
+     - ``make views-compare-first`` (against release 1.0: ``core_clk``
+       +4.1, +4.0, +4.6 ps and ``axil_clk`` +4.9, +3.1, +2.1 ps at SS, TT
+       and FF) and ``make views-compare`` (against release 1.3: +0.5, +1.2,
+       +1.8 and +0.6, +0.4, +0.3 ps)
+   * - G4
+     - The ECO's own timing read only the functional constraints, which hold
+       ``scan_en`` at 0 and so hide the enable tree's slews and shift-mode
+       hold. A rerouted enable or scan net would first fail at sign-off.
+     - moderate
+     - After the reroute the ECO reports the ``scan_en`` tree's slews with
+       the enable free and hold in ``shift`` at SS and FF, for release 1.3
+       and the ECO alike.
+     - The ECO's timing logs: worst ``scan_en`` tree slew 296.1 ps (release
+       1.3: 293.3 ps); shift hold +16.7 ps at SS and +6.6 ps at FF (release
+       1.3: +10.6 and +13.6 ps); sign-off's ``slack`` in both modes
+   * - G5
+     - The 2.2% target was to be held by a project check reading sign-off's
+       IR run, a wrapper of a check that the command makes, and a tighter
+       ``ir_drop_pct`` limit is refused next to the locked one.
+     - moderate
+     - The target is a goal on sign-off's ``ir_drop_pct`` (at most 2.2) in
+       the level's configuration.
+     - Sign-off's ``goals`` in every run of the level

@@ -14,8 +14,11 @@ release 1.1 and its whole sign-off run from a clean checkout,
 release-1.1-record. Release 1.3, a new layout with the same abstract, gives
 its own figures in *Clocks*, *Resets* and *Changes from release 1.2*, from
 its record run, release-1.3-record, and release 1.2's stand beside them where
-they changed. *Power* gives every level's figures at line rate, from release
-1.4's record run, release-1.4-record.
+they changed. Release 1.5, a metal-only ECO of release 1.3 with the same
+abstract, gives its figures in *Clocks*, *Power* and *Changes from release
+1.3*. *Power* gives every level's figures at line rate, from release 1.4's
+record run, release-1.4-record, and release 1.5's from its own record run,
+release-1.5-record.
 The README names the release commits, and the runs are rows of the table of
 runs.
 
@@ -227,21 +230,24 @@ clock arrival at the block's registers, counted from the port, was:
      - ``core_clk``
      - ``axil_clk``
    * - SS
-     - 327.7 ps (328.5)
-     - 312.2 ps (311.3)
+     - 328.0 ps (327.7)
+     - 313.1 ps (312.2)
    * - TT
-     - 246.5 ps (247.4)
-     - 232.3 ps (231.5)
+     - 247.5 ps (246.5)
+     - 233.0 ps (232.3)
    * - FF
-     - 201.4 ps (201.7)
-     - 185.9 ps (185.0)
+     - 203.0 ps (201.4)
+     - 186.5 ps (185.9)
 
-These are sign-off's figures in run release-1.3-record, with release 1.2's
-from release-1.2-record in brackets. Release 1.3's tree is new, and its root
-was trimmed to release 1.2's mean arrival, so the two releases differ by
-0.9 ps at most. ``axil_clk`` leads by 15.5 ps at SS and FF, within the
-20 ps to which the plan balances the trees (17.2 ps in release 1.2, 20.1 ps
-in release 1.1). Every path between the clocks is timed
+These are sign-off's figures for release 1.5 in run release-1.5-record, with
+release 1.3's from release-1.3-record in brackets. Release 1.3's tree is new,
+and its root was trimmed to release 1.2's mean arrival, with which it agreed
+within 0.9 ps. Release 1.5 reroutes some of its nets and trims its trunk back
+to release 1.3's mean, so the two differ by 1.6 ps at most, and release 1.5
+lies within 5 ps of release 1.0 at every corner (*Changes from release 1.3*).
+``axil_clk`` leads by 14.8 ps at SS and 16.5 ps at FF, within the 20 ps to
+which the plan balances the trees (15.5 ps in release 1.3, 17.2 ps in release
+1.2, 20.1 ps in release 1.1). Every path between the clocks is timed
 with these arrivals. The difference at the ports, up to 20 ps either way, adds
 to that lead or takes from it, and the constraints cover both cases.
 
@@ -321,10 +327,10 @@ block and for the chip's eight, from the record run of release 1.4
      - Line-rate power
      - Rail current
      - Eight blocks
-   * - ``willemite_cls`` (release 1.3)
-     - 43.97 mW
-     - 62.8 mA
-     - 351.8 mW, 502 mA
+   * - ``willemite_cls`` (release 1.5)
+     - 44.01 mW
+     - 62.9 mA
+     - 352.1 mW, 503 mA
    * - ``willemite_cls_d6`` (release 2.0)
      - 61.19 mW
      - 87.4 mA
@@ -345,10 +351,11 @@ The block's own static drop is limited to 2.5% of the supply on each rail,
 measured from ideal supplies at its own pins, with the same window. The IR run
 counts every SRAM at 3 mW or more. Release 1.3 clocks each SRAM only in the
 cycles that enable it, so sign-off adds 1.49 mW to each 64x256 SRAM, 1.72 mW
-to the action SRAM and 0.01 mW to the parse graph, and the IR run draws
-59.11 mW (84.4 mA a rail). The six-dimension levels clock their SRAMs at
-every edge, and their IR run draws their line-rate power. Sign-off's IR check
-in release-1.4-record read:
+to the action SRAM and 0.01 mW to the parse graph, and the IR run of release
+1.5 draws 59.15 mW (84.5 mA a rail). The six-dimension levels clock their
+SRAMs at every edge, and their IR run draws their line-rate power. Sign-off's
+IR check read (release-1.5-record for ``willemite_cls``, release-1.4-record
+for the others):
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +364,11 @@ in release-1.4-record read:
      - VDD
      - VSS
      - Worst points
-   * - ``willemite_cls``
-     - 2.49% (17.4 mV)
-     - 2.49% (17.4 mV)
-     - beside the parse-graph SRAM, under the middle header-buffer SRAMs,
-       (103.14, 90.45) and (81.27, 84.24) um
+   * - ``willemite_cls`` (release 1.5)
+     - 1.98% (13.8 mV)
+     - 2.06% (14.4 mV)
+     - beside the parse-graph SRAM, (103.0, 85.1) um, and under the middle
+       header-buffer SRAMs, (81.3, 84.2) um
    * - ``willemite_cls_d6``
      - 2.16% (15.2 mV)
      - 2.04% (14.3 mV)
@@ -371,15 +378,21 @@ in release-1.4-record read:
      - 2.05% (14.4 mV)
      - parse-graph SRAM, (90.87, 81.23) and (90.87, 80.84) um
 
-Release 1.3 leaves 0.05 mV of margin on the block's 2.5%. The drop maps of
-each rail are doc/ir/*.png. On the whole run the drops were 2.11% and 2.14%
-(release 1.3), 1.86% and 1.81% (derivative) and 1.82% and 1.85% (grade).
+Release 1.3 read 2.49% on both rails in the same window, 0.05 mV inside the
+block's 2.5%; release 1.5's paired ties leave 3.1 mV on VSS, and it holds a
+goal of 2.2% of its own. The worst points of both releases lie south of the
+first header-buffer bank and west of the parse-graph SRAM, where the
+walker's logic and the busiest SRAMs draw, about 70 um from the north and
+south edges that feed them. The drop maps of each rail are doc/ir/*.png
+(willemite_cls for release 1.5, willemite_cls_1_3 for release 1.3). On the
+whole run the drops were 2.11% and 2.14% (release 1.3), 1.86% and 1.81%
+(derivative) and 1.82% and 1.85% (grade).
 
-Because the supplies are ideal at the pins, the chip grid's own drop to those
-pins adds to the block's and must be budgeted at the chip level. For example,
-a chip grid that drops 1% to the strap ends leaves the cells beside the
-parse-graph SRAM up to 3.49% below the supply on VDD in release 1.3. Only
-static drop was judged.
+Because the supplies are ideal at the pins, the chip grid's own drop to the
+north and south strap ends adds to the block's and must be budgeted at the
+chip level. For example, a chip grid that drops 1% to the strap ends leaves
+the cells under the middle header-buffer SRAMs up to 3.06% below the supply
+on VSS in release 1.5. Only static drop was judged.
 
 
 Scan
@@ -710,11 +723,73 @@ clock's arrival moved by 15 ps.
 Changes from release 1.3
 ------------------------
 
-Release 1.4 changes no layout and no view of any level. Its sign-off reads
+Release 1.4 changed no layout and no view of any level. Its sign-off reads
 power and static drop at line rate (*Power*), and the chip's power budget
 should take the line-rate figures there in place of release 1.3's 23.64 mW,
-which held the table upload and the drain. Every level stays within the
-block's 2.5% drop at line rate.
+which held the table upload and the drain.
+
+Release 1.5 replaces release 1.3 under the same cell name, ``willemite_cls``,
+with the same abstract: pins, supply pins, pin order, obstructions and
+outline are equal (``make views-compare``). It is a metal-only change of
+release 1.3's routed layout with three parts:
+
+- The M6 ties are release 1.2's again, fifteen pairs a rail with each VSS
+  tie 0.576 um north of its VDD tie, in place of release 1.0's fourteen a
+  rail half a pitch apart. The M5 and M7 straps and the supply pins are
+  unchanged.
+- The 2,426 signal nets that lay in the new ties' way were routed again,
+  112 clock nets among them, and the router moved about 980 neighbours. The
+  other 986 clock nets keep release 1.3's wiring exactly.
+- Eighteen ``core_clk`` tree buffers moved from LVT to SLVT in place, to set
+  the registers' mean arrival back to release 1.3's. Placement, netlist
+  connections and every other cell are unchanged.
+
+The GDS, netlist (the 18 buffers' cell names), SPEF, timing models and
+constraints are new. The constraints hold the same one setup exception as
+release 1.3's. What the chip sees change, from ``make views-compare``
+(release 1.3's views against release 1.5's) and ``make
+views-compare-first`` (release 1.0's against release 1.5's), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.3
+     - Release 1.5
+   * - mean ``core_clk`` arrival at SS, TT and FF
+     - 326.6, 245.0, 199.1
+     - 330.2, 247.8, 201.9
+     - 330.7, 249.0, 203.7
+   * - mean ``axil_clk`` arrival at SS, TT and FF
+     - 309.1, 230.2, 184.4
+     - 313.4, 232.9, 186.1
+     - 314.0, 233.3, 186.5
+   * - latest ``core_clk`` insertion in the model at SS, TT and FF
+     - 323.6, 243.7, 202.0
+     - 364.2, 276.5, 227.3
+     - 374.7, 284.1, 233.7
+   * - ``scan_in[6]`` setup at SS, the largest change against release 1.3
+     -
+     - -87.2
+     - -62.0
+   * - ``s_axil_rdata[27]`` clock-to-output max at SS
+     -
+     - 545.5
+     - 568.6
+
+The mean arrivals stay within 2 ps of release 1.3's and within 5 ps of
+release 1.0's, to which the chip's tree is balanced. The rerouted nets move
+their arcs, and 4,690 of the 4,794 arc figures changed. The mean change of
+each port group at each corner is 2.3 ps or less, except for the resets
+(up to 5.8 ps) and the clock insertion (up to 3.2 ps), and the largest
+single changes are the two in the table. Every arc of every port is listed in
+build/r15/views/compare_arcs.csv. Each port group meets its budget in
+sign-off's timing with both readings of the reference clock, so a chip that
+keeps to the budgets needs no change; a chip timed with release 1.3's models
+must be timed again with release 1.5's. The block's drop in the power window
+falls from 2.49% on both rails to 1.98% on VDD and 2.06% on VSS, at the same
+places, and its power is unchanged within 0.05 mW (*Power*).
 
 
 Six-dimension derivative

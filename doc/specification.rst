@@ -1359,6 +1359,136 @@ against 3.3 mW in release 1.2. A trial layout with release 1.2's ties read
 The earlier note that the rise came from the allowance and the clock
 buffers' placement missed the ties.
 
+Power grid ECO (release 1.5)
+----------------------------
+
+Release 1.3 dropped 2.49% on each rail in the power window, 0.05 mV inside
+the 2.5% limit, mostly because its grid stage laid release 1.0's M6 ties.
+Release 1.5 of ``willemite_cls`` is a metal-only ECO of release 1.3's routed
+layout that lays release 1.2's paired ties again. Its own target is at most
+2.2% on each rail, a goal on sign-off's ``ir_drop_pct`` in the level's
+configuration, which leaves room for what the block's figure does not see:
+the SRAMs' typical-only views, an allowance that is one figure per master,
+and the chip grid's drop to the feed points, which adds to the block's.
+
+Release 1.3's settings and build now form a level of their own
+(``willemite_cls_1_3``, build/r13), which every run of ``willemite_cls``
+rebuilds and checks against release 1.3's checksums. The ECO reads a copy of
+that final DEF and netlist in build/r15/release13, so it never writes over its
+own start, and sign-off's frozen check starts from the same copy. The
+level's own settings (``flow/levels/willemite_cls.tcl``) are release 1.3's
+with the paired ties named (``m6_pair_tracks`` 9, ``m6_tie_pairs`` 15), so the
+level's grid stage lays them, and so would any later new layout of the level.
+
+**Ties.** The ECO takes the tie centres from the level's grid stage and
+checks them: 15 a rail, each VSS tie nine M6 tracks (0.576 um) north of its
+VDD tie, the first VDD tie at y = 1.744 um. Release 1.0's
+14 ties a rail and their vias are removed, and the new ties are drawn with
+the same width, x span and via columns, 74 M5-M6 and 49 M6-M7 via arrays to
+a tie, 1,845 a rail. The grid then takes 8.6% of the M6 tracks and 22.1% of
+the M7 tracks.
+
+**Routing.** Every signal net with a wire or via on M6 within the wide-metal
+spacing of a new tie, plus 0.05 um, is routed again: 2,426 nets, 112 of them
+clock nets (65 of those above the leaf level, the root net among them). The
+other 986 clock nets are held. In a session read from the DEF, each held
+net's wires and vias become special wiring, which the router leaves alone.
+A special net loses its non-default rule, so the trunk nets' shapes are
+drawn one unit wider on M4 to M7, where the rule doubles the spacing; any
+width above the minimum takes the 72 nm wide spacing there, so neighbours
+keep the same track distance as the rule asks (one track more on M4 and M5).
+After routing, ``flow/splice_wiring.py`` puts each held net's entry from
+release 1.3's DEF back into the routed DEF. The stage then compares the
+finished layout with the start and fails unless all 986 held nets are
+unchanged; 3,403 other nets changed (the 2,426 and the neighbours that the
+router moved). The router's own count in the routing session takes the
+wider stand-ins for wires and reports 987 violations, every one on a held
+stand-in; its check of the finished layout finds the same two as in release
+1.3, where two SRAMs' M4 rails abut.
+
+The first attempt routed with the global router at full capacity and left
+123 violations at the parse-graph SRAM's pin edge, where the guides crowded
+more nets than there are tracks. With the routing stage's layer adjustment
+(0.25) the route is clean. The second attempt held the trunk nets without
+their rule's spacing, and the rerouted neighbours hugged them: a held trunk
+net's wire capacitance rose by 20% and the registers' mean arrival by 8 ps at
+SS. The wider stand-ins took that to 3.1 ps.
+
+**Clock trims.** On extracted wires the registers still arrived 3.1 ps
+later at SS (333.3 ps against 330.2 ps) and the SRAMs about 0.5 ps later, so
+the leads grew to 44.0 ps. The ECO moves one level of the ``core_clk`` trunk to
+SLVT in place (a buffer keeps its footprint, pins and wires): the first level
+from the root that brings the mean within 1 ps of release 1.3's, leaving out
+the buffers above any SRAM, so that the registers move and the SRAMs do not.
+The root's own buffers are SLVT already. The eighth buffer level below the
+clock port did it, 18 buffers (``clkbuf_5_*_0_core_clk`` and eight leaf
+buffers at the same depth), and the mean came to 330.7 ps. Each SRAM's branch may then move one threshold at a time towards a
+lead of 40 ps where it is more than 1.5 ps off, and none needed to. The trim
+cells are listed in the stage's ``trim_cells.txt`` and excepted by name in
+the configuration's ``[frozen]`` table, which therefore keeps placement and
+logic instead of the base layers, with netlist and clock tree.
+
+.. list-table:: The ECO's own timing, release 1.3 and release 1.5 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.5
+   * - ``core_clk`` mean arrival, SS / TT / FF
+     - 330.2 / 247.8 / 201.9
+     - 330.7 / 249.0 / 203.7
+   * - ``axil_clk`` mean arrival, SS / TT / FF
+     - 313.4 / 232.9 / 186.1
+     - 314.0 / 233.3 / 186.5
+   * - SRAM clock leads at SS
+     - 37.6 to 41.5
+     - 37.2 to 41.3
+   * - Setup WNS, SS / TT / FF
+     - +29.8 / +123.3 / +144.8
+     - +10.0 / +106.6 / +129.4
+   * - Hold WNS, SS / TT / FF
+     - +10.6 / +22.2 / +13.6
+     - +16.7 / +21.7 / +6.6
+   * - Shift hold, SS / FF
+     - +10.6 / +13.6
+     - +16.7 / +6.6
+   * - ``scan_en`` tree, worst slew with the enable free
+     - 293.3
+     - 296.1
+   * - ``axil_clk`` lead at SS / TT / FF
+     - 16.9 / 14.9 / 15.8
+     - 16.7 / 15.7 / 17.2
+
+**Results.** Sign-off of the ECO's layout (run r15-eco, and the record and
+release runs in runs/release-1.5.rst) reads in the power window, against the
+2.5% limit and the 2.2% goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.3
+     - Release 1.5
+     - Worst point in release 1.5
+   * - VDD
+     - 2.49% (17.4 mV)
+     - 1.98% (13.8 mV)
+     - (103.0, 85.1) um, a slew buffer beside the parse-graph SRAM
+   * - VSS
+     - 2.49% (17.4 mV)
+     - 2.06% (14.4 mV)
+     - (81.3, 84.2) um, the SRAM clock buffer under the middle header-buffer
+       SRAMs
+
+The ties alone brought both rails under 2.2%, so no M5 strap was added. The
+worst points stay where they were in release 1.3, south of the first
+header-buffer bank and west of the parse-graph SRAM (doc/ir). The IR run draws
+59.15 mW, and 44.01 mW with each SRAM at its own power, against the goal of
+45.08 mW. Setup at SS is +23.4 ps (release 1.3: +33.9 ps), from
+``core_rst_n`` into the AXI4-Lite slave, and hold at FF +5.9 ps (+12.7 ps),
+into a scan input of a boundary register. Every other target of release 1.3
+holds (runs/2026-12-25-release-1.5-eco.rst).
+
 Chip integration
 ----------------
 

@@ -5,14 +5,14 @@ willemite_cls,core_area_um2,48372.8
 willemite_cls,die_area_um2,48878.1
 willemite_cls,excepted_endpoints,2
 willemite_cls,exceptions,5
-willemite_cls,hold_slack_ns,0.009859
+willemite_cls,hold_slack_ns,0.005885
 willemite_cls,period_ns,0.909
-willemite_cls,power_mw,59.107
-willemite_cls,setup_slack_ns,0.033861
-willemite_cls,sram_own_power_mw,43.967
+willemite_cls,power_mw,59.1541
+willemite_cls,setup_slack_ns,0.023361
+willemite_cls,sram_own_power_mw,44.0141
 willemite_cls,synth_cells,52926
 willemite_cls,timed_endpoints,58096
-willemite_cls,wire_length_um,771790
+willemite_cls,wire_length_um,764029
 willemite_cls_d6,bench_mpps,550.1
 willemite_cls_d6,cell_area_um2,11745.2
 willemite_cls_d6,core_area_um2,53542.9

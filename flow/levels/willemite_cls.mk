@@ -24,6 +24,11 @@ RELEASE13_FINAL := $(BUILD_ROOT)/r13/final/willemite_cls
 RELEASE13_DEF_SHA256 := 296188fef500fdee1861e0929c6650d001d3377220a12a1af92ef7b97ec88bbe
 RELEASE13_NETLIST_SHA256 := bcac172f8f12a0ddb5f91f32bcebd7cb425e4beba275deed8faf87239a71eadd
 
+# release 1.5's final DEF and netlist, which every build of this level must
+# give again
+FINAL_DEF_SHA256 := 5952870c77fd2e48d78ccea62dc39864886008772fc859db23e1dbeef4b9666f
+FINAL_NETLIST_SHA256 := 34e919a578a3027aaad7dc2274a3f3146a6c5b75dd431066445fc1fad51b8405
+
 # The port gates on the reset pin, as in release 1.2, and the one setup
 # exception that goes with them
 export PIN_RESET_GATES := 1
