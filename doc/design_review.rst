@@ -561,8 +561,10 @@ planned. In the event the window gave that activity on every level.
      - serious
      - A new layout holds each clock's mean arrival at SS, TT and FF within
        10 ps of the level's first release (1.0, 2.0 and 2.1).
-     - Not exercised: every level passed the IR limit in the window and
-       kept its layout (runs/2026-12-25-line-rate-power.rst)
+     - Not exercised in release 1.4: every level passed the IR limit in
+       the window and kept its layout (runs/2026-12-25-line-rate-power.rst).
+       Release 1.5's layout is held to it by ``make views-compare-first``
+       (G3)
    * - L4
      - The fix for a drop above 2.5% named more M6 ties and a lower placement
        density. The grid is fed from the north and south edges, so a drop in

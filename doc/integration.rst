@@ -106,7 +106,9 @@ budget from ``u_axil_slave.request_write$_DFFE_PP_/CLK`` in releases 1.1 and
 1.2, the pins whose clock arrival is nearest the mean of their clock at all
 three corners. In release 1.3 those pins are
 ``g_dimension[2].u_dimension.field_reaches[23]$_DFF_P_/CLK`` and
-``u_axil_slave.request_word[6]$_DFFE_PP_/CLK``.
+``u_axil_slave.request_word[6]$_DFFE_PP_/CLK``, and in release 1.5
+``g_dimension[2].u_dimension.field_reaches[29]$_DFF_P_/CLK`` and
+``u_axil_slave.rdata_q[18]$_DFFE_PP_/CLK``.
 The views run record gives the output of the view check on the views of this
 layout.
 
@@ -116,7 +118,7 @@ LVS deck, so LVS traced the metal and vias to the cells' pins and extracted
 no devices. In both, the SRAMs are black boxes taken as their LEF pins.
 
 Every view carries the cell name of its level, and its file is named after
-it. Release 1.3 (as 1.1 and 1.2 before it) is ``willemite_cls``. The six-dimension derivative
+it. Release 1.5 (as 1.1 to 1.3 before it) is ``willemite_cls``. The six-dimension derivative
 (``make views LEVEL=willemite_cls_d6``, into build/d6/views/) is
 ``willemite_cls_d6`` and its 1.2 GHz grade ``willemite_cls_d6_1200``,
 although their top module is still ``willemite_cls``, so a library or a GDS
@@ -382,8 +384,8 @@ Release 1.3 read 2.49% on both rails in the same window, 0.05 mV inside the
 block's 2.5%; release 1.5's paired ties leave 3.1 mV on VSS, and it holds a
 goal of 2.2% of its own. The worst points of both releases lie south of the
 first header-buffer bank and west of the parse-graph SRAM, where the
-walker's logic and the busiest SRAMs draw, about 70 um from the north and
-south edges that feed them. The drop maps of each rail are doc/ir/*.png
+walker's logic and the busiest SRAMs draw, near the middle of the die's
+height, 71 to 85 um from the north and south edges that feed them. The drop maps of each rail are doc/ir/*.png
 (willemite_cls for release 1.5, willemite_cls_1_3 for release 1.3). On the
 whole run the drops were 2.11% and 2.14% (release 1.3), 1.86% and 1.81%
 (derivative) and 1.82% and 1.85% (grade).

@@ -1382,8 +1382,8 @@ level's grid stage lays them, and so would any later new layout of the level.
 
 **Ties.** The ECO takes the tie centres from the level's grid stage and
 checks them: 15 a rail, each VSS tie nine M6 tracks (0.576 um) north of its
-VDD tie, the first VDD tie at y = 1.744 um. Release 1.0's
-14 ties a rail and their vias are removed, and the new ties are drawn with
+VDD tie, the first VDD tie at y = 1.744 um. Release 1.0's 14 ties a rail
+and their vias are removed, and the new ties are drawn with
 the same width, x span and via columns, 74 M5-M6 and 49 M6-M7 via arrays to
 a tie, 1,845 a rail. The grid then takes 8.6% of the M6 tracks and 22.1% of
 the M7 tracks.
@@ -1416,14 +1416,16 @@ SS. The wider stand-ins took that to 3.1 ps.
 
 **Clock trims.** On extracted wires the registers still arrived 3.1 ps
 later at SS (333.3 ps against 330.2 ps) and the SRAMs about 0.5 ps later, so
-the leads grew to 44.0 ps. The ECO moves one level of the ``core_clk`` trunk to
-SLVT in place (a buffer keeps its footprint, pins and wires): the first level
+the leads grew to as much as 44.0 ps. The ECO moves one level of the
+``core_clk`` trunk to SLVT in place (a buffer keeps its footprint, pins and wires): the first level
 from the root that brings the mean within 1 ps of release 1.3's, leaving out
 the buffers above any SRAM, so that the registers move and the SRAMs do not.
 The root's own buffers are SLVT already. The eighth buffer level below the
 clock port did it, 18 buffers (``clkbuf_5_*_0_core_clk`` and eight leaf
-buffers at the same depth), and the mean came to 330.7 ps. Each SRAM's branch may then move one threshold at a time towards a
-lead of 40 ps where it is more than 1.5 ps off, and none needed to. The trim
+buffers at the same depth), and the mean came to 330.7 ps. Each SRAM's
+branch may then move one threshold at a time towards a lead of 40 ps where
+it is more than 1.5 ps off. Only the parse graph's lead (37.2 ps) was, and
+both buffers of its branch are SLVT already, so none moved. The trim
 cells are listed in the stage's ``trim_cells.txt`` and excepted by name in
 the configuration's ``[frozen]`` table, which therefore keeps placement and
 logic instead of the base layers, with netlist and clock tree.

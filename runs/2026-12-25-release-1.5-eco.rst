@@ -155,6 +155,30 @@ ended INCONCLUSIVE after 1,200 s: the level takes its synthesis from release
 none. The job now reads a copy of those hints, and proved the netlist
 EQUIVALENT in 10 s.
 
+Views
+-----
+
+``make views-compare`` built the hand-off views of release 1.5 (GDS, LEF,
+Liberty and SPEF at SS, TT and FF, netlist, SDC) and of release 1.3 from its
+own level, and ``make views-compare-first`` those of release 1.0 from the
+releases' chain, all in the same build::
+
+  views   797 ports, 3 corners, pass
+  compare  pins equal, obstructions differ on 0 layers, 4690 of 4794 arc figures changed, the most setup scan_in[6] SS by +25.2 ps, 0 of 6 mean clock arrivals beyond 10 ps, pass
+  compare  pins equal, obstructions differ on 0 layers, 4792 of 4794 arc figures changed, the most setup s_axil_rready SS by -198.4 ps, 0 of 6 mean clock arrivals beyond 10 ps, pass
+
+The first line of each comparison is against release 1.3, the second
+against release 1.0 (mean arrivals in the integration notes, *Changes from
+release 1.3*). The largest arc change against release 1.3 in each group is
+at most 25.2 ps (``scan_in[6]`` setup, whose net was routed again), and
+``s_axil_rdata[27]``'s clock-to-output grew by 23.1 ps at SS; every group's
+mean moved 2.3 ps or less, but the resets (5.8 ps) and the clock insertion.
+``make views-damaged views-compare-damaged views-compare-arrivals-damaged``
+failed as it must on the moved pin and the moved arrival, and the first
+release's comparison, run by hand on the same moved arrival, failed too::
+
+  fault  axil_clk SS mean arrival 19.9 ps later in release-1.5 than in release-1.0
+
 Release 1.3 against release 1.5
 -------------------------------
 

@@ -97,3 +97,6 @@ r15-eco-c,04ad5e5,route,7.4,0.0,6.4,0,0,,the same with the layer adjustment (0.2
 r15-eco,04ad5e5,tie_eco,10.0,0.0,6.6,0,0,10469,the stage as make runs it: trunk stand-ins one unit wider on M4 to M7; 2426 nets routed again (112 clock); 986 held clock nets spliced back unchanged; core_clk mean 333.3 to 330.7 ps at SS by 18 buffers to SLVT; SRAM leads 37.2 to 41.3 ps; finished layout 2 router violations as release 1.3 (abutting SRAM rails); flow timing SS setup and FF hold
 r15-eco,5460bb8,signoff,23.4,,5.9,0,0,10469,willemite_cls in the working build: SIGNOFF PASS 30 passed (IR VDD 1.976% VSS 2.059% against the 2.2% goal; power_mw 59.154; sram_own_power_mw 44.01 against 45.08; frozen 9 of 9 with 18 trim cells excepted); lowest SRAM 3.102 mW in the IR run; the first preparation stopped at the final netlist's equivalence job (INCONCLUSIVE without the synthesis hints)
 release-1.5-record,5460bb8,signoff,23.4,,5.9,0,0,10469,willemite_cls from a clean checkout: make signoff LEVELS=willemite_cls: SIGNOFF PASS 29 passed (IR VDD 1.976% VSS 2.059%; power_mw 59.154; sram_own_power_mw 44.01); release 1.3's checksums OK; final DEF and netlist equal to the working build's; drop maps equal; 70 min
+release-1.5,de9086e,signoff,23.4,,5.9,0,0,10469,willemite_cls from a clean checkout: make signoff SIGNOFF_ARGS=--release: SIGNOFF PASS 30 passed incl. lock frozen against release 1.3's checked copy and record (IR VDD 1.976% VSS 2.059% against the 2.2% goal; power_mw 59.154; sram_own_power_mw 44.01 against 45.08); checksums of releases 1.0 to 1.3 and 1.5 OK; views against releases 1.3 and 1.0 pass and equal the working build's; drop maps equal to the committed ones
+release-1.5,de9086e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record (power_mw 61.19; IR VDD 2.1646% VSS 2.0401%); release 2.0's checksums OK; power_units lowest SRAM 3.098 mW
+release-1.5,de9086e,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record (power_mw 65.92; IR VDD 2.0196% VSS 2.0534%); release 2.1's checksums OK; power_units lowest SRAM 3.369 mW; 116 min for the three levels
