@@ -98,3 +98,13 @@ the hand-off views of releases 1.5, 1.3 and 1.0 and compared them::
 
 Both reports equal the working build's line for line (run r15-eco). The
 damaged copies of the comparisons ran in the working build only.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of 93d14d8 with an empty HOME, on a quiet
+machine after the release run, passed every step in 982 s (16 minutes): the
+bench 178 s, placement 22 s and its equivalence 11 s, the early sign-off
+129 s, release 1.2's placement 148 s, the derivative 208 s and the grade
+226 s. Its placement of ``willemite_cls`` is the level's own new layout with
+the paired ties, from release 1.3's synthesis.
