@@ -369,8 +369,8 @@ for the others):
    * - ``willemite_cls`` (release 1.5)
      - 1.98% (13.8 mV)
      - 2.06% (14.4 mV)
-     - beside the parse-graph SRAM, (103.0, 85.1) um, and under the middle
-       header-buffer SRAMs, (81.3, 84.2) um
+     - east of the parse-graph SRAM, (103.0, 85.1) um, and west of it, just
+       south of the middle header-buffer SRAMs, (81.3, 84.2) um
    * - ``willemite_cls_d6``
      - 2.16% (15.2 mV)
      - 2.04% (14.3 mV)
@@ -381,20 +381,21 @@ for the others):
      - parse-graph SRAM, (90.87, 81.23) and (90.87, 80.84) um
 
 Release 1.3 read 2.49% on both rails in the same window, 0.05 mV inside the
-block's 2.5%; release 1.5's paired ties leave 3.1 mV on VSS, and it holds a
-goal of 2.2% of its own. The worst points of both releases lie south of the
-first header-buffer bank and west of the parse-graph SRAM, where the
-walker's logic and the busiest SRAMs draw, near the middle of the die's
-height, 71 to 85 um from the north and south edges that feed them. The drop maps of each rail are doc/ir/*.png
-(willemite_cls for release 1.5, willemite_cls_1_3 for release 1.3). On the
+block's 2.5%. Release 1.5's paired ties leave 3.1 mV on VSS, and the release
+holds a goal of 2.2% of its own. The worst points of both releases lie just
+south of the header-buffer SRAMs on either side of the parse-graph SRAM,
+where the walker's logic and the busiest SRAMs draw, near the middle of the
+die's height, 71 to 85 um from the north and south edges that feed them. The
+drop maps of each rail are in doc/ir (``willemite_cls_*.png`` for release 1.5,
+``willemite_cls_1_3_*.png`` for release 1.3). On the
 whole run the drops were 2.11% and 2.14% (release 1.3), 1.86% and 1.81%
 (derivative) and 1.82% and 1.85% (grade).
 
 Because the supplies are ideal at the pins, the chip grid's own drop to the
 north and south strap ends adds to the block's and must be budgeted at the
 chip level. For example, a chip grid that drops 1% to the strap ends leaves
-the cells under the middle header-buffer SRAMs up to 3.06% below the supply
-on VSS in release 1.5. Only static drop was judged.
+the cells just south of the middle header-buffer SRAMs up to 3.06% below the
+supply on VSS in release 1.5. Only static drop was judged.
 
 
 Scan

@@ -1475,16 +1475,17 @@ release runs in runs/release-1.5.rst) reads in the power window, against the
    * - VDD
      - 2.49% (17.4 mV)
      - 1.98% (13.8 mV)
-     - (103.0, 85.1) um, a slew buffer beside the parse-graph SRAM
+     - (103.0, 85.1) um, a slew buffer east of the parse-graph SRAM
    * - VSS
      - 2.49% (17.4 mV)
      - 2.06% (14.4 mV)
-     - (81.3, 84.2) um, the SRAM clock buffer under the middle header-buffer
-       SRAMs
+     - (81.3, 84.2) um, an SRAM clock buffer west of the parse-graph SRAM,
+       just south of the middle header-buffer SRAMs
 
 The ties alone brought both rails under 2.2%, so no M5 strap was added. The
-worst points stay where they were in release 1.3, south of the first
-header-buffer bank and west of the parse-graph SRAM (doc/ir). The IR run draws
+worst points stay where they were in release 1.3, just south of the
+header-buffer SRAMs on either side of the parse-graph SRAM, VDD's to its
+east and VSS's to its west (doc/ir). The IR run draws
 59.15 mW, and 44.01 mW with each SRAM at its own power, against the goal of
 45.08 mW. Setup at SS is +23.4 ps (release 1.3: +33.9 ps), from
 ``core_rst_n`` into the AXI4-Lite slave, and hold at FF +5.9 ps (+12.7 ps),

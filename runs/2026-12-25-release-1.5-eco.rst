@@ -3,7 +3,7 @@ Release 1.5 tie ECO
 
 Release 1.5 lays release 1.2's paired M6 ties on release 1.3's routed layout
 of ``willemite_cls``. This record covers the working build (run r15-eco,
-commits 04ad5e5 and ad4c9ef, build/ in the working checkout, 8 threads): three
+commits 04ad5e5 to 5460bb8, build/ in the working checkout, 8 threads): three
 routing attempts on a copy of release 1.3's final DEF, the tie ECO stage as
 ``make`` runs it, the views comparisons and a whole sign-off run of the level.
 The release runs are in runs/release-1.5.rst.
