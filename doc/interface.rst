@@ -125,7 +125,7 @@ registers, on ``core_clk`` unless the table says ``axil_clk``.
      - in
      - 16
      - axil
-     - read address
+     - read address (byte address, bits 1:0 ignored)
    * - ``s_axil_arvalid``, ``s_axil_arready``
      - in, out
      - 1, 1
@@ -177,7 +177,8 @@ first beat is the first byte of the IPv6 base header, and byte *i* of beat *k* i
 packet byte 64\ *k* + *i*. Only the first 512 bytes are kept: beats after the
 eighth are accepted and discarded.
 
-- Bytes whose keep bit is 0 are stored as zero.
+- Bytes whose keep bit is 0 are taken as zero, in the header buffer and in the
+  key.
 - The received length *L* of a packet is 64 for each beat before its last kept
   beat, plus the number of keep bits set in the last beat (beats after the eighth
   do not count). Every beat but the last is expected to have all keep bits set,
@@ -345,9 +346,9 @@ Result word
      - action
 
 Every accepted packet gives exactly one result, unless a core reset clears it
-first. Results can leave in another order than the packets arrived; the tag
-identifies them. ``result_data`` holds while ``result_valid`` is high and
-``result_ready`` is low.
+first. Results can leave in another order than the packets arrived. The tag is
+carried unchanged and need not be unique. ``result_data`` holds while
+``result_valid`` is high and ``result_ready`` is low.
 
 Latency
 ~~~~~~~
@@ -364,9 +365,11 @@ Register map
 Addresses are byte addresses; every register is 32 bits wide. Strobes apply
 byte by byte to registers and to staging words. A write to an address that
 commits a memory row or entry (``PG_HI``, interval word 7, ``ACTION``) needs all
-four strobes: with any strobe clear it gets SLVERR and changes nothing. Reads of
-write-only fields return 0. An address that is not listed answers SLVERR, with
-read data 0. d is the dimension (0 to DIMENSIONS - 1); addresses of higher
+four strobes: with any strobe clear it gets SLVERR and changes nothing. A write
+to a read-only register (``ID``, ``PACKET_COUNT``, ``RESULT_COUNT``) answers
+OKAY and changes nothing. Reads of write-only fields return 0, and bits that
+the table does not list read as 0. An address that is not listed answers SLVERR,
+with read data 0. d is the dimension (0 to DIMENSIONS - 1); addresses of higher
 dimensions answer SLVERR.
 
 .. list-table::
@@ -396,7 +399,7 @@ dimensions answer SLVERR.
      - ``PACKET_COUNT``
      - RO
      - 0
-     - packets accepted, modulo 2\ :sup:`32`
+     - packets whose first beat has been accepted, modulo 2\ :sup:`32`
    * - 0x0014
      - ``RESULT_COUNT``
      - RO
@@ -432,8 +435,8 @@ dimensions answer SLVERR.
      - ``DIM_CFG[d]``
      - RW
      - 0
-     - 4:0 ``base_halfword`` (0 to 19; 20 to 31 select 0), 5 ``base_enable``,
-       31:16 ``absent_value``
+     - 4:0 ``base_halfword`` (0 to 19; 20 to 31 give the value 0),
+       5 ``base_enable``, 31:16 ``absent_value``
    * - 0x4000 + 0x800d + 0x20x + 4w (x = 0 to 63, w = 0 to 7)
      - ``INTERVAL[d][x][w]``
      - RW
@@ -449,9 +452,10 @@ write to that memory in between.
 Table access and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slave handles one transaction at a time. When a read and a write are both
-waiting, the write goes first. Each access is carried out in the core domain
-and completes while traffic runs:
+The slave handles one transaction at a time. It takes AW and W together, in one
+cycle, once both are valid. When a read and a write are both waiting, the write
+goes first. Each access is carried out in the core domain and completes while
+traffic runs:
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +480,8 @@ and completes while traffic runs:
      - each other
      - applied in the order that the writes were accepted
 
-A packet whose first beat is accepted after the response of a write sees the
-new value in every table.
+A packet whose first beat is accepted after ``s_axil_bvalid`` of a write rises
+sees the new value in every table.
 
 Clocks and resets
 -----------------
@@ -503,18 +507,22 @@ for at least four ``core_clk`` cycles.
      - Clears the stream input, every packet context, the walker, the match
        pipeline, the result buffer, the counters and the register tables
        (class table, boundaries, ``DIM_CFG``, ``CONTROL``, ``DEFAULT_ACTION``).
-       The memories keep their contents. Packets in flight give no result.
+       The memories and their staging registers keep their contents.
+       Packets in flight give no result.
        ``s_axis_tready``, ``result_valid`` and the AXI4-Lite ready outputs are
        low from the assertion on, and ``result_data`` is 0 from the first
        ``core_clk`` edge after it until the next result. A transaction that
        the slave accepted before gets SLVERR. A parse-graph, interval or
        action write that the reset meets in flight may or may not reach the
-       memory (the outcome is free).
+       memory (the outcome is free). After the release, ``s_axis_tready``
+       rises at the third ``core_clk`` edge, and the first beat accepted is
+       taken as the first beat of a packet.
    * - ``axil_rst_n``
      - Clears the AXI4-Lite slave. A response from the core to a transaction
        that the reset cleared is dropped; the core completes or drops the
-       access. The AXI4-Lite outputs are low from the assertion on. Traffic
-       continues.
+       access. The AXI4-Lite valid and ready outputs are low from the assertion
+       on, and the data and response outputs from the first ``axil_clk`` edge
+       after it. Traffic continues.
 
 A falling ``core_rst_n`` closes ``s_axis_tready`` and ``result_valid``
 without waiting for a clock edge. Where the port gates also take the level of
@@ -547,6 +555,7 @@ edge. The laid-out delays from the pin are:
 The ports stay low while the reset is asserted and until the synchronizer
 releases them, so the gate on the pin changes only how soon they fall.
 
-The AXI4-Lite ready outputs return one ``axil_clk`` cycle after both resets
-have been released inside the block. The first access may be made in the first
-cycle after a reset ends.
+No AXI4-Lite ready output is high before the third ``axil_clk`` edge after the
+release of the later reset. A request that is valid from the first ``axil_clk``
+edge after that release is taken at the fourth edge, or at the fourth or fifth
+when ``core_rst_n`` is released alone or after ``axil_rst_n``.

@@ -87,7 +87,9 @@ release 1.3 read 2.49% on both. Only `SIGNOFF PASS` from the machine's
 the four tools that tools/README.rst names. Releases 1.4 (commit 949810a),
 1.3 (0919e1c), 1.2 (c98d34e), 2.1 (d212032), 2.0 (5ab8cc3), 1.1 (7e53bd8) and
 1.0 (8a1b68d) are the previous releases. Commits after de9086e add the
-release record, this README and the documents of release 1.5.
+release record, this README, the documents of release 1.5 and corrections to
+the interface description. None of them changes the RTL, the constraints or
+the layout.
 
 Open, or resting on estimates:
 
