@@ -101,3 +101,4 @@ release-1.5,de9086e,signoff,23.4,,5.9,0,0,10469,willemite_cls from a clean check
 release-1.5,de9086e,signoff,29.9,,10.3,0,0,11745,willemite_cls_d6 from the same checkout: SIGNOFF PASS 29 passed incl. lock and record (power_mw 61.19; IR VDD 2.1646% VSS 2.0401%); release 2.0's checksums OK; power_units lowest SRAM 3.098 mW
 release-1.5,de9086e,signoff,29.2,,11.8,0,0,11807,willemite_cls_d6_1200 from the same checkout: SIGNOFF PASS 30 passed incl. lock frozen against the derivative and record (power_mw 65.92; IR VDD 2.0196% VSS 2.0534%); release 2.1's checksums OK; power_units lowest SRAM 3.369 mW; 116 min for the three levels
 ci-release-1.5,93d14d8,place,,,,,,,.ci/run from a fresh clone with an empty HOME after the release run: every step passed in 982 s (ci-bench 178 s, place 22 s, place-equiv 11 s, ci-early 129 s, ci-release12 148 s, ci-derivative 208 s, ci-grade 226 s); willemite_cls's placement is the level's new layout with the paired ties, from release 1.3's synthesis
+ci-interface,0ec98bd,place,,,,,,,".ci/run from a fresh clone with an empty HOME on a newly provisioned machine, after a change to the interface description only: every step passed in 1188 s (ci-bench 203 s, ci-early 173 s, ci-release12 204 s, ci-derivative 251 s, ci-grade 238 s)"
